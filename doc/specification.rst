@@ -1,0 +1,340 @@
+Chemainus-LSC specification
+===========================
+
+Chemainus-LSC compares the retirement streams of the two RV32 cores of the
+safety MCU. Each core's retired instructions are packed into pairs and written
+to a history ring of 256 pairs. The same pair is read from both rings, folded
+into CRC-32 signatures and compared. A divergence or an excessive skew raises
+``fault``. The first divergences are kept in a log, and after a fault the
+history that ends at the fault pair is streamed out of a 64-bit trace port.
+A neighbour's 144-bit flash prefetch read bus crosses the outline with one
+register stage.
+
+The block is one flat level, ``lsc``, on IHP SG13G2 at 137 MHz. What is seen
+at its ports and registers, cycle by cycle, is in the interface document
+(Chemainus-LSC interface). This document gives the structure behind it, the
+floorplan, the clocks and the margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Port registers, packer (x2)
+     - ``lsc_packer``
+     - Registers each retirement port at its edge with no logic ahead, then
+       compacts 0, 1 or 2 records a cycle into full pairs with one held
+       record. Counts pairs and closes a half pair on the idle flush.
+   * - History ring (x2)
+     - ``lsc_ring``, ``lsc_ram``
+     - Seven ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros behind the
+       ``lsc_ram`` wrapper, one 224-bit pair per address. Port A writes and
+       port B reads. The read capture registers sit beside the pins.
+   * - Compare control
+     - ``lsc_compare``
+     - Compare pointer, read issue, skew counter, ring bound, mismatch and
+       fault registers, freeze, fault pair, idle flush and cycle counter.
+   * - Signature unit (x2)
+     - ``lsc_sig``
+     - Pair CRCs of one core from a zero state, and its two running
+       signatures.
+   * - Mismatch log
+     - ``lsc_log``
+     - ``LOG_ENTRIES`` entries of pair number, four signatures, cycle stamp
+       and flags, in flops behind one clock gate each.
+   * - Replay engine
+     - ``lsc_replay``
+     - Reads the fault window from both rings, selects and registers each
+       64-bit beat in the spine, and sends it along the south band to a
+       two-entry skid buffer at the trace pins.
+   * - Registers
+     - ``lsc_apb``, ``lsc_cdc``
+     - APB3 slave on ``pclk``. Copies the configuration word to ``clk_core``
+       by a handshake and serves reads of ``clk_core`` registers by a second
+       one.
+   * - Feed-through
+     - ``lsc_ft``
+     - 144 flops on ``clk_core`` without reset.
+   * - Wrappers
+     - ``lsc_ram``, ``lsc_clock_gate``, ``lsc_sync``, ``lsc_reset_sync``
+     - SRAM, ``sg13g2_slgcp_1`` clock gate, two-flop synchronizer, and reset
+       synchronizer with a test bypass.
+
+Each core's 224 bits stay in its own half of the die. Write data enters the
+SRAM channels from the outer band, and read data leaves them towards the
+spine, where the signature units, the compare control and the replay beat
+register sit. The signals that cross the centre line are the pair CRCs, the
+compare pointer and read enables, and the registered 64-bit replay beat.
+
+Pipeline
+--------
+
+The interface document gives the event at each edge. The stages are set by
+the two paths that cannot be split.
+
+- The SRAM read. The slow-corner clock-to-``DOUT`` time is 5.25 to 5.40 ns,
+  or up to 5.67 ns with the 5% late derate, so the read data can only be
+  captured. The capture registers ``rd_q`` take it at edge 5.
+- The CRC trees. Each bit of a pair CRC is the XOR of about half of the 152
+  (or 136) message bits, about 7 levels of XOR2 after the masking gates. They
+  fill the cycle from ``rd_q`` to the pair CRC registers at edge 6.
+
+Comparison of the pair CRCs, the fold of the running signatures and the log
+write share edge 7, and ``fault_q`` near the south edge is set at edge 8.
+The fault latency is 8 cycles against the limit of 9. The spare cycle is kept
+as margin and is not spent.
+
+Ring bound
+~~~~~~~~~~
+
+Pair ``p`` is written to slot ``p mod 256`` and overwrites pair ``p - 256``.
+Replay needs pairs ``F - 64`` to ``F`` intact, so no pair at or above
+``F + 192`` may be written before the writes stop. Counting from the compare
+pointer at the moment pair ``F`` is read (edge 4):
+
+- 65 slots hold the replay window.
+- Reads go on at edges 5, 6 and 7 before ``F`` is compared, which moves the
+  compare pointer, and so the bound, 3 pairs further.
+- Writes go on at edges 5 to 8, until ``fault_q`` stops them, which is 4
+  more pairs.
+
+256 - 65 - 3 - 4 = 184 uncompared pairs remain for traffic, and this is the
+bound that the compare control enforces at every write. With the bound
+checked at each write, the highest pair that can be written is ``F + 187``,
+so 4 slots of margin are left. A skew or overrun fault fixes ``F`` among the
+at most four reads in flight when ``fault`` rises, which gives the same
+margin.
+
+Skew and the ring bound
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A skew of ``s`` records leaves about ``s / 2`` more pairs in the leading
+ring. The largest ``SKEW_LIMIT`` of 255 therefore keeps the leading ring
+within 128 uncompared pairs, below the bound of 184. The overrun fault fires
+only when the skew fault is masked or disabled, and it ignores the enables
+and the mask, so the rings freeze before the skew counter can saturate. This
+keeps the skew exact whenever it is read.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Source
+   * - ``clk_core``
+     - 7.30 ns (func), 20 ns (shift)
+     - Every unit but the APB side, 28 SRAM clock pins
+     - South edge, buffered to a root at the die centre
+   * - ``pclk``
+     - 20 ns
+     - ``lsc_apb`` and the ``pclk`` half of ``lsc_cdc``
+     - South edge, west of centre
+
+The two clocks are asynchronous. Every crossing goes through a two-flop
+synchronizer or a handshake whose data is held stable, and is bounded by
+``set_max_delay`` of one ``clk_core`` period with its hold check removed.
+
+Clock tree
+~~~~~~~~~~
+
+Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
+also binds clock nets. The leaves in the south-east corner hold at most 6,
+so that the ECO revision can tap them for moved flops without adding a clock
+cell. The 28 SRAM clock pins have their own branch, which arrives 0.6 to
+0.9 ns before the mean flop arrival at the slow corner.
+
+The advance serves both sides of the macros:
+
+- Read side. ``DOUT`` reaches ``rd_q`` up to 5.67 ns after the macro clock,
+  plus about 0.35 ns of setup. Of the 7.08 ns left after uncertainty, that
+  leaves 1.06 ns for wire and skew, and 1.66 to 1.96 ns with the advance.
+- Write side. ``DIN`` and ``BM`` need 1.03 ns of hold after the macro clock
+  at the slow corner, which the flops' clock-to-Q and short wires cannot give
+  on their own. Advancing the macro clock by 0.6 ns cuts the hold need to
+  0.43 ns. Address and data have negative setup times, and ``MEN``, ``WEN``
+  and ``REN`` need up to 0.85 ns, so the write and read-issue paths still
+  have about 5 ns after the advance.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through an
+``lsc_reset_sync`` on the clock that they serve. ``presetn`` also passes a plain
+two-flop synchronizer on ``clk_core``, whose output loads the reset word into
+the configuration copy there in one cycle. The copy has no asynchronous
+reset, so that all its bits change at one clock edge. With
+``test_mode`` = 1 the synchronizers pass the ports straight through. The
+interface document gives each reset's minimum length and what it does alone.
+
+Timing budget
+-------------
+
+The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - SRAM ``DOUT`` to ``rd_q``
+     - 5.67 ns access + 0.35 ns setup, 1.66 ns left with the advance
+   * - ``rd_q`` to pair CRC registers
+     - 0.5 ns clock-to-Q + 1.0 ns for up to 1.3 mm of wire + 2.2 ns of XOR
+       tree + 0.35 ns setup
+   * - Write counts to ``B_ADDR`` and ``B_REN``
+     - 0.7 mm to the spine, a compare, then a fan-out to 14 macros, about
+       4 ns with the advance
+   * - Retirement ports to ``ret_q``
+     - 2.92 ns outside, so 4.16 ns for the input buffer and wire to a flop
+       beside the pins. The ECO budget of 3.65 ns leaves 3.43 ns.
+   * - ``fault_q``, trace skid buffer to their pins
+     - 2.92 ns outside, flops beside the pins. The ECO budget of 3.29 ns
+       leaves 3.79 ns for clock-to-Q and the output buffer.
+   * - APB ports
+     - 10 ns outside in each direction, so every APB output is registered.
+
+Floorplan
+---------
+
+The die is about 2,160 um x 1,545 um (1.4:1). The 14 macros cover
+1.348 mm2, and about 0.42 mm2 of standard cells are expected, which gives 53%
+utilization. The outline is fixed from the measured area at RTL freeze.
+
+::
+
+  north:             ft_in (centre)
+  +------+--------------------+-------+--------------------+------+
+  | west | ring 0, 7 strips   | spine | ring 1, 7 strips   | east |
+  | band | in face-to-face    | ft,   | (mirror image)     | band |
+  | c0   | pairs, channels    | sig 0,|                    | c1   |
+  | port | open to both ends  | cmp,  |                    | port |
+  | regs,|                    | sig 1 |                    | regs,|
+  |packer|                    |       |                    |packer|
+  +------+--------------------+-------+--------------------+------+
+  | south band: log, APB and CDC, replay, fault, strip 1's channel |
+  +---------------------------------------------------------------+
+  south: APB, clocks, scan, fault, ft_out (centre), trace (east end)
+
+Each strip is 702.83 um x 136.97 um, with its pins along one long edge on
+Metal2. Strip 1 faces south into the south band. Strips 2 and 3, 4 and 5, and
+6 and 7 face each other across channels of about 80 um, and the backs of 1
+and 2, 3 and 4, 5 and 6 stand about 10 um apart.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - Column height
+     - 7 x 136.97 + 3 x 80 + 3 x 10
+     - 1,228.8 um
+   * - South band
+     - 1,545 less the column and about 40 um of margin
+     - about 275 um
+   * - Spine
+     - feed-through, two signature units, compare control
+     - about 300 um
+   * - West and east bands
+     - (2,160 - 2 x 702.83 - 300 - about 40) / 2
+     - about 207 um each
+
+Vertical signals cannot cross the strips, which block Metal1 to Metal4, so
+the feed-through, the read data on its way to the signature units and the log
+writes all run in the spine. Metal5 runs east-west over the strips.
+
+Pins
+~~~~
+
+The pin order is written once, in the pin-order file of the flow, which the
+floorplan reads and the hand-off ships.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West, middle third
+     - Core 0 retirement (226)
+   * - East, middle third
+     - Core 1 retirement (226). The southern third carries no pin, because
+       the trace port moves there in the ECO revision.
+   * - North, centre
+     - ``ft_in`` (144)
+   * - South
+     - ``ft_out`` (centre), trace (east end), ``fault``, APB (west of
+       centre), clocks, resets and scan
+
+The retirement port registers, the trace skid buffer and ``fault_q`` sit
+beside their pins, so that the ECO budgets fit without RTL changes.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 stripes running east-west and TopMetal1
+stripes running north-south, with the block's supply pins on TopMetal1.
+Nothing is drawn on TopMetal2, which belongs to the top. Each strip gets
+Metal5 stripes across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
+``VSS!``).
+
+Static IR drop is judged with feed points where the top's TopMetal2 straps
+cross the block's TopMetal1 stripes. The top's straps are taken to run
+east-west at a pitch of 150 um. The 3% limit for each rail is shared between
+the levels, because their drops add: the block is designed for 2% of its
+own, which leaves 1% for the top's grid. Current density is checked against
+the DC limits of the technology LEF by a script of the project's own.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). Seven chains on
+``clk_core`` and one on ``pclk`` are stitched by location and end at the
+south edge. No chain ends on the first stage of a synchronizer. The scan
+ports stand in the RTL with their outputs tied low until insertion. Clock
+gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and
+``test_mode`` bypasses the reset synchronizers so that the resets are held
+from their ports during shift. The SRAM BIST inputs are tied off, and the
+memories are covered only through the functional path.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+   * - Packers and port registers
+     - 2 x 1,300
+   * - Ring capture registers
+     - 2 x 450
+   * - SRAM tie cells, shared up to a fanout of 8 beside each macro's pin
+       groups (254 tied pins a macro)
+     - about 500
+   * - Signature units
+     - 2 x 2,500
+   * - Compare control
+     - 700
+   * - Log, 8 entries
+     - 4,200
+   * - Replay and trace
+     - 1,300
+   * - APB and CDC
+     - 1,500
+   * - Feed-through
+     - 300
+   * - Total synthesized
+     - about 17,500, about 31,000 as placed
+
+``LOG_ENTRIES`` in ``lsc_pkg`` is the parameter that moves the size most. It
+may be set from 4 to 10 without any change of throughput, and it is set from
+the cell count of the first synthesis and placement.

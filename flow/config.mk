@@ -1,0 +1,82 @@
+# Chemainus-LSC flow settings
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SOURCE_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = lsc
+export DESIGN_NICKNAME = lsc
+export PLATFORM = ihp-sg13g2
+
+# Sources
+RTL_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_DIR)/design.json)
+export VERILOG_FILES ?= $(addprefix $(SOURCE_DIR)/,$(RTL_LIST))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/lsc.sdc
+export LSC_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
+
+# Test pins stay free in the flow, so shift paths are timed and repaired too
+export SDC_TEST_FREE = 1
+
+# SRAM views
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS = 1
+
+# Flops map to sg13g2_dfrbpq_1 alone, whose scan twin is sg13g2_sdfrbpq_1
+export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
+                        sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
+
+# Floorplan
+export FLOOR_UTILIZATION = 53
+export FLOOR_ASPECT_RATIO = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export LSC_PINS = $(FLOW_DIR)/lsc.pins
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ties.tcl
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/keepouts.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export TIE_FANOUT = 8
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Fill without decap
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,13 @@
+# Timing repair on the built tree
+
+# Port budgets now count from the tree's mean arrival, so read the constraints again
+set ::clock_tree_built 1
+source $::env(LSC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

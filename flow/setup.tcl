@@ -1,0 +1,81 @@
+# Stage setup
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Reapply the derates and the fanout limit, which write_sdc leaves out
+set sdc_file [open $::env(LSC_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^\s*(set_timing_derate|set_max_fanout)\s} $line]} {
+    eval $line
+  }
+}
+close $sdc_file
+
+# Floorplan geometry in microns
+set ::floor(strips) 7
+set ::floor(channel) 80.0
+set ::floor(back) 10.0
+set ::floor(spine) 300.0
+set ::floor(north) 30.0
+set ::floor(margin) 10.0
+set ::floor(halo) 2.0
+set ::floor(pin_halo) 6.0
+set ::floor(channel_density) 0.45
+set ::floor(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Row site from the cell library
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  utl::error FLW 900 "No site $::env(PLACE_SITE) in the libraries"
+}
+
+# SRAM size from its LEF
+proc sram_size {} {
+  set master [[ord::get_db] findMaster $::floor(sram)]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# Height of one column of strips
+proc stack_height {} {
+  lassign [sram_size] width height
+  set pairs [expr {($::floor(strips) - 1) / 2}]
+  return [expr {$::floor(strips) * $height + $pairs * ($::floor(channel) + $::floor(back))}]
+}
+
+# SRAMs by ring and bank, from names such as u_ring1.gen_bank[3].u_ram.u_sram
+proc sram_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::floor(sram)} {
+      continue
+    }
+    set name [$inst getName]
+    if {![regexp {u_ring([01]).*gen_bank\\?\[([0-9]+)\\?\]} $name -> ring bank]} {
+      utl::error FLW 901 "SRAM $name has no ring and bank in its name"
+    }
+    dict set found $ring $bank $inst
+  }
+  return $found
+}
+
+# Move a pin to another net
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
