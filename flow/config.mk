@@ -12,6 +12,8 @@ RTL_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 export VERILOG_FILES ?= $(addprefix $(SOURCE_DIR)/,$(RTL_LIST))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_DIR)/lsc.sdc
+
+# Later stages lose SDC_FILE, so the hooks find the constraints under this name
 export LSC_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
 
@@ -66,9 +68,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer's congestion estimate counts demand over the SRAMs, where only
+# Metal5 is free, and never settles; global route is the judge instead
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -19,7 +19,7 @@ dict for {ring banks} [sram_instances] {
   }
   set column [lmap entry [lsort -real -index 1 $column] { lindex $entry 0 }]
 
-  # Halo around every strip, wider on its pin edge
+  # Ring every strip with a halo, wider on its pin edge
   foreach inst $column {
     set box [$inst getBBox]
     set south [expr {[pins_south $inst] ? $::floor(pin_halo) : $::floor(halo)}]

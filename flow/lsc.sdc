@@ -92,16 +92,17 @@ set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# Test pins, timed only where the flow leaves them free
+# Test pins, timed on clk_core only where the flow leaves them free. Their
+# paths into pclk registers are then crossings, bounded like the others.
 if {$test_free} {
   set test_pins [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_clock -max 2.92 $test_pins
   set_input_delay {*}$core_clock -min 0.0 $test_pins
-  set_input_delay {*}$apb_clock -max 10.0 -add_delay $test_pins
-  set_input_delay {*}$apb_clock -min 0.0 -add_delay $test_pins
 }
 
-# Asynchronous resets
+# Asynchronous resets, each launched from its own domain's clock
+set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay {*}$apb_clock 0.0 [get_ports presetn]
 set resets [get_ports {rst_core_n presetn}]
 # Reset assertion is asynchronous and release is synchronized, so bound it to one core period
 set_max_delay 7.30 -ignore_clock_latency -from $resets

@@ -10,7 +10,7 @@ set core_top [um [$core yMax]]
 set row_height [um [[core_site] getHeight]]
 set site_width [um [[core_site] getWidth]]
 
-# Bands around the two columns
+# Size the bands around the columns
 set side_band [expr {($core_right - $core_left - 2 * $sram_width - $::floor(spine)) / 2}]
 set south_band [expr {$core_top - $core_bottom - [stack_height] - $::floor(north)}]
 set column_left(0) [expr {$core_left + floor($side_band / $site_width) * $site_width}]

@@ -1,31 +1,5 @@
 # Pin placement
 
-# Read the pin order, one group a line
-proc read_pin_order {path} {
-  set groups {}
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    set pins {}
-    foreach word [lrange $line 3 end] {
-      if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $word -> bus first last]} {
-        set step [expr {$last >= $first ? 1 : -1}]
-        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-          lappend pins "$bus\[$bit\]"
-        }
-      } else {
-        lappend pins $word
-      }
-    }
-    lappend groups [list {*}[lrange $line 0 2] $pins]
-  }
-  close $file
-  return $groups
-}
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [um [$die dx]]

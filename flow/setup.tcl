@@ -11,7 +11,7 @@ foreach line [split [read $sdc_file] "\n"] {
 }
 close $sdc_file
 
-# Floorplan geometry in microns
+# Set the floorplan geometry in microns
 set ::floor(strips) 7
 set ::floor(channel) 80.0
 set ::floor(back) 10.0
@@ -31,7 +31,7 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Row site from the cell library
+# Find the row site in the cell library
 proc core_site {} {
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -42,20 +42,20 @@ proc core_site {} {
   utl::error FLW 900 "No site $::env(PLACE_SITE) in the libraries"
 }
 
-# SRAM size from its LEF
+# Read the SRAM size from its LEF
 proc sram_size {} {
   set master [[ord::get_db] findMaster $::floor(sram)]
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-# Height of one column of strips
+# Add up the height of one column of strips
 proc stack_height {} {
   lassign [sram_size] width height
   set pairs [expr {($::floor(strips) - 1) / 2}]
   return [expr {$::floor(strips) * $height + $pairs * ($::floor(channel) + $::floor(back))}]
 }
 
-# SRAMs by ring and bank, from names such as u_ring1.gen_bank[3].u_ram.u_sram
+# Find the SRAMs by ring and bank, from names such as u_ring1.gen_bank[3].u_ram.u_sram
 proc sram_instances {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -78,4 +78,30 @@ proc connect_pin {inst pin net} {
     $iterm disconnect
   }
   $iterm connect $net
+}
+
+# Read the pin order, one group a line
+proc read_pin_order {path} {
+  set groups {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set pins {}
+    foreach word [lrange $line 3 end] {
+      if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $word -> bus first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+          lappend pins "$bus\[$bit\]"
+        }
+      } else {
+        lappend pins $word
+      }
+    }
+    lappend groups [list {*}[lrange $line 0 2] $pins]
+  }
+  close $file
+  return $groups
 }

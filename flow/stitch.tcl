@@ -45,22 +45,48 @@ proc stitch_chains {flops count first_chain} {
     set down [lsort -real -decreasing -index 2 [lrange [lsort -real -index 1 $column] $half end]]
     set port [expr {$first_chain + $chain}]
     set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-    foreach entry [concat $up $down] {
+    set links [concat $up $down]
+
+    # End no chain on the first stage of a synchronizer
+    if {[string match *meta* [[lindex $links end 0] getName]] && [llength $links] > 1} {
+      set links [linsert [lrange $links 0 end-2] end [lindex $links end] [lindex $links end-1]]
+    }
+    foreach entry $links {
       set inst [lindex $entry 0]
       connect_pin $inst SCD $previous
       set previous [[$inst findITerm Q] getNet]
     }
 
-    # Drive the scan output from the last flop through a buffer
-    set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
-    foreach iterm [$out_net getITerms] {
-      set tie [$iterm getInst]
-      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
+    # Take the scan output off its tie and drive it from the last flop through a buffer
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    set tie_net [$bterm getNet]
+    $bterm disconnect
+    set out_net [odb::dbNet_create $block "scan_out_net_$port"]
+    $bterm connect $out_net
+    if {[llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
+      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbNet_destroy $tie_net
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$port"]
     connect_pin $buffer A $previous
     connect_pin $buffer X $out_net
   }
 }
+
+# Seven chains on clk_core and one on pclk, by place
+set core_flops {}
+set apb_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    continue
+  }
+  switch [clock_root $inst] {
+    clk_core { lappend core_flops $inst }
+    pclk { lappend apb_flops $inst }
+    default { utl::error FLW 961 "Flop [$inst getName] has no clock port behind it" }
+  }
+}
+stitch_chains $core_flops 7 0
+stitch_chains $apb_flops 1 7
+global_connect
+utl::info FLW 962 "Stitched [llength $core_flops] flops on clk_core into 7 chains and [llength $apb_flops] on pclk into 1"

@@ -14,6 +14,7 @@ NONE = 0xFFFFFFFF
 
 EVENT_WRITE = 1
 EVENT_SNAPSHOT = 2
+EVENT_PRESET = 3
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -104,17 +105,25 @@ class Case:
     def snapshot(self, cycle):
         self.events.append((cycle, EVENT_SNAPSHOT, 0x020, 0))
 
+    def preset(self, cycle, length_ns):
+        self.events.append((cycle, EVENT_PRESET, 0, length_ns))
+
 
 def config_timelines(case):
-    """Every timing of the configuration writes that the bench may see."""
-    writes = [e for e in case.events if e[1] == EVENT_WRITE]
-    if not writes:
+    """Every timing of the configuration changes that the bench may see."""
+    changes = [e for e in case.events if e[1] in (EVENT_WRITE, EVENT_PRESET)]
+    if not changes:
         return [([(0, case.config.copy())], 0)]
     timelines = []
     for delay in range(0, CONFIG_DELAY + 1, 4):
         config = case.config.copy()
         timeline = [(0, config.copy())]
-        for cycle, _, offset, value in writes:
+        for cycle, kind, offset, value in changes:
+            if kind == EVENT_PRESET:
+                # presetn clears the clk_core copy at once
+                config = model.Config()
+                timeline.append((cycle + delay % 3, config))
+                continue
             config = config.copy()
             if offset == 0x000:
                 config.fault_en = value & 1
@@ -255,7 +264,7 @@ def drift(case, records, target, band=64):
         step += 1
 
 
-def steady(case, records, lead_pattern=3):
+def steady(case, records):
     """Both cores retire two records a cycle."""
     for _ in range(records // 2):
         case.add(3, 3)
@@ -382,6 +391,25 @@ def skew_zero(name, seed, sign):
     assert result.cause == model.CAUSE_SKEW
 
 
+def dr7_early():
+    case = Case("dr7_early", 28)
+    steady(case, 200)
+    lead(case, 0, 64)
+    steady(case, 20)
+    # pair F is compared at the edge where the skew fault rises
+    case.add(1, 1)
+    case.add(1, 1)
+    index = case.count(1) - 1
+    case.diverge(index, "store")
+    case.idle(2)
+    case.add(1, 0)
+    steady(case, 20)
+    case.idle(20)
+    result = emit(case)
+    assert result.cause == model.CAUSE_SKEW and result.fault_pair == index // 2
+    assert result.compare_edge[index // 2] == result.fault_edge
+
+
 def dr7(name, seed, late):
     case = Case(name, seed)
     steady(case, 200)
@@ -436,6 +464,17 @@ def overrun_off():
     case.idle(20)
     result = emit(case)
     assert result.cause == model.CAUSE_OVERRUN and result.skew == 1023
+
+
+def overrun_core1():
+    case = Case("ovr_c1", 29)
+    case.config = model.Config(mask=4)
+    steady(case, 160)
+    lead(case, 1, 2 * 184 + 720)
+    case.idle(20)
+    result = emit(case)
+    assert result.cause == model.CAUSE_OVERRUN and result.skew == -1023
+    assert result.overruns[0][0] == 1
 
 
 def config_changes():
@@ -513,6 +552,47 @@ def odd_halt(name, seed, what):
     assert result.flushes and result.latency == 8
 
 
+def flush_skew():
+    case = Case("flush_skew", 17)
+    steady(case, 40)
+    case.add(1, 0)
+    case.add(0, 3)
+    case.add(0, 1)
+    case.idle(40)
+    case.add(3, 0)
+    case.idle(40)
+    steady(case, 20)
+    case.idle(30)
+    result = emit(case)
+    assert len(result.flushes) == 1 and result.fault_edge is None
+
+
+def preset_config():
+    case = Case("preset_cfg", 18)
+    case.config = model.Config(limit=90, mask=1)
+    steady(case, 400)
+    case.diverge(21, "reg")
+    case.preset(100, 800)
+    case.diverge(2 * 135 + 1, "reg")
+    case.idle(30)
+    result = emit(case)
+    assert result.cause == model.CAUSE_REG and result.fault_pair == 135
+    assert result.log[0]["flags"] == model.FLAG_REG | model.FLAG_MASKED
+
+
+def preset_release():
+    case = Case("preset_late", 19)
+    case.config = model.Config(mask=1)
+    steady(case, 480)
+    case.diverge(21, "reg")
+    # divergence compared five cycles after presetn is released
+    case.preset(100, 730)
+    case.diverge(2 * 198 + 1, "reg")
+    case.idle(30)
+    result = emit(case)
+    assert result.cause == model.CAUSE_REG and result.fault_pair == 198
+
+
 def quick():
     case = Case("quick", 15)
     drift(case, 44, lambda t: 2, band=4)
@@ -550,18 +630,23 @@ def main():
     skew_case("skew255_neg", 25, 255, -1, 255)
     dr7("dr7_same", 26, False)
     dr7("dr7_late", 27, True)
+    dr7_early()
     overrun_bound()
     result = overrun_divergence("ovr_div", 30, 0)
     assert result.cause == model.CAUSE_OVERRUN and result.fault_pair == 100
     result = overrun_divergence("ovr_mis", 31, 3)
     assert result.cause == model.CAUSE_REG and result.fault_pair == 100
     overrun_off()
+    overrun_core1()
     config_changes()
     reset_masked()
     mismatch("rp_hold", 40, "reg", 100, ready=READY_HOLD)
     mismatch("rp_short", 41, "store", 20, ready=READY_RANDOM)
     no_window()
     odd_halt("dr6_store", 42, "store")
+    flush_skew()
+    preset_config()
+    preset_release()
     quick()
     snapshot()
     total = 0

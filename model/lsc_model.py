@@ -186,7 +186,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
     lost = False
     last_valid = None
     flushes = []
-    skew_trace = {}
     reads_at_fault = None
     unclear = []
     total_edges = cycles + drain
@@ -296,7 +295,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                 pending_write[core] = (number, pair, is_overrun)
         skew_before = skew
         skew = saturate(skew + len(port[0]) - len(port[1]))
-        skew_trace[edge] = skew
 
         # Register the skew and overrun requests
         new_skew = config.fault_en and not config.mask & 4 and abs(skew_before) > config.limit
@@ -375,12 +373,11 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
             result.window.append(number)
             result.beats.extend(pair_beats(data[0], data[1]))
 
-    # Flag entries whose AFTER bit depends on reading
+    # Leave open the AFTER bit of an entry compared at the fault edge
     for entry in log:
         entry["flag_mask"] = 0xF
         if fault_edge is not None and entry["edge"] == fault_edge:
             entry["flag_mask"] = 0xF & ~FLAG_AFTER
-            result.ambiguous.append("log entry compared at the fault edge")
 
     # Status after the replay
     status = 0

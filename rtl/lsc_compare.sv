@@ -64,7 +64,6 @@ module lsc_compare
   logic                  captured_q;
   logic                  captured_late_q;
   logic                  compare_q;
-  logic                  compare_late_q;
   logic                  any_issued_q;
 
   // Skew
@@ -74,7 +73,8 @@ module lsc_compare
   logic                         skew_raise_q;
 
   // Idle flush
-  logic [4:0] idle_count_q;
+  logic [3:0] idle_count_q;
+  logic       flush_armed_q;
   logic       ports_busy;
 
   // Comparison
@@ -127,7 +127,6 @@ module lsc_compare
       captured_q <= 1'b0;
       captured_late_q <= 1'b0;
       compare_q <= 1'b0;
-      compare_late_q <= 1'b0;
       any_issued_q <= 1'b0;
     end else begin
       if (issue) begin
@@ -138,7 +137,6 @@ module lsc_compare
       captured_q <= issued_q;
       captured_late_q <= issued_late_q;
       compare_q <= captured_q;
-      compare_late_q <= captured_late_q;
       any_issued_q <= any_issued_q || issue;
     end
   end
@@ -173,17 +171,23 @@ module lsc_compare
   end
 
   // Close half pairs after 16 idle cycles
+  // Held records and skew cannot change after an idle cycle, so their check is
+  // registered one cycle ahead and only the port valids arrive late. For the
+  // same reason the idle count may wrap without a second flush.
   assign ports_busy = port_valid0 != 2'b00 || port_valid1 != 2'b00;
-  assign flush = !ports_busy && idle_count_q == 5'(IDLE_FLUSH_CYCLES - 1) && holding0 && holding1 && skew_q == '0;
+  assign flush = flush_armed_q && !ports_busy;
 
-  // Count idle cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count_q <= '0;
-    end else if (ports_busy) begin
-      idle_count_q <= '0;
-    end else if (idle_count_q != 5'(IDLE_FLUSH_CYCLES)) begin
-      idle_count_q <= idle_count_q + 1'b1;
+      flush_armed_q <= 1'b0;
+    end else begin
+      flush_armed_q <= !ports_busy && idle_count_q == 4'(IDLE_FLUSH_CYCLES - 2) && holding0 && holding1 && skew_q == '0;
+      if (ports_busy) begin
+        idle_count_q <= '0;
+      end else begin
+        idle_count_q <= idle_count_q + 1'b1;
+      end
     end
   end
 
@@ -255,7 +259,7 @@ module lsc_compare
       end else if (any_issued_q) begin
         set_from_last = 1'b1;
       end
-    end else if (searching_q && compare_q && !compare_late_q) begin
+    end else if (searching_q && compare_q) begin
       set_from_compare = reg_differ || store_differ || !earlier_in_flight;
     end
   end

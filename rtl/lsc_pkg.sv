@@ -46,8 +46,8 @@ package lsc_pkg;
     end
   endfunction
 
-  // Row j lists the message bits that feed CRC bit j from a zero state
-  function automatic logic [31:0][REG_MESSAGE_BITS-1:0] crc_message_rows(input int length);
+  // Row j, at bits REG_MESSAGE_BITS*j, lists the message bits that feed CRC bit j
+  function automatic logic [32*REG_MESSAGE_BITS-1:0] crc_message_rows(input int length);
     logic [31:0] state;
     crc_message_rows = '0;
     for (int position = 0; position < length; position++) begin
@@ -56,13 +56,13 @@ package lsc_pkg;
         state = crc_step(state, index == position);
       end
       for (int row = 0; row < 32; row++) begin
-        crc_message_rows[row][position] = state[row];
+        crc_message_rows[REG_MESSAGE_BITS*row+position] = state[row];
       end
     end
   endfunction
 
-  // Row j lists the state bits that feed bit j after length zero bits
-  function automatic logic [31:0][31:0] crc_advance_rows(input int length);
+  // Row j, at bits 32*j, lists the state bits that feed bit j after length zero bits
+  function automatic logic [32*32-1:0] crc_advance_rows(input int length);
     logic [31:0] state;
     crc_advance_rows = '0;
     for (int column = 0; column < 32; column++) begin
@@ -72,7 +72,7 @@ package lsc_pkg;
         state = crc_step(state, 1'b0);
       end
       for (int row = 0; row < 32; row++) begin
-        crc_advance_rows[row][column] = state[row];
+        crc_advance_rows[32*row+column] = state[row];
       end
     end
   endfunction

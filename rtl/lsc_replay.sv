@@ -51,6 +51,7 @@ module lsc_replay
   assign window_word = {core1_pair, core0_pair};
   assign beats = window_word;
 
+  // Hand beats on with registered ready
   assign beat_free = !beat_valid_q || !spare_valid_q;
   assign advance = beat_free && have_pair_q;
   assign push = beat_valid_q && !spare_valid_q;

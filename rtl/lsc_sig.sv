@@ -14,10 +14,10 @@ module lsc_sig
   output logic [31:0]           store_signature_next
 );
 
-  localparam logic [31:0][REG_MESSAGE_BITS-1:0] REG_ROWS = crc_message_rows(REG_MESSAGE_BITS);
-  localparam logic [31:0][REG_MESSAGE_BITS-1:0] STORE_ROWS = crc_message_rows(STORE_MESSAGE_BITS);
-  localparam logic [31:0][31:0] REG_ADVANCE = crc_advance_rows(REG_MESSAGE_BITS);
-  localparam logic [31:0][31:0] STORE_ADVANCE = crc_advance_rows(STORE_MESSAGE_BITS);
+  localparam logic [32*REG_MESSAGE_BITS-1:0] REG_ROWS = crc_message_rows(REG_MESSAGE_BITS);
+  localparam logic [32*REG_MESSAGE_BITS-1:0] STORE_ROWS = crc_message_rows(STORE_MESSAGE_BITS);
+  localparam logic [32*32-1:0] REG_ADVANCE = crc_advance_rows(REG_MESSAGE_BITS);
+  localparam logic [32*32-1:0] STORE_ADVANCE = crc_advance_rows(STORE_MESSAGE_BITS);
   localparam logic [31:0] REG_CONSTANT = crc_display_constant(REG_MESSAGE_BITS);
   localparam logic [31:0] STORE_CONSTANT = crc_display_constant(STORE_MESSAGE_BITS);
 
@@ -56,8 +56,8 @@ module lsc_sig
 
   // Reduce each CRC bit over its message bits
   for (genvar row = 0; row < 32; row++) begin : gen_crc
-    assign reg_crc_next[row] = ^(reg_message & REG_ROWS[row]);
-    assign store_crc_next[row] = ^(store_message & STORE_ROWS[row][STORE_MESSAGE_BITS-1:0]);
+    assign reg_crc_next[row] = ^(reg_message & REG_ROWS[REG_MESSAGE_BITS*row +: REG_MESSAGE_BITS]);
+    assign store_crc_next[row] = ^(store_message & STORE_ROWS[REG_MESSAGE_BITS*row +: STORE_MESSAGE_BITS]);
   end
 
   // Register pair CRCs
@@ -74,8 +74,8 @@ module lsc_sig
   // Advance the displayed signatures past one message and add the pair CRC
   // The registers hold the running value inverted, so they reset to 0.
   for (genvar row = 0; row < 32; row++) begin : gen_fold
-    assign reg_signature_next[row] = ^(reg_signature_q & REG_ADVANCE[row]) ^ reg_crc_q[row] ^ REG_CONSTANT[row];
-    assign store_signature_next[row] = ^(store_signature_q & STORE_ADVANCE[row]) ^ store_crc_q[row] ^ STORE_CONSTANT[row];
+    assign reg_signature_next[row] = ^(reg_signature_q & REG_ADVANCE[32*row +: 32]) ^ reg_crc_q[row] ^ REG_CONSTANT[row];
+    assign store_signature_next[row] = ^(store_signature_q & STORE_ADVANCE[32*row +: 32]) ^ store_crc_q[row] ^ STORE_CONSTANT[row];
   end
 
   // Fold running signatures

@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed three times before and during the RTL work, each time
+by reading it against the requirements and working concrete cases through
+it. The table keeps every fault that held, with its fix and the test or run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The old bound of 191 uncompared pairs let the writes that follow a
+       divergence (edges 5 to 8) overwrite pairs ``F-64`` to ``F-61`` before
+       replay read them.
+     - high
+     - At most 184 uncompared pairs, checked at every write and derived from
+       the final pipeline in the specification (Ring bound).
+     - ``overrun``: bound reached with skew masked, divergence at the bound,
+       window checked pair by pair
+   * - DR-2
+     - Per-bit synchronizers could show ``SKEW_LIMIT`` 0x40 to 0x3F as 0 for
+       a cycle, and a checker reset alone lost the programmed configuration.
+     - high
+     - The whole word crosses by a handshake and loads in one cycle. The
+       copy is not reset by ``rst_core_n`` and is sent again after each
+       release.
+     - ``config``: limit and mask changed across bit boundaries at the
+       limit; ``reset_core``
+   * - DR-3
+     - The plan named CRC-32C, so every signature would differ from a model
+       written to the requirements.
+     - medium
+     - IEEE 802.3 CRC-32, with bit order, initial value and final XOR in the
+       interface document.
+     - Model self-test against 0xCBF43926 and ``zlib``; every run compares
+       logged and read signatures with the model
+   * - DR-4
+     - After the pair number wraps, ``max(0, F-64)`` gives a start of 0 and
+       a window of 11 pairs.
+     - medium
+     - Start computed modulo 2^32, short window taken from a sticky flag.
+     - Formal proof of the window arithmetic near the wrap (``make
+       formal``)
+   * - DR-5
+     - Replay beats from ring 0 had no route to the trace pins at the
+       south-east corner.
+     - medium
+     - Each beat is selected and registered in the spine and runs along the
+       south band to the skid buffer.
+     - First placement run record: beat register to skid buffer timing
+   * - DR-6
+     - Both cores halt on an odd count with a divergent last store, and the
+       held record is never compared.
+     - medium
+     - Idle flush after 16 idle cycles with both packers holding and skew 0.
+     - ``flush``: fault at cycle L+24, latency 8 from L+16
+   * - DR-7
+     - A skew fault at the limit fixed the fault pair before an issued
+       divergent pair was compared, so replay never sent it.
+     - medium
+     - Issued reads finish, and the first that differs becomes the fault
+       pair.
+     - ``skew``: limit crossed in the cycles of a divergent pair
+   * - DR-8
+     - One tie cell per tied SRAM pin, about 3,700 cells, left out of the
+       estimate.
+     - medium
+     - Ties shared up to a fanout of 8 beside each macro's pin groups.
+     - First synthesis and placement run record, cells by class
+   * - R2-1
+     - A checker reset alone cleared the ``clk_core`` configuration copy,
+       so the first pairs after it were judged with reset values.
+     - medium
+     - The copy keeps its value through ``rst_core_n`` and is cleared only
+       through ``presetn``.
+     - ``reset_core``: divergence right after the reset with a masked
+       source
+   * - R2-2
+     - ``presetn`` during a transfer reset the source flops bit by bit, and
+       the ``clk_core`` side could load 0 as ``SKEW_LIMIT``.
+     - medium
+     - Each crossing takes its data from a holding register without reset
+       that changes only while its handshake is idle, in both directions.
+     - ``reset_apb``: ``presetn`` at each cycle of a transfer
+   * - R2-3
+     - The plan let overrun both ignore and obey the enables, so the rings
+       could overwrite uncompared pairs with checking off and the skew
+       saturate.
+     - medium
+     - Overrun ignores the enables and the mask, and always freezes the
+       rings.
+     - ``overrun``: overrun with the enables off
+   * - R2-4
+     - Two signature reads cross the clock boundary at different times and
+       come from different pairs.
+     - low
+     - A read of ``SIG_C0_REG`` copies all four signatures and the pair
+       count in one cycle.
+     - ``apb``: snapshot under traffic checked against the model
+   * - R3-1
+     - ``presetn`` alone reset the ``clk_core`` copy asynchronously while
+       checking ran, so ``SKEW_LIMIT`` 32 to 64 could read 0 near an edge
+       and latch a false fault.
+     - medium
+     - The copy has no asynchronous reset. ``presetn`` is synchronized as
+       data and loads the reset word in one cycle.
+     - ``reset_apb``: ``presetn`` alone under traffic near the limit
+   * - R3-2
+     - The trace port has no framing, and the plan did not say what a
+       checker reset does to a replay.
+     - low
+     - ``rst_core_n`` ends a replay. The receiver frames the window from
+       ``FAULT_PAIR`` and ``STATUS.SHORT``, fixed before the first beat. No
+       port is added, because the port list is fixed.
+     - ``replay``: ``rst_core_n`` during a replay
+   * - R3-3
+     - The signature units need about 4,000 XOR2 each with sharing, so the
+       size estimate of 31,000 placed cells is low by 20 to 40%.
+     - medium
+     - ``LOG_ENTRIES`` and the outline are set from the measured count.
+     - First synthesis and placement run record
+   * - R3-4
+     - ``VDDARRAY!`` covers only the upper part of each macro, and mirrored
+       strips put it the other way up, so a uniform Metal5 pitch can miss
+       it.
+     - low
+     - Metal5 stripes are placed per strip from its orientation, and the
+       grid check covers every supply pin of all 14 macros.
+     - Placement run record, grid check
+   * - R3-5
+     - An atomic memory operation has one ``data`` field, so a divergence
+       in the value it does not carry is not seen.
+     - low
+     - None in the checker. The interface document states the limit, and
+       the core chooses the value.
+     - Not testable at this level

@@ -1,0 +1,18 @@
+# After global placement and repair
+
+# Connect the supply pins of the cells that placement and repair added
+global_connect
+
+# The channel keep-outs only thin out global placement, and the legalizer
+# takes any blockage as hard, so drop them once global placement is done.
+set block [ord::get_db_block]
+set dropped 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr dropped
+  }
+}
+if {$dropped} {
+  utl::info FLW 951 "Dropped $dropped channel keep-outs after global placement"
+}

@@ -1,0 +1,12 @@
+run,variant,stage,setup_wns_ns,setup_tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,placed_cells,note
+r1,r1,global place,-5.32,-38258,-0.58,,,,,,test pins timed on pclk too; crossing bound spent by the input delay
+r1,r1,global place,0.60,0,-0.58,,,,,,same placement timed with test pins on clk_core only
+r1,r1,detailed place,,,,,,,,,legalizer failed on 333 flops in partial channel keep-outs
+r1,r1,detailed place,,,-0.60,6,,495002,54.7,25553,channel keep-outs dropped before legalizing; setup not read (old SDC)
+r2,base,global place,0.59,0,-0.58,,,,,,checks and sign-off early pass
+r2,base,detailed place,0.48,0,-0.58,203,,482572,54.4,24985,vertical overflow in the spine at y 600 to 800 um
+r3,r3,global place,0.47,0,,,,,,,PLACE_DENSITY 0.50 and routability mode off
+r3,r3,detailed place,0.18,0,-0.62,0,,484158,54.4,25119,spine overflow gone; worst path test_mode recovery in the flow only
+r4,base,global place,0.47,0,,,,,,,make ci from clean in 173 s with checks and sign-off early
+r4,base,detailed place,0.18,0,-0.62,0,,484158,54.4,25119,same as r3
+r5,base,clock tree,-0.04,-0.1,0.03,,,,,28335,first untuned tree; misses are scan_en into clock gate enables (flow only); 1489 hold buffers
