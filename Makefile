@@ -3,7 +3,7 @@
 VARIANT ?= base
 THREADS ?= 8
 FLOW_WORK := $(CURDIR)/build/flow
-MIRROR := $(FLOW_WORK)/source
+MIRROR := $(FLOW_WORK)/source/$(VARIANT)
 RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(VARIANT)
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT)
@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIR
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 OPENROAD = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(MIRROR)/$(1)
 
-.PHONY: all sources synth floorplan place dplace cts route final checks early ci report clean
+.PHONY: all sources synth floorplan place dplace cts groute route final checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early formal fourstate report final-report clean
 
 all: dplace report
 
@@ -40,6 +40,10 @@ dplace: place
 cts: dplace
 	$(ORFS) cts
 
+# Global route alone, to judge an experiment
+groute: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
 route: cts
 	$(ORFS) route
 
@@ -53,20 +57,68 @@ checks: sources
 	@! grep -E '(WARNING|ERROR) STA-[0-9]+.*(not found|no valid objects)' $(LOGS)/check_placed.log
 	CHECK_ODB=$(CHECK_ODB) $(call OPENROAD,scripts/check_floorplan.tcl)
 
+# Every sign-off check on the final layout, then the own checks
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS = final-checks
+signoff: final
+	@status=0; \
+	signoff run signoff/lsc.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+final-checks: final
+	$(MAKE) --no-print-directory checks CHECK_ODB=6_final.odb
+
 # Constraints and taps as sign-off reads them, before routing
 early: place
 	signoff run signoff/lsc.toml --early $(RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/early
 
+# Landing checks: function, four-state reset, flow through global placement
+CI_STEPS = function fourstate formal early
 ci:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory early THREADS=$(THREADS) && \
-	echo "ci: synthesis to global placement and checks in $$(( $$(date +%s) - start )) s"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(THREADS); then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/lsc.toml --only lock,design,bench,mutants --out build/ci/function
+
+ci-fourstate:
+	tests/fourstate/run.sh
+
+ci-formal: formal
+
+# Proof of the replay window arithmetic
+formal:
+	TMPDIR=/tmp sby -f tests/formal/replay_window.sby
+
+ci-early: early
+
+# Four-state reset check, of the RTL or of NETLIST
+fourstate:
+	tests/fourstate/run.sh $(NETLIST)
 
 # Cell counts, worst paths and a layout picture of the placed design
 report: dplace
 	REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc $(call OPENROAD,scripts/report_placed.tcl)
 	klayout -zz -rd boxes=$(REPORTS)/placed/boxes.txt -rd congestion=$(REPORTS)/placed/congestion.rpt \
 	  -rd image=$(REPORTS)/placed/placed.png -r scripts/layout_image.py
+
+# Cell counts, worst paths and a picture of the final layout
+final-report: final
+	REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final $(call OPENROAD,scripts/report_placed.tcl)
+	klayout -zz -rd boxes=$(REPORTS)/final/boxes.txt -rd image=$(REPORTS)/final/final.png -r scripts/layout_image.py
 
 clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT) \

@@ -298,8 +298,10 @@ Each ring holds 256 pairs. A pair is uncompared while its read has not been
 issued. A ring may hold at most 184 uncompared pairs, so that the replay
 window survives every write that can happen before a fault stops the writes
 (the specification derives the figure). A pair that is formed while its ring
-already holds 184 uncompared pairs is an overrun. It is not written, and it
-raises ``fault`` at its edge 4 whatever the enables and the mask say, so the
+already holds 184 uncompared pairs is an overrun. The count is the ring's
+write count less the compare pointer, both as they stand before edge 3, so a
+read issued at that same edge does not make room. The pair is not written,
+and it raises ``fault`` at its edge 4 whatever the enables and the mask say, so the
 rings freeze and the skew stays exact. Overrun cannot happen while the skew
 stays within a limit of 255, because 255 records are fewer than 184 pairs.
 
@@ -339,12 +341,14 @@ Fault pair
 The fault pair ``F`` ends the replay window.
 
 - On a mismatch fault, ``F`` is the pair whose comparison raised it.
-- On a skew or overrun fault, the reads that were issued at or before the edge
-  where ``fault`` rose finish their comparison. The first of them whose pair
-  CRCs differ, masked or not, becomes ``F``. If none differs, ``F`` is the
-  last pair issued.
+- On a skew or overrun fault, the reads in flight at the edge T where
+  ``fault`` rises finish their comparison. These are the pairs compared at
+  edge T or later whose read was issued at edge T or earlier, which is at most
+  four pairs. The first of them whose pair CRCs differ, masked or not, becomes
+  ``F``. If none differs, ``F`` is the last pair issued at or before T.
 - If no read was issued since ``rst_core_n`` when ``fault`` rose, there is no
-  fault pair and no window. This is a flag, so a pair number that has wrapped
+  fault pair and no window. ``FPAIR_VALID``, ``FAULT_PAIR``, ``REPLAY_BUSY``
+  and ``REPLAY_DONE`` then stay 0. This is a flag, so a pair number that has wrapped
   to 0 still counts as compared.
 
 ``FAULT_PAIR`` and ``STATUS.FPAIR_VALID`` show ``F`` once it is known, at
@@ -353,10 +357,12 @@ most three cycles after ``fault`` rises.
 Mismatch log
 ------------
 
-The log has ``LOG_ENTRIES`` entries (8 in this build). While ``CTRL.LOG_EN``
+The log has ``LOG_ENTRIES`` entries (10 in this build). While ``CTRL.LOG_EN``
 is 1, each comparison in which either pair CRC differs writes the next free
 entry at edge 7. The log is filled in order and keeps the first divergences.
-A mismatch that finds the log full is dropped, and ``LOG_COUNT.LOST`` is set.
+A mismatch that finds the log full while ``LOG_EN`` is 1 is dropped, and
+``LOG_COUNT.LOST`` is set. With ``LOG_EN`` at 0 nothing is written and
+``LOST`` does not change.
 Entries are cleared only by ``rst_core_n``.
 
 .. list-table:: Log entry
@@ -380,7 +386,8 @@ Entries are cleared only by ``rst_core_n``.
      - Bit 0 ``REG`` (register-write CRCs differ), bit 1 ``STORE`` (store
        CRCs differ), bit 2 ``MASKED`` (no differing source was enabled and
        unmasked, so this entry raised no fault), bit 3 ``AFTER`` (``fault``
-       was already set)
+       was already set before the edge that writes the entry, so a pair
+       compared at the edge where ``fault`` rises has it clear)
    * - +0x1C
      - Reads 0
 
@@ -605,7 +612,9 @@ Resets
      - 3 ``pclk`` cycles (60 ns)
      - Clears the APB slave, the configuration registers and both
        handshakes. The ``clk_core`` configuration copy loads the reset values
-       in one cycle, at most 3 ``clk_core`` cycles after ``presetn`` falls.
+       at the third rising edge of ``clk_core`` after ``presetn`` falls, so a
+       pair compared at the fourth edge or later is judged with them. (In
+       silicon the synchronizer can add one edge.)
        Checking, logging and replay go on with that configuration, which is
        sent again after release.
    * - both
@@ -615,8 +624,10 @@ Resets
 
 The minimum length of ``rst_core_n`` is set by ``pclk``, which must see it
 to abort a read in flight and to send the configuration again. Each reset
-clears its own pipelines and handshakes at once, because every flop takes the
-reset asynchronously.
+clears its own pipelines at once, because their flops take the reset
+asynchronously. The exceptions are the ``clk_core`` half of both handshakes
+and the configuration copy, which follow their requests synchronously, so
+that a reset cannot pulse a load enable while the other clock takes a value.
 
 No port accepts a transfer while the logic behind it is in reset:
 

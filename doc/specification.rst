@@ -324,8 +324,8 @@ Size
      - 2 x 2,500
    * - Compare control
      - 700
-   * - Log, 8 entries
-     - 4,200
+   * - Log, 10 entries
+     - 5,300
    * - Replay and trace
      - 1,300
    * - APB and CDC
@@ -336,5 +336,10 @@ Size
      - about 17,500, about 31,000 as placed
 
 ``LOG_ENTRIES`` in ``lsc_pkg`` is the parameter that moves the size most. It
-may be set from 4 to 10 without any change of throughput, and it is set from
-the cell count of the first synthesis and placement.
+may be set from 4 to 10 without any change of throughput, and it was set from
+the cell count of the first synthesis and placement (run r5). With 8 entries
+the block had 25,119 cells placed and 28,335 after a first clock tree and hold
+repair, of which 1,672 were clock buffers of a tree not yet tuned. An entry
+costs about 550 cells (196 flops, their read multiplexer and clock gate), so
+10 entries give about 29,400 and come nearest the planned 31,000 without
+passing it. ``LOG_ENTRIES`` is therefore 10.

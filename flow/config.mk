@@ -74,14 +74,17 @@ export GPL_TIMING_DRIVEN = 1
 # The placer's congestion estimate counts demand over the SRAMs, where only
 # Metal5 is free, and never settles; global route is the judge instead
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_8
+export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 

@@ -44,8 +44,15 @@ proc stitch_chains {flops count first_chain} {
     set up [lsort -real -increasing -index 2 [lrange [lsort -real -index 1 $column] 0 [expr {$half - 1}]]]
     set down [lsort -real -decreasing -index 2 [lrange [lsort -real -index 1 $column] $half end]]
     set port [expr {$first_chain + $chain}]
-    set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
     set links [concat $up $down]
+
+    # Buffer the scan input beside its pin
+    set in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+    set previous [odb::dbNet_create $block "scan_in_net_$port"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_in_buffer_$port"]
+    connect_pin $buffer A $in_net
+    connect_pin $buffer X $previous
+    place_beside_port $buffer "scan_in\[$port\]"
 
     # End no chain on the first stage of a synchronizer
     if {[string match *meta* [[lindex $links end 0] getName]] && [llength $links] > 1} {
@@ -70,7 +77,16 @@ proc stitch_chains {flops count first_chain} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "scan_out_buffer_$port"]
     connect_pin $buffer A $previous
     connect_pin $buffer X $out_net
+    place_beside_port $buffer "scan_out\[$port\]"
   }
+}
+
+# Put a port buffer inside the core next to its pin, for the legalizer to finish
+proc place_beside_port {inst port} {
+  set block [ord::get_db_block]
+  set pin [[[$block findBTerm $port] getBBox] xMin]
+  $inst setLocation $pin [[$block getCoreArea] yMin]
+  $inst setPlacementStatus PLACED
 }
 
 # Seven chains on clk_core and one on pclk, by place

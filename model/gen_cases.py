@@ -122,7 +122,7 @@ def config_timelines(case):
             if kind == EVENT_PRESET:
                 # presetn clears the clk_core copy at once
                 config = model.Config()
-                timeline.append((cycle + delay % 3, config))
+                timeline.append((cycle, config))
                 continue
             config = config.copy()
             if offset == 0x000:
@@ -593,6 +593,44 @@ def preset_release():
     assert result.cause == model.CAUSE_REG and result.fault_pair == 198
 
 
+def random_case(name, seed):
+    """Random groupings, drift, configuration and divergences."""
+    attempt = 0
+    while True:
+        case = Case(name, seed * 100 + attempt)
+        rng = case.random
+        limit = rng.choice([16, 64, 100, 255])
+        mask = rng.randrange(8)
+        case.config = model.Config(log_en=int(rng.random() < 0.8), limit=limit, mask=mask)
+        case.ready = rng.choice([READY_ALWAYS, READY_RANDOM, READY_HOLD])
+        band = 200 if mask & 4 else min(limit, 120)
+        records = 2 * rng.randrange(150, 400) + rng.randrange(2)
+        swing = rng.randrange(band // 2, band + 1)
+        drift(case, records, lambda t: swing if (t // 90) % 2 else -swing, band=band)
+        for _ in range(rng.randrange(0, 12)):
+            case.diverge(rng.randrange(records), rng.choice(["reg", "store", "both"]))
+        if rng.random() < 0.3:
+            lead(case, rng.randrange(2), limit + 2)
+        case.idle(40)
+        try:
+            return emit(case)
+        except AssertionError as problem:
+            print("  %s attempt %d rejected: %s" % (name, attempt, problem))
+            attempt += 1
+
+
+def preset_assert():
+    case = Case("preset_now", 20)
+    case.config = model.Config(mask=1)
+    steady(case, 400)
+    # divergence compared at the first edge after presetn falls
+    case.preset(150, 400)
+    case.diverge(2 * (151 - 7) + 1, "reg")
+    case.idle(30)
+    result = emit(case)
+    assert result.cause == model.CAUSE_REG and result.fault_pair == 144
+
+
 def quick():
     case = Case("quick", 15)
     drift(case, 44, lambda t: 2, band=4)
@@ -644,9 +682,12 @@ def main():
     mismatch("rp_short", 41, "store", 20, ready=READY_RANDOM)
     no_window()
     odd_halt("dr6_store", 42, "store")
+    for number in range(10):
+        random_case("random%d" % number, 50 + number)
     flush_skew()
     preset_config()
     preset_release()
+    preset_assert()
     quick()
     snapshot()
     total = 0

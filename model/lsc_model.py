@@ -287,6 +287,8 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                 pairs[core] += 1
                 formed[core].append(pair)
                 formed_edge[core][number] = edge
+                # The specification leaves open whether a read issued at the
+                # forming edge frees a place, so both readings can be run.
                 reads = old_pointer if variant == "formed" else pointer
                 is_overrun = number - reads >= RING_BOUND
                 if is_overrun:

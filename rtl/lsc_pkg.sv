@@ -2,7 +2,7 @@
 package lsc_pkg;
 
   // Log size
-  localparam int LOG_ENTRIES = 8;
+  localparam int LOG_ENTRIES = 10;
 
   // Record layout
   localparam int RECORD_WIDTH = 112;

@@ -80,6 +80,73 @@ foreach net {VDD VSS} {
   }
 }
 
+# Check that Metal5 vias land on every Metal4 supply column of every SRAM.
+# VDDARRAY! and part of VDD! cover only a band of the macro's height, and
+# mirrored strips turn the bands over.
+puts "check_placed: SRAM supply columns"
+set via_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "Metal4"} {
+        dict lappend via_boxes $net [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+set columns 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set flip_x [expr {[$inst getOrient] in {MY R180}}]
+  set flip_y [expr {[$inst getOrient] in {MX R180}}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [[$iterm getNet] getName]
+    set near {}
+    foreach via [dict get $via_boxes $net] {
+      lassign $via left bottom right top
+      if {$left < [$box xMax] && [$box xMin] < $right && $bottom < [$box yMax] && [$box yMin] < $top} {
+        lappend near $via
+      }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "Metal4"} {
+          continue
+        }
+        set x_min [expr {[$box xMin] + ($flip_x ? $width - [$shape xMax] : [$shape xMin])}]
+        set x_max [expr {[$box xMin] + ($flip_x ? $width - [$shape xMin] : [$shape xMax])}]
+        set y_min [expr {[$box yMin] + ($flip_y ? $height - [$shape yMax] : [$shape yMin])}]
+        set y_max [expr {[$box yMin] + ($flip_y ? $height - [$shape yMin] : [$shape yMax])}]
+        incr columns
+        set joined 0
+        foreach via $near {
+          lassign $via left bottom right top
+          if {$left < $x_max && $x_min < $right && $bottom < $y_max && $y_min < $top} {
+            set joined 1
+            break
+          }
+        }
+        if {!$joined} {
+          fail "[$inst getName] [[$iterm getMTerm] getName] column at x [um $x_min] has no via to Metal5"
+        }
+      }
+    }
+  }
+}
+puts "check_placed: $columns SRAM supply columns"
+
 if {$::failures} {
   puts "check_placed: $::failures failures in $::env(CHECK_ODB)"
   exit 1

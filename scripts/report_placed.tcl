@@ -3,9 +3,24 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
 set block [ord::get_db_block]
-set out $::env(REPORTS_DIR)/placed
+set stage placed
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+set out $::env(REPORTS_DIR)/$stage
 file mkdir $out
-estimate_parasitics -placement
+
+# Time a routed design from its extracted parasitics, the same at both corners
+set_propagated_clock [all_clocks]
+if {$stage eq "placed"} {
+  estimate_parasitics -placement
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$stage.spef
+  }
+}
 
 # Class of a cell, from its master and name
 proc cell_class {inst} {
@@ -17,8 +32,14 @@ proc cell_class {inst} {
   if {[$master isFiller] || [string match *fill* $name] || [string match *decap* $name]} {
     return fill
   }
+  if {[string match sg13g2_antenna* $name]} {
+    return antenna
+  }
   if {[string match sg13g2_*df* $name]} {
     return flop
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock)} [$inst getName]]} {
+    return clock_buffer
   }
   if {[string match sg13g2_*lgcp* $name]} {
     return clock_gate
@@ -30,9 +51,6 @@ proc cell_class {inst} {
     if {[regexp {^_[0-9]+_$} [$inst getName]]} {
       return synthesis_buffer
     }
-    if {[regexp {^(clkbuf|clkload)} [$inst getName]]} {
-      return clock_buffer
-    }
     if {[regexp {^hold[0-9]} [$inst getName]]} {
       return hold_buffer
     }
@@ -42,7 +60,7 @@ proc cell_class {inst} {
 }
 
 # Count cells and area by class
-set classes {macro flop clock_gate tie synthesis_buffer repair_buffer clock_buffer hold_buffer logic fill}
+set classes {macro flop clock_gate tie synthesis_buffer repair_buffer clock_buffer hold_buffer logic antenna fill}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
@@ -97,7 +115,10 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $out/timing
 report_checks -path_delay min -group_path_count 5 -format end >> $out/timing.txt
 puts [exec head -4 $out/timing.txt]
 
-# Global route for the congestion figures
+# Global route for the congestion figures, before routing
+if {$stage ne "placed"} {
+  exit
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out/congestion.rpt -verbose

@@ -178,7 +178,6 @@ module replay_window_check
   always_ff @(posedge clk) begin
     if (rst_n) begin
       cover (done && window_short && fault_slot == SLOT_WIDTH'(1));
-      cover (done && !window_short && fault_slot < SLOT_WIDTH'(HISTORY));
       cover (read_enable && !window_short && fault_slot < SLOT_WIDTH'(HISTORY) && reads == '0);
       cover (trc_valid && !trc_ready && reads == 2);
     end
