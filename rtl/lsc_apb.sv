@@ -76,6 +76,7 @@ module lsc_apb #(
   logic read_abort;
   logic [9:0] read_address;
   logic [31:0] read_data;
+  logic read_valid;
 
   logic [9:0] word_address;
   logic access;
@@ -271,12 +272,12 @@ module lsc_apb #(
     end else begin
       apb_pready <= respond;
       if (respond) begin
-        apb_pslverr <= error | read_abort;
+        apb_pslverr <= error | read_abort | (read_done & ~read_valid);
         apb_prdata <= 32'd0;
         if (local_read) begin
           apb_prdata <= local_data;
         end
-        if (read_done) begin
+        if (read_done && read_valid) begin
           apb_prdata <= read_data;
         end
       end
@@ -302,6 +303,7 @@ module lsc_apb #(
     .read_address   (read_address),
     .read_ack       (read_ack_core),
     .read_data      (read_data),
+    .read_valid     (read_valid),
     .status         (status),
     .fault_pair     (fault_pair),
     .skew           (skew),

@@ -20,6 +20,7 @@ module lsc_cdc #(
   input  logic [9:0] read_address,
   output logic read_ack,
   output logic [31:0] read_data,
+  output logic read_valid,
 
   input  logic [9:0] status,
   input  logic [31:0] fault_pair,
@@ -48,6 +49,8 @@ module lsc_cdc #(
   logic cfg_load;
   logic read_req_core;
   logic read_sample;
+  logic read_sampled;
+  logic sample_running;
   logic [31:0] snapshot_c0_store;
   logic [31:0] snapshot_c1_reg;
   logic [31:0] snapshot_c1_store;
@@ -111,11 +114,17 @@ module lsc_cdc #(
     .q     (read_req_core)
   );
 
+  // Acknowledge one cycle after the sample
   always_ff @(posedge clk_core) begin
-    read_ack <= read_req_core;
+    read_sampled <= read_sample;
+    if (!read_req_core) begin
+      read_ack <= 1'b0;
+    end else if (read_sampled) begin
+      read_ack <= 1'b1;
+    end
   end
 
-  assign read_sample = read_req_core & ~read_ack;
+  assign read_sample = read_req_core & ~read_ack & ~read_sampled;
 
   // Take the signature snapshot
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -164,6 +173,20 @@ module lsc_cdc #(
   always_ff @(posedge clk_core) begin
     if (read_sample) begin
       read_data <= selected;
+    end
+  end
+
+  // Mark a sample taken near a checker reset as invalid
+  // The domain must be running at the sample and one cycle later, so a
+  // value that rst_core_n may have cleared, even in part, is answered with
+  // pslverr. Neither flop has a reset, so that a reset cannot change them
+  // while pclk takes them.
+  always_ff @(posedge clk_core) begin
+    if (read_sample) begin
+      sample_running <= core_running;
+    end
+    if (read_sampled) begin
+      read_valid <= sample_running & core_running;
     end
   end
 
