@@ -640,9 +640,10 @@ No port accepts a transfer while the logic behind it is in reset:
   ``pclk`` cycle after ``presetn`` rises completes normally.
 - An access to a ``clk_core`` register while ``CFG_STATUS.CORE_RESET`` is 1
   completes with ``apb_pslverr``. A read in flight when ``rst_core_n`` is
-  asserted completes either with ``apb_pslverr`` or, if its value was already
-  sampled, with that value. The order of the two events decides, and both
-  outcomes are correct.
+  asserted completes either with ``apb_pslverr`` or, if its value was sampled
+  while the ``clk_core`` domain ran and the domain still ran one cycle later,
+  with that value. A value sampled in reset is never returned. The order of
+  the events decides, and both outcomes are correct.
 - Writes to the configuration registers complete normally during
   ``rst_core_n``, and take effect when the ``clk_core`` domain leaves reset.
 

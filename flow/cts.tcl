@@ -64,6 +64,42 @@ proc split_clock_net {net} {
   }
 }
 
+# The tree builder leaves a few flops on trunk nets among leaf buffers, at
+# the end of long wires with slow edges. Give those flops a leaf of their own.
+set stray 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master eq "sg13g2_sdfrbpq_1"} {
+      lappend flops $iterm
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0 || [llength $flops] == 0} {
+    continue
+  }
+  set leaf_net [new_clock_net "[$net getName]_stray"]
+  set leaf [new_buffer [[$driver getInst] getMaster] "[[$driver getInst] getName]_stray" [centre_of $flops]]
+  connect_pin $leaf A $net
+  connect_pin $leaf X $leaf_net
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr stray [llength $flops]
+}
+utl::info FLW 985 "Moved $stray flops off trunk nets onto leaves of their own"
+
 # Split leaves in the south-east corner to the ECO's fanout
 set eco_corner 0.333
 set eco_leaf 6

@@ -2,6 +2,17 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Raise the wire capacitance to what extraction gives on this block at the
+# slow corner's maximum RC (nominal times 1.12). The platform's figure for
+# Metal5 is less than half of it, which hid the long east-west wires over the
+# SRAMs from repair.
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.54E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.99E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.91E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.17E-04
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.0E-04
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance 2.0E-04
+
 # Reapply the derates and the fanout limit, which write_sdc leaves out
 set sdc_file [open $::env(LSC_SDC)]
 foreach line [split [read $sdc_file] "\n"] {

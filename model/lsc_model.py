@@ -10,7 +10,7 @@ RING_PAIRS = 256
 RING_BOUND = 184
 SKEW_MAX = 1023
 IDLE_FLUSH = 16
-LOG_ENTRIES = 8
+LOG_ENTRIES = 10
 WINDOW = 65
 BEATS_PER_PAIR = 7
 
@@ -138,7 +138,7 @@ def saturate(value):
     return max(-SKEW_MAX, min(SKEW_MAX, value))
 
 
-def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
+def simulate(valids, streams, configs, cycles, drain=420):
     """Run the checker edge by edge.
 
     valids[c][m] is the valid pattern of core c in cycle m, streams[c] the
@@ -187,7 +187,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
     last_valid = None
     flushes = []
     reads_at_fault = None
-    unclear = []
     total_edges = cycles + drain
 
     for edge in range(1, total_edges + 1):
@@ -237,8 +236,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                     flags |= FLAG_MASKED
                 if old_fault:
                     flags |= FLAG_AFTER
-                if not config.log_en and len(log) >= LOG_ENTRIES:
-                    unclear.append("mismatch with the log full and logging off")
                 if config.log_en:
                     if len(log) < LOG_ENTRIES:
                         log.append({"pair": number, "sigs": shown, "cycle": (edge - 1) & MASK32, "flags": flags, "edge": edge})
@@ -246,7 +243,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                         lost = True
 
         # Issue the read at the compare pointer
-        old_pointer = pointer
         ready = all(write_edge[core].get(pointer, total_edges + 1) <= edge - 1 for core in range(2))
         if ready:
             data = [ring[core][pointer % RING_PAIRS] for core in range(2)]
@@ -287,10 +283,8 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                 pairs[core] += 1
                 formed[core].append(pair)
                 formed_edge[core][number] = edge
-                # The specification leaves open whether a read issued at the
-                # forming edge frees a place, so both readings can be run.
-                reads = old_pointer if variant == "formed" else pointer
-                is_overrun = number - reads >= RING_BOUND
+                # The count stands before edge 3, after this edge's read
+                is_overrun = number - pointer >= RING_BOUND
                 if is_overrun:
                     new_overrun = True
                     overruns.append((core, number, edge))
@@ -342,7 +336,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
     result.fault_pair = None
     result.window = []
     result.short = False
-    result.ambiguous = unclear
 
     # Find the fault pair
     if fault_edge is not None:
@@ -355,9 +348,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
                 result.fault_pair = differing[0]
             else:
                 result.fault_pair = reads_at_fault - 1
-            near = [n for n, e in compare_edge.items() if fault_edge - 4 <= e <= fault_edge - 1 and differs[n]]
-            if near:
-                result.ambiguous.append("differing pair compared just before a skew or overrun fault")
 
     # Build the replay window
     result.beats = []
@@ -375,12 +365,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
             result.window.append(number)
             result.beats.extend(pair_beats(data[0], data[1]))
 
-    # Leave open the AFTER bit of an entry compared at the fault edge
-    for entry in log:
-        entry["flag_mask"] = 0xF
-        if fault_edge is not None and entry["edge"] == fault_edge:
-            entry["flag_mask"] = 0xF & ~FLAG_AFTER
-
     # Status after the replay
     status = 0
     if fault_edge is not None:
@@ -392,9 +376,6 @@ def simulate(valids, streams, configs, cycles, variant="formed", drain=420):
         else:
             status |= STATUS_NO_WINDOW
     result.status = status
-    result.status_mask = 0x3FF
-    if fault_edge is not None and result.fault_pair is None:
-        result.status_mask &= ~STATUS_REPLAY_DONE
 
     # Fault latency from the trailing record
     result.latency = None

@@ -10,3 +10,7 @@ r3,r3,detailed place,0.18,0,-0.62,0,,484158,54.4,25119,spine overflow gone; wors
 r4,base,global place,0.47,0,,,,,,,make ci from clean in 173 s with checks and sign-off early
 r4,base,detailed place,0.18,0,-0.62,0,,484158,54.4,25119,same as r3
 r5,base,clock tree,-0.04,-0.1,0.03,,,,,28335,first untuned tree; misses are scan_en into clock gate enables (flow only); 1489 hold buffers
+r6,t1,clock tree,0.00,,0.09,,,,,,own SRAM branch 0.84 ns early; 1131 clock buffers; 1222 hold buffers at a 0.1 ns margin
+r6,t1,global route,,,,35,,,,,adjustments 0.65/0.5/0.15 overflow at the channel mouths; route stopped
+r6,t3,clock tree,0.00,,0.09,,,,,,tree buffer distance 200 um; SRAM branch 0.85 ns early; 1182 hold buffers
+r6,t3,global route,-0.86,-3.02,,0,,541540,56.0,,adjustments 0.5/0.3/0.15; worst path a long xnor2_1 wire into u_sig1.reg_crc

@@ -117,6 +117,12 @@ if {$spef ne ""} {
   puts "$tag extracting parasitics at nominal RC, since $spef_folder has no $corner SPEF"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+  # The timer sees the extracted networks only once they are read back from a SPEF
+  set extracted build/checks/clock_tree/${corner}_$mode.spef
+  file mkdir [file dirname $extracted]
+  write_spef $extracted
+  read_spef $extracted
 } else {
   puts "$tag estimating parasitics from placement, since the database is not routed"
   estimate_parasitics -placement

@@ -150,6 +150,60 @@ foreach inst [$block getInsts] {
 }
 puts "check_floorplan: $flops scan flops"
 
+# Scan chains, once stitched: follow each from scan_in through buffers to scan_out
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq "sg13g2_sdfrbpq_1" && $pin eq "SCD"} {
+        lappend found $inst
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && [$iterm isInputSignal]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+set in_net [[$block findBTerm "scan_in\[0\]"] getNet]
+if {[llength [scan_loads $in_net]]} {
+  set linked 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set loads [scan_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set length 0
+    set last ""
+    while {[llength $loads] == 1 && [string match "scan_out*" [lindex $loads 0]] == 0} {
+      set last [lindex $loads 0]
+      if {[info exists seen($last)]} {
+        fail "chain $chain runs into a loop at [$last getName]"
+        break
+      }
+      set seen($last) $chain
+      incr length
+      set loads [scan_loads [[$last findITerm Q] getNet]]
+    }
+    if {[llength $loads] != 1 || [lindex $loads 0] ne "scan_out\[$chain\]"} {
+      fail "chain $chain ends on [llength $loads] loads after $length flops: [lrange $loads 0 3]"
+    } elseif {$last ne "" && [string match *meta* [$last getName]]} {
+      fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    puts "check_floorplan: chain $chain has $length flops"
+    incr linked $length
+  }
+  if {$linked != $flops} {
+    fail "chains hold $linked of $flops flops"
+  }
+}
+
 if {$::failures} {
   puts "check_floorplan: $::failures failures in $::env(CHECK_ODB)"
   exit 1

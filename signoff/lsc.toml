@@ -187,6 +187,7 @@ sources.VDD = [
   ["TopMetal1", 2152.68, 1125.00],
   ["TopMetal1", 2152.68, 1275.00],
   ["TopMetal1", 2152.68, 1425.00],
+  ["TopMetal1", 2152.68, 1575.00],
   ["TopMetal1", 2077.08, 75.00],
   ["TopMetal1", 2077.08, 225.00],
   ["TopMetal1", 2077.08, 375.00],
@@ -197,6 +198,7 @@ sources.VDD = [
   ["TopMetal1", 2077.08, 1125.00],
   ["TopMetal1", 2077.08, 1275.00],
   ["TopMetal1", 2077.08, 1425.00],
+  ["TopMetal1", 2077.08, 1575.00],
   ["TopMetal1", 2001.48, 75.00],
   ["TopMetal1", 2001.48, 225.00],
   ["TopMetal1", 2001.48, 375.00],
@@ -207,6 +209,7 @@ sources.VDD = [
   ["TopMetal1", 2001.48, 1125.00],
   ["TopMetal1", 2001.48, 1275.00],
   ["TopMetal1", 2001.48, 1425.00],
+  ["TopMetal1", 2001.48, 1575.00],
   ["TopMetal1", 1925.88, 75.00],
   ["TopMetal1", 1925.88, 225.00],
   ["TopMetal1", 1925.88, 375.00],
@@ -217,6 +220,7 @@ sources.VDD = [
   ["TopMetal1", 1925.88, 1125.00],
   ["TopMetal1", 1925.88, 1275.00],
   ["TopMetal1", 1925.88, 1425.00],
+  ["TopMetal1", 1925.88, 1575.00],
   ["TopMetal1", 1850.28, 75.00],
   ["TopMetal1", 1850.28, 225.00],
   ["TopMetal1", 1850.28, 375.00],
@@ -227,6 +231,7 @@ sources.VDD = [
   ["TopMetal1", 1850.28, 1125.00],
   ["TopMetal1", 1850.28, 1275.00],
   ["TopMetal1", 1850.28, 1425.00],
+  ["TopMetal1", 1850.28, 1575.00],
   ["TopMetal1", 1774.68, 75.00],
   ["TopMetal1", 1774.68, 225.00],
   ["TopMetal1", 1774.68, 375.00],
@@ -237,6 +242,7 @@ sources.VDD = [
   ["TopMetal1", 1774.68, 1125.00],
   ["TopMetal1", 1774.68, 1275.00],
   ["TopMetal1", 1774.68, 1425.00],
+  ["TopMetal1", 1774.68, 1575.00],
   ["TopMetal1", 1699.08, 75.00],
   ["TopMetal1", 1699.08, 225.00],
   ["TopMetal1", 1699.08, 375.00],
@@ -247,6 +253,7 @@ sources.VDD = [
   ["TopMetal1", 1699.08, 1125.00],
   ["TopMetal1", 1699.08, 1275.00],
   ["TopMetal1", 1699.08, 1425.00],
+  ["TopMetal1", 1699.08, 1575.00],
   ["TopMetal1", 1623.48, 75.00],
   ["TopMetal1", 1623.48, 225.00],
   ["TopMetal1", 1623.48, 375.00],
@@ -257,6 +264,7 @@ sources.VDD = [
   ["TopMetal1", 1623.48, 1125.00],
   ["TopMetal1", 1623.48, 1275.00],
   ["TopMetal1", 1623.48, 1425.00],
+  ["TopMetal1", 1623.48, 1575.00],
   ["TopMetal1", 1547.88, 75.00],
   ["TopMetal1", 1547.88, 225.00],
   ["TopMetal1", 1547.88, 375.00],
@@ -267,6 +275,7 @@ sources.VDD = [
   ["TopMetal1", 1547.88, 1125.00],
   ["TopMetal1", 1547.88, 1275.00],
   ["TopMetal1", 1547.88, 1425.00],
+  ["TopMetal1", 1547.88, 1575.00],
   ["TopMetal1", 1472.28, 75.00],
   ["TopMetal1", 1472.28, 225.00],
   ["TopMetal1", 1472.28, 375.00],
@@ -277,6 +286,7 @@ sources.VDD = [
   ["TopMetal1", 1472.28, 1125.00],
   ["TopMetal1", 1472.28, 1275.00],
   ["TopMetal1", 1472.28, 1425.00],
+  ["TopMetal1", 1472.28, 1575.00],
   ["TopMetal1", 1396.68, 75.00],
   ["TopMetal1", 1396.68, 225.00],
   ["TopMetal1", 1396.68, 375.00],
@@ -287,6 +297,7 @@ sources.VDD = [
   ["TopMetal1", 1396.68, 1125.00],
   ["TopMetal1", 1396.68, 1275.00],
   ["TopMetal1", 1396.68, 1425.00],
+  ["TopMetal1", 1396.68, 1575.00],
   ["TopMetal1", 1321.08, 75.00],
   ["TopMetal1", 1321.08, 225.00],
   ["TopMetal1", 1321.08, 375.00],
@@ -297,6 +308,7 @@ sources.VDD = [
   ["TopMetal1", 1321.08, 1125.00],
   ["TopMetal1", 1321.08, 1275.00],
   ["TopMetal1", 1321.08, 1425.00],
+  ["TopMetal1", 1321.08, 1575.00],
   ["TopMetal1", 1245.48, 75.00],
   ["TopMetal1", 1245.48, 225.00],
   ["TopMetal1", 1245.48, 375.00],
@@ -307,6 +319,7 @@ sources.VDD = [
   ["TopMetal1", 1245.48, 1125.00],
   ["TopMetal1", 1245.48, 1275.00],
   ["TopMetal1", 1245.48, 1425.00],
+  ["TopMetal1", 1245.48, 1575.00],
   ["TopMetal1", 1169.88, 75.00],
   ["TopMetal1", 1169.88, 225.00],
   ["TopMetal1", 1169.88, 375.00],
@@ -317,6 +330,7 @@ sources.VDD = [
   ["TopMetal1", 1169.88, 1125.00],
   ["TopMetal1", 1169.88, 1275.00],
   ["TopMetal1", 1169.88, 1425.00],
+  ["TopMetal1", 1169.88, 1575.00],
   ["TopMetal1", 1094.28, 75.00],
   ["TopMetal1", 1094.28, 225.00],
   ["TopMetal1", 1094.28, 375.00],
@@ -327,6 +341,7 @@ sources.VDD = [
   ["TopMetal1", 1094.28, 1125.00],
   ["TopMetal1", 1094.28, 1275.00],
   ["TopMetal1", 1094.28, 1425.00],
+  ["TopMetal1", 1094.28, 1575.00],
   ["TopMetal1", 1018.68, 75.00],
   ["TopMetal1", 1018.68, 225.00],
   ["TopMetal1", 1018.68, 375.00],
@@ -337,6 +352,7 @@ sources.VDD = [
   ["TopMetal1", 1018.68, 1125.00],
   ["TopMetal1", 1018.68, 1275.00],
   ["TopMetal1", 1018.68, 1425.00],
+  ["TopMetal1", 1018.68, 1575.00],
   ["TopMetal1", 943.08, 75.00],
   ["TopMetal1", 943.08, 225.00],
   ["TopMetal1", 943.08, 375.00],
@@ -347,6 +363,7 @@ sources.VDD = [
   ["TopMetal1", 943.08, 1125.00],
   ["TopMetal1", 943.08, 1275.00],
   ["TopMetal1", 943.08, 1425.00],
+  ["TopMetal1", 943.08, 1575.00],
   ["TopMetal1", 867.48, 75.00],
   ["TopMetal1", 867.48, 225.00],
   ["TopMetal1", 867.48, 375.00],
@@ -357,6 +374,7 @@ sources.VDD = [
   ["TopMetal1", 867.48, 1125.00],
   ["TopMetal1", 867.48, 1275.00],
   ["TopMetal1", 867.48, 1425.00],
+  ["TopMetal1", 867.48, 1575.00],
   ["TopMetal1", 791.88, 75.00],
   ["TopMetal1", 791.88, 225.00],
   ["TopMetal1", 791.88, 375.00],
@@ -367,6 +385,7 @@ sources.VDD = [
   ["TopMetal1", 791.88, 1125.00],
   ["TopMetal1", 791.88, 1275.00],
   ["TopMetal1", 791.88, 1425.00],
+  ["TopMetal1", 791.88, 1575.00],
   ["TopMetal1", 716.28, 75.00],
   ["TopMetal1", 716.28, 225.00],
   ["TopMetal1", 716.28, 375.00],
@@ -377,6 +396,7 @@ sources.VDD = [
   ["TopMetal1", 716.28, 1125.00],
   ["TopMetal1", 716.28, 1275.00],
   ["TopMetal1", 716.28, 1425.00],
+  ["TopMetal1", 716.28, 1575.00],
   ["TopMetal1", 640.68, 75.00],
   ["TopMetal1", 640.68, 225.00],
   ["TopMetal1", 640.68, 375.00],
@@ -387,6 +407,7 @@ sources.VDD = [
   ["TopMetal1", 640.68, 1125.00],
   ["TopMetal1", 640.68, 1275.00],
   ["TopMetal1", 640.68, 1425.00],
+  ["TopMetal1", 640.68, 1575.00],
   ["TopMetal1", 565.08, 75.00],
   ["TopMetal1", 565.08, 225.00],
   ["TopMetal1", 565.08, 375.00],
@@ -397,6 +418,7 @@ sources.VDD = [
   ["TopMetal1", 565.08, 1125.00],
   ["TopMetal1", 565.08, 1275.00],
   ["TopMetal1", 565.08, 1425.00],
+  ["TopMetal1", 565.08, 1575.00],
   ["TopMetal1", 489.48, 75.00],
   ["TopMetal1", 489.48, 225.00],
   ["TopMetal1", 489.48, 375.00],
@@ -407,6 +429,7 @@ sources.VDD = [
   ["TopMetal1", 489.48, 1125.00],
   ["TopMetal1", 489.48, 1275.00],
   ["TopMetal1", 489.48, 1425.00],
+  ["TopMetal1", 489.48, 1575.00],
   ["TopMetal1", 413.88, 75.00],
   ["TopMetal1", 413.88, 225.00],
   ["TopMetal1", 413.88, 375.00],
@@ -417,6 +440,7 @@ sources.VDD = [
   ["TopMetal1", 413.88, 1125.00],
   ["TopMetal1", 413.88, 1275.00],
   ["TopMetal1", 413.88, 1425.00],
+  ["TopMetal1", 413.88, 1575.00],
   ["TopMetal1", 338.28, 75.00],
   ["TopMetal1", 338.28, 225.00],
   ["TopMetal1", 338.28, 375.00],
@@ -427,6 +451,7 @@ sources.VDD = [
   ["TopMetal1", 338.28, 1125.00],
   ["TopMetal1", 338.28, 1275.00],
   ["TopMetal1", 338.28, 1425.00],
+  ["TopMetal1", 338.28, 1575.00],
   ["TopMetal1", 262.68, 75.00],
   ["TopMetal1", 262.68, 225.00],
   ["TopMetal1", 262.68, 375.00],
@@ -437,6 +462,7 @@ sources.VDD = [
   ["TopMetal1", 262.68, 1125.00],
   ["TopMetal1", 262.68, 1275.00],
   ["TopMetal1", 262.68, 1425.00],
+  ["TopMetal1", 262.68, 1575.00],
   ["TopMetal1", 187.08, 75.00],
   ["TopMetal1", 187.08, 225.00],
   ["TopMetal1", 187.08, 375.00],
@@ -447,6 +473,7 @@ sources.VDD = [
   ["TopMetal1", 187.08, 1125.00],
   ["TopMetal1", 187.08, 1275.00],
   ["TopMetal1", 187.08, 1425.00],
+  ["TopMetal1", 187.08, 1575.00],
   ["TopMetal1", 111.48, 75.00],
   ["TopMetal1", 111.48, 225.00],
   ["TopMetal1", 111.48, 375.00],
@@ -457,6 +484,7 @@ sources.VDD = [
   ["TopMetal1", 111.48, 1125.00],
   ["TopMetal1", 111.48, 1275.00],
   ["TopMetal1", 111.48, 1425.00],
+  ["TopMetal1", 111.48, 1575.00],
   ["TopMetal1", 35.88, 75.00],
   ["TopMetal1", 35.88, 225.00],
   ["TopMetal1", 35.88, 375.00],
@@ -467,6 +495,7 @@ sources.VDD = [
   ["TopMetal1", 35.88, 1125.00],
   ["TopMetal1", 35.88, 1275.00],
   ["TopMetal1", 35.88, 1425.00],
+  ["TopMetal1", 35.88, 1575.00],
 ]
 sources.VSS = [
   ["TopMetal1", 2140.48, 150.00],
