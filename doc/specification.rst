@@ -284,7 +284,12 @@ The grid has Metal1 rails, Metal5 stripes running east-west and TopMetal1
 stripes running north-south, with the block's supply pins on TopMetal1.
 Nothing is drawn on TopMetal2, which belongs to the top. Each strip gets
 Metal5 stripes across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``).
+``VSS!``). ``VDDARRAY!`` covers only part of a macro's height, and the
+mirrored strips have it the other way up, so the stripes are placed for each
+strip from its orientation, and the flow checks that every supply pin of all
+14 macros is joined. Over the standard cells the Metal1 rails join the
+TopMetal1 stripes through via stacks. Metal5 runs parallel to the rails there
+and is not used for the grid.
 
 Static IR drop is judged with feed points where the top's TopMetal2 straps
 cross the block's TopMetal1 stripes. The top's straps are taken to run

@@ -336,10 +336,12 @@ foreach clock [all_clocks] {
   }
   set over 0
   set worst_sink_slew 0.0
+  set worst_sink ""
   foreach pin $sinks {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew] && $slew > $worst_sink_slew} {
       set worst_sink_slew $slew
+      set worst_sink [get_full_name $pin]
     }
   }
   foreach pin $tree_pins {
@@ -363,8 +365,8 @@ foreach clock [all_clocks] {
     fail "$clock_name slew over the limit at [expr {$over - 5}] more pins"
   }
   set limit_text [expr {$limit eq "" ? "no set_max_transition -clock_path in the constraints" : "limit $limit ns"}]
-  puts [format "%s %s tree pins %d, worst slew %.3f ns at %s, %.3f ns at a register clock pin, %s" \
-    $tag $clock_name [llength $tree_pins] $worst_slew $worst_pin $worst_sink_slew $limit_text]
+  puts [format "%s %s tree pins %d, worst slew %.3f ns at %s, at a register or SRAM clock pin %.3f ns at %s, %s" \
+    $tag $clock_name [llength $tree_pins] $worst_slew $worst_pin $worst_sink_slew $worst_sink $limit_text]
 
   # Sinks per leaf driver, fewer in the south-east corner, where the driver or the centre of its sinks lies
   set sizes {}
