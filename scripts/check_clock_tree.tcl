@@ -100,15 +100,18 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc_path
 set_propagated_clock [all_clocks]
 
-# Parasitics: sign-off's SPEF of the corner, else extraction of a routed database, else an estimate
+# Parasitics: for a routed database sign-off's SPEF of the corner, else an own extraction; else an estimate
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set spef [lindex [glob -nocomplain $spef_folder/${corner}*.spef] 0]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
     break
   }
+}
+set spef ""
+if {$routed} {
+  set spef [lindex [glob -nocomplain $spef_folder/${corner}*.spef] 0]
 }
 if {$spef ne ""} {
   puts "$tag reading parasitics from $spef"
@@ -124,7 +127,17 @@ if {$spef ne ""} {
   write_spef $extracted
   read_spef $extracted
 } else {
-  puts "$tag estimating parasitics from placement, since the database is not routed"
+  # Take the flow's own wire RC, which is raised to what extraction gives on this block
+  if {[file readable flow/setup.tcl]} {
+    set setup_file [open flow/setup.tcl]
+    foreach line [split [read $setup_file] "\n"] {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+        eval $line
+      }
+    }
+    close $setup_file
+  }
+  puts "$tag estimating parasitics from placement with the RC of flow/setup.tcl, since the database is not routed"
   estimate_parasitics -placement
 }
 
