@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed three times before and during the RTL work, each time
 by reading it against the requirements and working concrete cases through
-it. The table keeps every fault that held, with its fix and the test or run
+it. Items DR-1 to DR-8 come from the first review, R2 from the second and R3
+from the third. The table keeps every fault that held, with its fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -31,8 +32,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The whole word crosses by a handshake and loads in one cycle. The
        copy is not reset by ``rst_core_n`` and is sent again after each
        release.
-     - ``config``: limit and mask changed across bit boundaries at the
-       limit; ``reset_core``
+     - ``config``: limit and mask changed across bit boundaries with the
+       skew at the limit; ``resets``: ``rst_core_n`` alone with a programmed
+       configuration
    * - DR-3
      - The plan named CRC-32C, so every signature would differ from a model
        written to the requirements.
@@ -46,15 +48,19 @@ that covers it. Bench runs are named by their ``+test`` argument.
        a window of 11 pairs.
      - medium
      - Start computed modulo 2^32, short window taken from a sticky flag.
-     - Formal proof of the window arithmetic near the wrap (``make
-       formal``)
+     - Proof of the replay window by k-induction for every fault slot,
+       both window kinds and any ``trc_ready`` stalls (``make formal``, in
+       CI)
    * - DR-5
      - Replay beats from ring 0 had no route to the trace pins at the
        south-east corner.
      - medium
      - Each beat is selected and registered in the spine and runs along the
        south band to the skid buffer.
-     - First placement run record: beat register to skid buffer timing
+     - Run records r3 and r7: the beat runs along the south band, and the
+       beat register to skid buffer paths meet timing in the r8 sign-off.
+       The ring capture to beat register paths miss by up to 0.70 ns and
+       stand open with the other setup misses.
    * - DR-6
      - Both cores halt on an odd count with a divergent last store, and the
        held record is never compared.
@@ -80,15 +86,16 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The copy keeps its value through ``rst_core_n`` and is cleared only
        through ``presetn``.
-     - ``reset_core``: divergence right after the reset with a masked
-       source
+     - ``config``: divergence in the first pairs after ``rst_core_n``
+       alone with a masked source, logged MASKED with no fault
    * - R2-2
      - ``presetn`` during a transfer reset the source flops bit by bit, and
        the ``clk_core`` side could load 0 as ``SKEW_LIMIT``.
      - medium
      - Each crossing takes its data from a holding register without reset
        that changes only while its handshake is idle, in both directions.
-     - ``reset_apb``: ``presetn`` at each cycle of a transfer
+     - ``resets``: each reset stepped over every cycle of a configuration
+       and a read transfer
    * - R2-3
      - The plan let overrun both ignore and obey the enables, so the rings
        could overwrite uncompared pairs with checking off and the skew
@@ -103,7 +110,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - low
      - A read of ``SIG_C0_REG`` copies all four signatures and the pair
        count in one cycle.
-     - ``apb``: snapshot under traffic checked against the model
+     - ``workload`` and ``registers``: snapshot reads under traffic checked
+       against the model
    * - R3-1
      - ``presetn`` alone reset the ``clk_core`` copy asynchronously while
        checking ran, so ``SKEW_LIMIT`` 32 to 64 could read 0 near an edge
@@ -111,7 +119,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - medium
      - The copy has no asynchronous reset. ``presetn`` is synchronized as
        data and loads the reset word in one cycle.
-     - ``reset_apb``: ``presetn`` alone under traffic near the limit
+     - ``config``: ``presetn`` alone with the skew one below a limit of 32,
+       and pairs compared on both sides of the third edge
    * - R3-2
      - The trace port has no framing, and the plan did not say what a
        checker reset does to a replay.
@@ -119,13 +128,14 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - ``rst_core_n`` ends a replay. The receiver frames the window from
        ``FAULT_PAIR`` and ``STATUS.SHORT``, fixed before the first beat. No
        port is added, because the port list is fixed.
-     - ``replay``: ``rst_core_n`` during a replay
+     - ``replay``: ``rst_core_n`` after 150 of 455 beats, then a second,
+       short replay
    * - R3-3
      - The signature units need about 4,000 XOR2 each with sharing, so the
        size estimate of 31,000 placed cells is low by 20 to 40%.
      - medium
      - ``LOG_ENTRIES`` and the outline are set from the measured count.
-     - First synthesis and placement run record
+     - Run records r1 to r5, cells by class, and r7
    * - R3-4
      - ``VDDARRAY!`` covers only the upper part of each macro, and mirrored
        strips put it the other way up, so a uniform Metal5 pitch can miss
@@ -133,7 +143,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - low
      - Metal5 stripes are placed per strip from its orientation, and the
        grid check covers every supply pin of all 14 macros.
-     - Placement run record, grid check
+     - ``make checks``: every supply pin of the 14 macros joined (1,568
+       of 1,568 columns)
    * - R3-5
      - An atomic memory operation has one ``data`` field, so a divergence
        in the value it does not carry is not seen.

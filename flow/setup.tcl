@@ -29,7 +29,9 @@ set ::floor(back) 10.0
 set ::floor(spine) 300.0
 set ::floor(north) 30.0
 set ::floor(margin) 10.0
-set ::floor(halo) 2.0
+# The SRAMs' N-well reaches their west edge, and a cell 2 um away leaves
+# 1.76 um of P-well against the 1.8 um of rule NW.b1
+set ::floor(halo) 3.0
 set ::floor(pin_halo) 6.0
 set ::floor(channel_density) 0.45
 set ::floor(sram) RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -14,3 +14,9 @@ r6,t1,clock tree,0.00,,0.09,,,,,,own SRAM branch 0.84 ns early; 1131 clock buffe
 r6,t1,global route,,,,35,,,,,adjustments 0.65/0.5/0.15 overflow at the channel mouths; route stopped
 r6,t3,clock tree,0.00,,0.09,,,,,,tree buffer distance 200 um; SRAM branch 0.85 ns early; 1182 hold buffers
 r6,t3,global route,-0.86,-3.02,,0,,541540,56.0,,adjustments 0.5/0.3/0.15; worst path a long xnor2_1 wire into u_sig1.reg_crc
+r7,r7,clock tree,-0.06,,0.09,,,,,,LOG_ENTRIES 10; SRAM advance 0.86 ns; 1196 hold buffers
+r7,r7,global route,-0.42,-0.68,,0,,583583,56.0,,estimate with the platform's Metal5 capacitance
+r7,r7,sign-off,-2.42,-91.98,-0.083,0,,583583,56.4,29957,long Metal5 wires unrepaired; 6 clock pins over 150 ps; RTL of 06:29
+r8,r8,clock tree,-0.10,,0.09,,,,,,wire capacitance from extraction; 107 stray flops given leaves; 1453 hold buffers
+r8,r8,global route,-2.04,-22.07,,0,,608775,57.0,,feed-through and rd_q wires the worst
+r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc with extra rules not in yet

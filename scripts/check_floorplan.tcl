@@ -119,7 +119,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Scan: every flop is sg13g2_sdfrbpq_1 with its enable on scan_en, through buffers
+# Scan: every flop is sg13g2_sdfrbpq_1 with its enable on scan_en, through buffers and hold delay cells
 proc port_behind {net} {
   while {![llength [$net getBTerms]]} {
     set driver ""
@@ -128,7 +128,7 @@ proc port_behind {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
       return ""
     }
     set net [[$driver findITerm A] getNet]

@@ -52,7 +52,7 @@ reason = "held on pclk while the request is high, and taken on clk_core once the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.u_cdc.read_data"]
+from = ["u_apb.u_cdc.read_data", "u_apb.u_cdc.read_valid"]
 reason = "held on clk_core while the acknowledge is high, and taken on pclk once the synchronized acknowledge arrives"
 
 # Resets
