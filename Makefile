@@ -13,6 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIR
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 OPENROAD = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(MIRROR)/$(1)
 
+.PHONY: check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final check-bad-inputs cases
 .PHONY: all sources synth floorplan place dplace cts groute route final checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early formal fourstate report final-report clean
 
 all: dplace report
@@ -59,7 +60,7 @@ checks: sources
 
 # Every sign-off check on the final layout, then the own checks
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS = final-checks
+OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final
 signoff: final
 	@status=0; \
 	signoff run signoff/lsc.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
@@ -67,6 +68,41 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Own checks of the final layout, beside sign-off
+PYTHON_EXE ?= python3
+
+check-clock-tree:
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+
+check-current-density:
+	python3 scripts/check_current_density.py --odb $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds
+
+check-scan:
+	python3 tests/scan/run.py $(RESULTS)/6_final.v --work build/checks/scan --threads 4
+
+check-fourstate-final:
+	tests/fourstate/run.sh $(RESULTS)/6_final.v
+
+# Each own check on its bad input, which must fail
+check-bad-inputs:
+	$(PYTHON_EXE) tests/checks/generate.py --broken-chain $(RESULTS)/6_final.v build/checks/bad/broken_chain.v
+	CLOCK_SDC=tests/checks/clock_slew_limit.sdc CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_MODE=func \
+	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl | grep 'over the limit of 0.05'
+	python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
+	  --work build/checks/bad/ok tests/checks/current_density/ok/VDD.current.csv
+	! python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
+	  --work build/checks/bad/over tests/checks/current_density/over/VDD.current.csv
+	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
+	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
 
 final-checks: final
 	$(MAKE) --no-print-directory checks CHECK_ODB=6_final.odb

@@ -205,9 +205,11 @@ The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
 Floorplan
 ---------
 
-The die is about 2,160 um x 1,545 um (1.4:1). The 14 macros cover
-1.348 mm2, and about 0.42 mm2 of standard cells are expected, which gives 53%
-utilization. The outline is fixed from the measured area at RTL freeze.
+The die is 2,209.92 um x 1,587.60 um, with a core of 2,189.76 um x
+1,564.92 um (1.40:1). The 14 macros cover 1.348 mm2. The outline was fixed at
+RTL freeze from the measured area of the full-size block (variant r8), whose
+cells after scan insertion and before buffering fill the rest of the core to
+53%. The plan had estimated 2,160 um x 1,545 um.
 
 ::
 
@@ -239,14 +241,14 @@ and 2, 3 and 4, 5 and 6 stand about 10 um apart.
      - 7 x 136.97 + 3 x 80 + 3 x 10
      - 1,228.8 um
    * - South band
-     - 1,545 less the column and about 40 um of margin
-     - about 275 um
+     - 1,564.92 less the column and 30 um kept free at the north edge
+     - 306 um
    * - Spine
      - feed-through, two signature units, compare control
-     - about 300 um
+     - 300 um
    * - West and east bands
-     - (2,160 - 2 x 702.83 - 300 - about 40) / 2
-     - about 207 um each
+     - (2,189.76 - 2 x 702.83 - 300) / 2
+     - 242 um each
 
 Vertical signals cannot cross the strips, which block Metal1 to Metal4, so
 the feed-through, the read data on its way to the signature units and the log
@@ -309,6 +311,15 @@ gates are ``sg13g2_slgcp_1`` with ``scan_en`` on the test enable, and
 ``test_mode`` bypasses the reset synchronizers so that the resets are held
 from their ports during shift. The SRAM BIST inputs are tied off, and the
 memories are covered only through the functional path.
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit 2a3d1c8, after the first whole
+sign-off run in both modes (run record r7) asked for no RTL change. Its open
+items are in the physical design. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and it is recorded in the
+design review.
 
 Size
 ----

@@ -50,6 +50,10 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sd
 # Floorplan
 export FLOOR_UTILIZATION = 53
 export FLOOR_ASPECT_RATIO = 1.4
+
+# Core outline frozen with the RTL, from the measured area of variant r8 at
+# 53% and 1.4:1; with the margins the die is 2,209.92 x 1,587.60 um
+export LSC_CORE_SIZE = 2189.76 1564.92
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/layers.tcl

@@ -37,6 +37,15 @@ if {$core_height < $least_height || $core_width < $least_width} {
   set core_width [expr {max($core_width, $least_width)}]
 }
 
+# Take the outline fixed at RTL freeze, once there is one
+# The derived size above is still reported, so that you can see the
+# utilization that the frozen outline gives.
+utl::info FLW 904 [format "Core for %s%% utilization: %.2f x %.2f um" \
+  $::env(FLOOR_UTILIZATION) $core_width $core_height]
+if {[info exists ::env(LSC_CORE_SIZE)]} {
+  lassign $::env(LSC_CORE_SIZE) core_width core_height
+}
+
 # Snap the core to rows and sites
 set margin_x [expr {ceil($::floor(margin) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::floor(margin) / $row_height) * $row_height}]
