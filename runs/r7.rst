@@ -280,11 +280,51 @@ carries it to GDS.
    * - ``lsc:drc:rule/NW.b1``
      - 262 markers in variant r7, 1.76 um of P-well between the SRAMs' N-well at their west edge and cells at the 2 um halo, against 1.8 um; the halo is 3 um from the next floorplan on
 
+Own checks on variant r8
+------------------------
+
+These ran on ``6_final`` of variant r8 with sign-off's parasitics and current
+files (``make check-clock-tree`` and the other targets of ``OWN_CHECKS``,
+``VARIANT=r8 SIGNOFF_OUT=build/signoff/r8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, 8 chains
+     - PASS: 650 x 6 and 648 flops on ``clk_core``, 83 on ``pclk``, a
+       walking 1 out after exactly the chain length
+   * - Four-state reset, final netlist
+     - PASS: no control output unknown after either reset
+   * - TopMetal2
+     - PASS: no shape in the block's 15 own cells
+   * - Clock tree
+     - FAIL: 6 SRAM clock pins of ring 0 banks 0 to 2 lead the mean flop
+       arrival by 0.18 to 0.20 ns against 0.6 to 0.9 ns, and 3 south-east
+       leaves drive 7 sinks against 6. ``clk_core`` insertion 2.05 / 2.32 /
+       2.73 ns (min, mean, max), skew 0.68 ns at the slow corner
+   * - Current density
+     - FAIL: 14 TopVia1 rows of VSS at x 1,609 to 1,611 um in the current
+       file match no via of the database. Every matched segment and via is
+       within its limit, the worst Metal1 rail at 0.29 mA/um against 1
+
+.. code-block:: text
+
+   check_clock_tree: slow func: clk_core SRAM clock pins 28, advance min 0.183 mean 0.658 max 0.852 ns
+   check_clock_tree: slow func: FAIL south-east leaf clkbuf_leaf_244_clk_core_regs/X at (1981, 327) drives 7 sinks, limit 6
+   check_current_density: VDD Metal1: worst 0.2943 mA/um (29% of 1) at (1010.22, 839.16), 0 over
+   scan chain 7: length 83, walking 1 out after 83 cycles, 167 bits compared, 0 mismatches
+
+DRC of variant r8
+-----------------
+
+The main decks of variant r8 found the same 262 NW.b1 markers as r7 and
+nothing else (``wells.lyrdb``; ``front`` and ``back`` empty). Variant r9,
+with the 3 um halo, was routed but has not been judged.
+
 Not checked
 -----------
 
-The drc result of variant r8 and any sign-off of r9 were not in when this
-record was written. Flat
-timing against the top, current density (a script of another engineer) and
-a scan flush are not covered here. The stricter antenna deck of the closing
-notes was not run.
+No sign-off of r9 was run. Flat timing against a top and the stricter
+antenna deck were not run.
