@@ -320,8 +320,11 @@ DRC of variant r8
 -----------------
 
 The main decks of variant r8 found the same 262 NW.b1 markers as r7 and
-nothing else (``wells.lyrdb``; ``front`` and ``back`` empty). Variant r9,
-with the 3 um halo, was routed but has not been judged.
+nothing else (``wells.lyrdb``; ``front`` and ``back`` empty). The run was
+stopped while two of the six extra-rule decks were still running, so it has
+no verdict line, and ``runs/signoff.csv`` still holds the figures of r7's
+complete run. In r7 the extra rules found nothing. Variant r9, with the 3 um
+halo, was stopped in detailed routing and has not been judged.
 
 Not checked
 -----------

@@ -19,5 +19,5 @@ r7,r7,global route,-0.42,-0.68,,0,,583583,56.0,,estimate with the platform's Met
 r7,r7,sign-off,-2.42,-91.98,-0.083,0,,583583,56.4,29957,long Metal5 wires unrepaired; 6 clock pins over 150 ps; RTL of 06:29
 r8,r8,clock tree,-0.10,,0.09,,,,,,wire capacitance from extraction; 107 stray flops given leaves; 1453 hold buffers
 r8,r8,global route,-2.04,-22.07,,0,,608775,57.0,,feed-through and rd_q wires the worst
-r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc with extra rules not in yet
-r9,r9,global route,-1.34,-4.98,,0,,,,,SRAM halo 3 um against NW.b1; detailed route running
+r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc main decks NW.b1 262 only, two extra decks stopped
+r9,r9,global route,-1.34,-4.98,,0,,,,,SRAM halo 3 um against NW.b1; stopped in detailed route, not judged

@@ -53,8 +53,10 @@ south-east leaf size, and the current-density script's reading of 14 vias.
 The sign-off figures come from `signoff run signoff/lsc.toml -D variant=r8`
 on the layout built from the RTL of 2a3d1c8 and the flow of commit 05eedce,
 except for two later flow changes: the SRAM halo is now 3 um (2 um in r8),
-and the outline is frozen at the die that r8 derived. They are recorded in
-`runs/r7.rst`. The bench, coverage and mutant figures hold for the current
+and the outline is frozen at the die that r8 derived. The r8 run was stopped while two of its six extra DRC
+decks still ran, so its DRC figure is that of the main decks, and
+`runs/signoff.csv` holds the figures of the complete r7 run. Both are
+recorded in `runs/r7.rst`. The bench, coverage and mutant figures hold for the current
 commit, since `make ci` runs them.
 
 ## Repository
