@@ -8,13 +8,23 @@ RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(VARIANT)
 LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT)
 REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT)
 
+# The routed block after timing closure, as signed off, which the ECO
+# revision and the views start from
+FINAL_VARIANT := $(VARIANT)_closed
+FINAL_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(FINAL_VARIANT)
+BASE_ODB = $(FINAL_RESULTS)/6_final.odb
+BASE_GDS = $(FINAL_RESULTS)/6_final.gds
+BASE_NETLIST = $(FINAL_RESULTS)/6_final.v
+
 # ORFS reads a copy of the committed inputs whose files change only with their content
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIRROR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
 OPENROAD = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$(MIRROR)/$(1)
+ORFS_FINAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIRROR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS)
 
 .PHONY: check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final check-bad-inputs cases
-.PHONY: all sources synth floorplan place dplace cts groute route final checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early formal fourstate report final-report clean
+.PHONY: all sources synth floorplan place dplace cts groute route final closure checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early formal fourstate report final-report clean
 
 all: dplace report
 
@@ -50,6 +60,27 @@ route: cts
 
 final: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory closure
+
+# Timing closure on the routed block with sign-off's parasitics, redone when
+# the routed block or the closure settings change
+CLOSURE_STAMP = $(FINAL_RESULTS)/closure.digest
+closure: sources
+	@mkdir -p $(FINAL_RESULTS)
+	@digest=$$(cat $(RESULTS)/6_final.odb $(MIRROR)/flow/closure.tcl $(MIRROR)/flow/config.mk | sha256sum | cut -c1-16); \
+	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOSURE_STAMP) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "closure: $(FINAL_VARIANT) is up to date"; exit 0; \
+	fi; \
+	rm -f $(CLOSURE_STAMP) $(FINAL_RESULTS)/6_*; \
+	set -e; \
+	signoff run signoff/lsc.toml -D variant=$(VARIANT) --only parasitics -j $(THREADS) --out build/signoff/$(VARIANT)_parasitics; \
+	cp $(RESULTS)/6_final.odb $(FINAL_RESULTS)/6_0_routed.odb; \
+	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_0_routed.sdc; \
+	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/5_route.sdc; \
+	CLOSURE_SPEF_DIR=$(CURDIR)/build/signoff/$(VARIANT)_parasitics/parasitics \
+	  $(ORFS_FINAL) run RUN_LOG_NAME_STEM=6_0_closure RUN_SCRIPT=$(MIRROR)/flow/closure.tcl; \
+	$(ORFS_FINAL) do-6_final.sdc do-6_report do-gds; \
+	echo $$digest > $(CLOSURE_STAMP)
 
 # Constraints, macros, supplies, floorplan and scan of one placed database
 CHECK_ODB ?= 3_place.odb
@@ -63,7 +94,7 @@ SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final
 signoff: final
 	@status=0; \
-	signoff run signoff/lsc.toml -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -73,30 +104,35 @@ signoff: final
 PYTHON_EXE ?= python3
 
 check-clock-tree:
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 check-current-density:
-	python3 scripts/check_current_density.py --odb $(RESULTS)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+	python3 scripts/check_current_density.py --odb $(FINAL_RESULTS)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 
 check-topmetal2:
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
 
 check-scan:
-	python3 tests/scan/run.py $(RESULTS)/6_final.v --work build/checks/scan --threads 4
+	python3 tests/scan/run.py $(FINAL_RESULTS)/6_final.v --work build/checks/scan --threads 4
 
 check-fourstate-final:
-	tests/fourstate/run.sh $(RESULTS)/6_final.v
+	tests/fourstate/run.sh $(FINAL_RESULTS)/6_final.v
 
 # Each own check on its bad input, which must fail
 check-bad-inputs:
-	$(PYTHON_EXE) tests/checks/generate.py --broken-chain $(RESULTS)/6_final.v build/checks/bad/broken_chain.v
+	$(PYTHON_EXE) tests/checks/generate.py --broken-chain $(FINAL_RESULTS)/6_final.v build/checks/bad/broken_chain.v
 	CLOCK_SDC=tests/checks/clock_slew_limit.sdc CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_MODE=func \
 	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl | grep 'over the limit of 0.05'
 	python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
 	  --work build/checks/bad/ok tests/checks/current_density/ok/VDD.current.csv
 	! python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
 	  --work build/checks/bad/over tests/checks/current_density/over/VDD.current.csv
+	! python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
+	  --work build/checks/bad/unmatched tests/checks/current_density/unmatched/VDD.current.csv \
+	  > build/checks/bad/unmatched.log
+	grep 'matches no Via1 via of VDD' build/checks/bad/unmatched.log
+	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
 
@@ -105,7 +141,7 @@ cases:
 	python3 model/gen_cases.py
 
 final-checks: final
-	$(MAKE) --no-print-directory checks CHECK_ODB=6_final.odb
+	$(MAKE) --no-print-directory checks CHECK_ODB=../$(FINAL_VARIANT)/6_final.odb
 
 # Constraints and taps as sign-off reads them, before routing
 early: place
@@ -128,7 +164,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/lsc.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/lsc.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci-fourstate:
 	tests/fourstate/run.sh
@@ -160,3 +196,5 @@ clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/lsc/$(VARIANT) \
 	  $(FLOW_WORK)/stamps/$(VARIANT)
+
+include mk/eco.mk mk/views.mk

@@ -4,7 +4,11 @@ Design review
 The plan was reviewed three times before and during the RTL work, each time
 by reading it against the requirements and working concrete cases through
 it. Items DR-1 to DR-8 come from the first review, R2 from the second and R3
-from the third. The table keeps every fault that held, with its fix and the test or run
+from the third. R4 comes from a fourth review of the SRAM clock plan alone,
+read against the requirements, the specification and the Liberty files,
+after the routed blocks of variant r8 missed hold on ring 0. It ran while
+variant r10 was in placement, and its fixes went into that run's clock tree
+stage. The table keeps every fault that held, with its fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -152,3 +156,54 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - None in the checker. The interface document states the limit, and
        the core chooses the value.
      - Not testable at this level
+   * - R4-1
+     - With an advance of 0.6 ns, ``A_DIN`` (hold 1.03 ns at the slow
+       corner) keeps 0.6 + 0.32 - 1.03 - 0.05 = -0.16 ns, and less with
+       clock OCV, so the old window fails the write port.
+     - high
+     - Partly taken. The branch reaches only 0.77 to 0.91 ns without delay
+       cells (variants r10 and r11), so the window is 0.7 to 1.3 ns at the
+       slow corner, and hold repair pads the write bits that need more. Both
+       ports stay on the branch, since the flop tree would need about 900
+       hold delay cells.
+     - ``make check-clock-tree`` (advance of all 28 pins at the slow corner);
+       sign-off hold at every corner
+   * - R4-2
+     - An advance tuned at the slow corner shrinks by about 1.96 times at
+       the fast corner, so "stays positive" is too weak: 0.34 ns there
+       misses the write hold of 0.31 ns plus OCV.
+     - medium
+     - The fast corner has its own window, 0.4 to 1.6 ns, whose upper bound
+       keeps the ``rd_q`` hold margin.
+     - ``make check-clock-tree`` at the fast corner; sign-off hold
+   * - R4-3
+     - A ``sg13g2_buf_8`` root on about 0.36 pF of spine wire gives a
+       0.30 ns transition before wire RC, and the root fanout is 8.
+     - low
+     - Not taken. A ``sg13g2_buf_16`` root, beside the port or in the
+       spine, made the branch slower (a larger load on the port's own wire),
+       so the root stays a ``sg13g2_buf_8`` in the spine, and the delay
+       chain stands beside it and drives no long wire.
+     - ``make check-clock-tree`` (clock slew); sign-off clocks and
+       electrical
+   * - R4-4
+     - The leaf of ring 1, strip 1 lies in the south-east corner, so an ECO
+       that taps any nearby leaf could clock a moved flop 1 ns early.
+     - medium
+     - No flop takes its clock from the SRAM branch. The ECO taps only flop
+       leaves.
+     - ECO sign-off of revision B ([frozen] clock tree) and hold
+   * - R4-5
+     - The statement that only the read port needs the advance was wrong:
+       the read path keeps 1.17 ns without it, and the specification left
+       out about 0.2 ns of clock OCV.
+     - low
+     - Specification corrected (Clock tree, Timing budget).
+     - Document only
+   * - R4-6
+     - During scan shift the macros are clocked with random enables, about
+       20 mW at 50 MHz.
+     - low
+     - Open. The shift-mode IR drop is not judged by sign-off, which reads
+       the functional workload.
+     - Not covered

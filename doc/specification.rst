@@ -147,22 +147,56 @@ Clock tree
 ~~~~~~~~~~
 
 Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
-also binds clock nets. The leaves in the south-east corner hold at most 6,
-so that the ECO revision can tap them for moved flops without adding a clock
-cell. The 28 SRAM clock pins have their own branch, which arrives 0.6 to
-0.9 ns before the mean flop arrival at the slow corner.
+also binds clock nets. Every leaf whose driver or sink centre lies in the
+south-east corner (the eastern third of the die and its southern third) holds
+at most 6, so that the ECO revision can tap them for moved flops without
+adding a clock cell. The 28 SRAM clock pins have their own branch, which arrives 0.7 to
+1.3 ns before the mean flop arrival at the slow corner and 0.4 to 1.6 ns
+before it at the fast corner.
 
-The advance serves both sides of the macros:
+The branch leaves the clock port through a short chain of delay cells, which
+sets the advance, to a root buffer in the spine, halfway between the outer
+channels. The root drives one buffer at the spine end of each channel
+(strip 1's channel and the three shared channels of each column, 8 in all),
+and each of these drives one leaf buffer for each macro in its channel. A
+leaf stands 10 um from its macro's pin edge, opposite ``A_CLK`` and
+``B_CLK``, which lie 30 um apart near the middle of the edge. Every macro
+therefore has its own short leaf wire, and the long wires (the root net in
+the spine and the 360 um run along each channel) carry no pin load. In the
+first routed blocks a leaf at the spine end drove both macros of a channel
+over 370 um of wire, and after routing two leaves of ring 0 arrived 0.5 ns
+late.
 
-- Read side. ``DOUT`` reaches ``rd_q`` up to 5.67 ns after the macro clock,
-  plus about 0.35 ns of setup. Of the 7.08 ns left after uncertainty, that
-  leaves 1.06 ns for wire and skew, and 1.66 to 1.96 ns with the advance.
-- Write side. ``DIN`` and ``BM`` need 1.03 ns of hold after the macro clock
-  at the slow corner, which the flops' clock-to-Q and short wires cannot give
-  on their own. Advancing the macro clock by 0.6 ns cuts the hold need to
-  0.43 ns. Address and data have negative setup times, and ``MEN``, ``WEN``
-  and ``REN`` need up to 0.85 ns, so the write and read-issue paths still
-  have about 5 ns after the advance.
+Both ports of each macro stay on the branch, because the advance is there
+for the write port:
+
+- Write side. ``A_DIN`` and ``A_BM`` need 1.03 ns of hold after ``A_CLK``
+  at the slow corner (``A_ADDR`` 0.88 ns), 0.50 ns at the typical corner and
+  0.39 ns at the fast corner, while a register gives 0.32, 0.21 and 0.14 ns
+  of clock-to-Q. With 0.05 ns of hold uncertainty and about 0.2 ns of clock
+  OCV between the two branches, the slow corner needs an advance of about
+  1.0 ns for the write bits with the shortest paths. The branch reaches
+  0.77 to 0.91 ns without delay cells, so the lower bound of the window is
+  0.7 ns and hold repair pads the write bits that need more. Delay cells slow down by 2.2 times from the fast corner to the slow
+  corner and ``sg13g2_buf_8`` by 1.96 times, so an advance of 1.0 ns at the
+  slow corner keeps about 0.5 ns at the fast corner, against 0.31 ns of need
+  there. On the flop tree instead, each of the 448 write bits would need
+  about 0.8 ns of hold delay (two delay cells, about 900 in all).
+- Read side. ``B_DOUT`` reaches ``rd_q`` up to 5.57 ns after ``B_CLK``
+  (5.31 ns with the 5% derate removed), plus 0.34 ns of setup. Of the 7.08 ns
+  left after uncertainty, that leaves 1.17 ns without the advance, so the
+  read side does not need it but gains its full size. The upper bound of the
+  window at the fast corner (1.6 ns) keeps the ``rd_q`` hold margin, since
+  ``B_DOUT`` changes no earlier than 1.87 ns after ``B_CLK`` there.
+- Write and read-issue setup. Address and data have negative setup times,
+  and ``MEN``, ``WEN`` and ``REN`` need up to 0.85 ns, so these paths keep
+  about 4.5 ns after an advance of 1.3 ns.
+
+The delay cells stand beside the root and drive only the next cell in the
+chain (under 10 fF each), so that the advance does not depend on their
+wires. No flop may take its clock from a cell of the SRAM
+branch, which matters for the ECO revision: the leaf of ring 1, strip 1 lies
+in the south-east corner but is not a tap for moved flops.
 
 Resets
 ~~~~~~
@@ -186,10 +220,16 @@ The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
    * - Path
      - Estimate
    * - SRAM ``DOUT`` to ``rd_q``
-     - 5.67 ns access + 0.35 ns setup, 1.66 ns left with the advance
+     - 5.57 ns access + 0.34 ns setup, 1.17 ns left before the advance
    * - ``rd_q`` to pair CRC registers
      - 0.5 ns clock-to-Q + 1.0 ns for up to 1.3 mm of wire + 2.2 ns of XOR
        tree + 0.35 ns setup
+   * - Feed-through, ``ft_in`` to the stage flops
+     - 7.30 - 3.65 - 0.22 uncertainty - 0.43 setup = 3.00 ns for the input
+       buffer and wire
+   * - Feed-through, stage flops to ``ft_out``
+     - 7.30 - 3.29 - 0.22 uncertainty = 3.79 ns, less 0.36 ns clock-to-Q,
+       leaves 3.43 ns for wire and the output buffer
    * - Write counts to ``B_ADDR`` and ``B_REN``
      - 0.7 mm to the spine, a compare, then a fan-out to 14 macros, about
        4 ns with the advance
@@ -250,6 +290,27 @@ and 2, 3 and 4, 5 and 6 stand about 10 um apart.
      - (2,189.76 - 2 x 702.83 - 300) / 2
      - 242 um each
 
+``rd_q`` stays beside the ``B_DOUT`` pins, because the read path has only
+1.17 ns of margin before the advance, so the long wire of the read side lies between
+``rd_q`` and the CRC trees in the spine. A ``rd_q`` bit at the far end of a
+channel runs up to 0.8 mm along the channel and 0.1 to 0.5 mm in the spine.
+Its budget is the 6.23 ns that the clock period leaves after uncertainty,
+clock-to-Q and setup, less 2.2 ns of XOR tree, so the wire and its buffers
+get 4.0 ns, four times what a buffered 1.3 mm wire needs. A wire of that
+length left on a small driver takes 1.5 to 2 ns at the slow corner and uses
+up the rest, so repair buffers every wire longer than 400 um, at placement
+and again on the final global routes.
+
+The feed-through stage (144 flops) is fenced in the spine at the height where
+its two budgets leave the same slack. A buffered wire costs about 0.77 ns
+per mm at the slow corner (1.0 ns for 1.3 mm, as above). With ``D`` = 1.56 mm
+between the north and south edges and ``d`` the distance of the stage from the
+north edge, the slacks 3.00 - 0.77 d and 3.43 - 0.77 (D - d) are equal at
+d = D / 2 - 0.43 / (2 x 0.77) = 0.50 mm. The fence is 72 um tall, centred
+495 um below the north edge, and spans the spine. Both halves are buffered by
+the same wire-length rule as the read data, which leaves each about 2.6 ns
+of slack.
+
 Vertical signals cannot cross the strips, which block Metal1 to Metal4, so
 the feed-through, the read data on its way to the signature units and the log
 writes all run in the spine. Metal5 runs east-west over the strips.
@@ -289,7 +350,13 @@ Metal5 stripes across its Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``). ``VDDARRAY!`` covers only part of a macro's height, and the
 mirrored strips have it the other way up, so the stripes are placed for each
 strip from its orientation, and the flow checks that every supply pin of all
-14 macros is joined. Over the standard cells the Metal1 rails join the
+14 macros is joined. The stripes are 2.2 um wide, in three pairs 40 um apart
+from 20 um above the macro's edge, which leaves about 80% of Metal5 over the
+strips to east-west signals and keeps it free along both long edges. The
+macros block Metal1 to Metal4 there, so a stripe along the pin edge left
+global routing a row of cells with no horizontal track at all. With a pair
+every 20 um from 4 um, global routing needed two rounds of overflow
+iterations and sent nets several times their span around the columns. Over the standard cells the Metal1 rails join the
 TopMetal1 stripes through via stacks. Metal5 runs parallel to the rails there
 and is not used for the grid.
 

@@ -80,8 +80,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.2
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -91,6 +91,14 @@ export CTS_BUF_LIST = sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+
+# Global route, with a last repair on its routes
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export LSC_MAX_WIRE_LENGTH = 400
+
+# Closure on the routed block, with sign-off's parasitics
+export CLOSURE_SETUP_MARGIN = 0.05
+export CLOSURE_HOLD_MARGIN = 0.02
 
 # Fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -113,18 +113,19 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+    if {![$iterm isOutputSignal]} {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "NULL" || [llength $sinks] <= $eco_leaf || [llength $sinks] < [llength [$net getITerms]] - 1} {
+  if {$driver eq "NULL" || [llength $sinks] <= $eco_leaf} {
     continue
   }
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   lassign [centre_of $sinks] x y
-  if {$x >= $corner_x && $y <= $corner_y} {
+  lassign [centre_of [list $driver]] driver_x driver_y
+  if {($x >= $corner_x && $y <= $corner_y) || ($driver_x >= $corner_x && $driver_y <= $corner_y)} {
     split_clock_net $net
     incr split
   }
@@ -159,49 +160,54 @@ set flop_arrival [mean_clock_arrival clk_core slow]
 # Nets get a _net suffix, because a net named like an instance breaks the
 # SPEF annotation and the netlist simulators
 
-# Group the SRAM clock pins by ring and channel: strip 1 alone, then each pair that faces across a channel
+# Give each SRAM a leaf of its own beside its clock pins, in the channel that
+# the pins face, and each channel a buffer at its spine end. Both ports stay
+# on the early branch, because the write port's A_DIN hold time (0.38 ns at
+# the fast corner) would otherwise need a delay on each write bit.
 set sram_net [$block findNet sram_clock]
-set clusters {}
+set channels {}
 dict for {ring banks} [sram_instances] {
   dict for {bank inst} $banks {
-    dict lappend clusters [list $ring [expr {($bank + 1) / 2}]] [$inst findITerm A_CLK] [$inst findITerm B_CLK]
+    set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+    lassign [centre_of $pins] x y
+    set offset [expr {$::floor(pin_halo) + 4.0}]
+    set y [expr {[lindex [$inst getOrient] 0] in {R0 MY} ? $y - $offset : $y + $offset}]
+    set name "sram_clock_leaf_${ring}_$bank"
+    set leaf_net [new_clock_net "${name}_net"]
+    set leaf [new_buffer $buffer_master $name [list $x $y]]
+    connect_pin $leaf X $leaf_net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    dict lappend channels [list $ring [expr {($bank + 1) / 2}]] $leaf
   }
 }
 
-# Drive each cluster from the spine end of its channel, each ring from the
-# middle of its column and both rings from one root in the spine
-set ring_leaves {}
-dict for {key pins} $clusters {
-  lassign $key ring channel
-  lassign [centre_of $pins] x y
-  set box [[[lindex $pins 0] getInst] getBBox]
-  set spine_x [expr {$ring ? [um [$box xMin]] - 10.0 : [um [$box xMax]] + 10.0}]
-  set name "sram_clock_leaf_${ring}_$channel"
-  set leaf_net [new_clock_net "${name}_net"]
-  set leaf [new_buffer $buffer_master $name [list $spine_x $y]]
-  connect_pin $leaf X $leaf_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $leaf_net
-  }
-  dict lappend ring_leaves $ring $leaf
-}
+# Drive each channel from its spine end, and every channel from one root
 set root_net [new_clock_net sram_clock_root_net]
-set ring_places {}
-dict for {ring leaves} $ring_leaves {
+dict for {key leaves} $channels {
+  lassign $key ring channel
   set inputs [lmap leaf $leaves { $leaf findITerm A }]
   lassign [centre_of $inputs] x y
-  set ring_net [new_clock_net "sram_clock_ring_${ring}_net"]
-  set ring_buffer [new_buffer $buffer_master "sram_clock_ring_$ring" [list $x $y]]
-  connect_pin $ring_buffer A $root_net
-  connect_pin $ring_buffer X $ring_net
+  set box [[lindex [dict get [sram_instances] $ring] 1] getBBox]
+  set spine_x [expr {$ring ? [um [$box xMin]] - 10.0 : [um [$box xMax]] + 10.0}]
+  set channel_net [new_clock_net "sram_clock_channel_${ring}_${channel}_net"]
+  set channel_buffer [new_buffer $buffer_master "sram_clock_channel_${ring}_$channel" [list $spine_x $y]]
+  connect_pin $channel_buffer A $root_net
+  connect_pin $channel_buffer X $channel_net
   foreach leaf $leaves {
-    connect_pin $leaf A $ring_net
+    connect_pin $leaf A $channel_net
   }
-  lappend ring_places [list $x $y]
 }
-set root_x [expr {([lindex $ring_places 0 0] + [lindex $ring_places 1 0]) / 2}]
-set root_y [expr {([lindex $ring_places 0 1] + [lindex $ring_places 1 1]) / 2}]
+
+# Stand the root in the spine, halfway between the outer channels. A root
+# beside the port, driving the spine wire, came out 0.3 ns slower.
+set channel_y [lmap key [dict keys $channels] {
+  lindex [centre_of [lmap leaf [dict get $channels $key] { $leaf findITerm A }]] 1
+}]
+set root_x [expr {([um [[$block getDieArea] xMin]] + [um [[$block getDieArea] xMax]]) / 2}]
+set root_y [expr {([tcl::mathfunc::min {*}$channel_y] + [tcl::mathfunc::max {*}$channel_y]) / 2}]
 set root [new_buffer $buffer_master sram_clock_root [list $root_x $root_y]]
 connect_pin $root X $root_net
 odb::dbNet_destroy $sram_net
@@ -223,9 +229,9 @@ proc sram_arrival {} {
   # Late arrivals carry the 5% derate, which the mean flop arrival leaves out
   return [expr {$total / [llength $pins] / 1.05}]
 }
-set advance_min 0.6
-set advance_target 0.75
-set advance_max 0.9
+set advance_min 0.7
+set advance_target 1.05
+set advance_max 1.3
 set delays 0
 while {1} {
   estimate_parasitics -placement

@@ -1,5 +1,9 @@
 # After global placement and repair
 
+# Buffer long wires, as the last repair at global route will
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(LSC_MAX_WIRE_LENGTH) -verbose
+
 # Connect the supply pins of the cells that placement and repair added
 global_connect
 

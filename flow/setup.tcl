@@ -34,6 +34,9 @@ set ::floor(margin) 10.0
 set ::floor(halo) 3.0
 set ::floor(pin_halo) 6.0
 set ::floor(channel_density) 0.45
+# Feed-through stage, from the north edge to the centre of its fence
+set ::floor(feed_through_depth) 495.0
+set ::floor(feed_through_height) 72.0
 set ::floor(sram) RM_IHPSG13_2P_256x32_c2_bm_bist
 
 proc um {dbu} {

@@ -89,6 +89,43 @@ proc place_beside_port {inst port} {
   $inst setPlacementStatus PLACED
 }
 
+# Move the feed-through stage into the spine, where its input and output
+# budgets leave the same slack, bit by bit in the order of its pins. A fence
+# region there made global placement diverge (GPL-0304), so the flops are
+# placed after it and the legalizer makes room.
+set block [ord::get_db_block]
+set spine_left 0.0
+set spine_right [um [[$block getDieArea] xMax]]
+dict for {ring banks} [sram_instances] {
+  dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    if {$ring == 0} {
+      set spine_left [expr {max($spine_left, [um [$box xMax]] + $::floor(pin_halo))}]
+    } else {
+      set spine_right [expr {min($spine_right, [um [$box xMin]] - $::floor(pin_halo))}]
+    }
+  }
+}
+set fence_bottom [expr {[um [[$block getDieArea] yMax]] - $::floor(feed_through_depth) - $::floor(feed_through_height) / 2}]
+set stage_rows 8
+set bits 144
+set columns [expr {$bits / $stage_rows}]
+set pitch_x [expr {($spine_right - $spine_left) / $columns}]
+set pitch_y [expr {$::floor(feed_through_height) / $stage_rows}]
+set moved 0
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set inst [$block findInst [format {u_ft.ft_out\[%d\]$_DFF_P_} $bit]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 963 "No feed-through flop for bit $bit"
+  }
+  set x [expr {$spine_left + ($bit / $stage_rows + 0.5) * $pitch_x}]
+  set y [expr {$fence_bottom + ($bit % $stage_rows) * $pitch_y}]
+  $inst setLocation [dbu $x] [dbu $y]
+  incr moved
+}
+utl::info FLW 964 [format "Placed %d feed-through flops from %.1f to %.1f um, %.1f to %.1f um" \
+  $moved $spine_left $spine_right $fence_bottom [expr {$fence_bottom + $::floor(feed_through_height)}]]
+
 # Seven chains on clk_core and one on pclk, by place
 set core_flops {}
 set apb_flops {}

@@ -17,7 +17,8 @@ set mode [setting CLOCK_MODE ""]
 # Limits from the specification
 set cluster_limit 8
 set corner_cluster_limit 6
-set advance_range {0.6 0.9}
+# SRAM clock advance ahead of the mean flop arrival, by corner
+set advance_ranges {slow {0.7 1.3} fast {0.4 1.6}}
 
 # Run each corner and mode in a session of its own, so that one corner is loaded at a time
 if {$corner eq "" || $mode eq ""} {
@@ -320,8 +321,8 @@ foreach clock [all_clocks] {
     set sorted [lsort -real $advances]
     puts [format "%s %s SRAM clock pins %d, advance min %.3f mean %.3f max %.3f ns" \
       $tag $clock_name [llength $advances] [lindex $sorted 0] [mean $advances] [lindex $sorted end]]
-    if {$corner eq "slow"} {
-      lassign $advance_range low high
+    if {[dict exists $advance_ranges $corner]} {
+      lassign [dict get $advance_ranges $corner] low high
       set outside_range 0
       foreach entry $macro_arrivals advance $advances {
         if {$advance < $low || $advance > $high} {

@@ -26,6 +26,10 @@ OWN_STAGES = {
     "FLOOR_ASPECT_RATIO": "floorplan",
     "LSC_PINS": "floorplan",
     "TIE_FANOUT": "floorplan",
+    "FASTROUTE_TCL": "floorplan",
+    "LSC_MAX_WIRE_LENGTH": "place",
+    "CLOSURE_SETUP_MARGIN": "final",
+    "CLOSURE_HOLD_MARGIN": "final",
 }
 
 

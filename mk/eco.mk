@@ -1,0 +1,1 @@
+# ECO revision B
