@@ -57,6 +57,7 @@
       "+test=pairing",
       "+test=skew",
       "+test=overrun",
+      "+test=overrun1",
       "+test=config",
       "+test=replay",
       "+test=random",

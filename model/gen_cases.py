@@ -435,40 +435,51 @@ def dr7(name, seed, late):
     assert result.cause == model.CAUSE_SKEW and result.fault_pair == index // 2, (result.cause, result.fault_pair)
 
 
-def overrun_bound():
-    case = Case("ovr_bound", 10)
-    case.config = model.Config(mask=4)
+def add_led(case, leader, ahead, behind, cycles=1):
+    """Patterns for the leading and the trailing core."""
+    if leader == 0:
+        case.add(ahead, behind, cycles)
+    else:
+        case.add(behind, ahead, cycles)
+
+
+def overrun_bound(name, seed, leader, config):
+    case = Case(name, seed)
+    case.config = config
     steady(case, 200)
     case.idle(10)
-    lead(case, 0, 2 * 184 + 20)
+    lead(case, leader, 2 * 184 + 20)
     case.idle(20)
     result = emit(case)
-    assert result.cause == model.CAUSE_OVERRUN and result.overruns[0][1] == 100 + 184
+    assert result.cause == model.CAUSE_OVERRUN and result.overruns[0][:2] == (leader, 100 + 184)
+    assert result.fault_pair == 99 and result.skew == (1 - 2 * leader) * (2 * 184 + 20)
+    return result
 
 
-def overrun_divergence(name, seed, resume):
+def overrun_divergence(name, seed, resume, leader=0, config=None):
     case = Case(name, seed)
-    case.config = model.Config(mask=4)
+    case.config = config or model.Config(mask=4)
     steady(case, 200)
     case.idle(10)
-    lead(case, 0, 2 * 184)
+    lead(case, leader, 2 * 184)
     case.idle(10)
     for step in range(12):
-        case.add(3 if step >= resume else 0, 3)
+        add_led(case, leader, 3 if step >= resume else 0, 3)
     case.idle(20)
     case.diverge(201, "reg")
     return emit(case)
 
 
-def overrun_off():
-    case = Case("ovr_off", 11)
+def overrun_off(name, seed, leader):
+    case = Case(name, seed)
     case.config = model.Config(fault_en=0, log_en=0, mask=7)
     steady(case, 140)
     case.diverge(51, "reg")
-    lead(case, 0, 2 * 184 + 720)
+    lead(case, leader, 2 * 184 + 720)
     case.idle(20)
     result = emit(case)
-    assert result.cause == model.CAUSE_OVERRUN and result.skew == 1023
+    assert result.cause == model.CAUSE_OVERRUN and result.skew == (1 - 2 * leader) * model.SKEW_MAX
+    assert result.overruns[0][:2] == (leader, 70 + 184) and not result.log
 
 
 def overrun_core1():
@@ -663,20 +674,38 @@ def preset_skew():
     assert result.fault_edge is None and result.final_config == model.Config().word()
 
 
-def overrun_edge(name, seed, gap):
-    """Core 1 completes pair 100 gap cycles before core 0 forms pair 284."""
+def overrun_edge(name, seed, gap, leader=0):
+    """The trailing core completes pair 100 gap cycles before the leader forms pair 284."""
     case = Case(name, seed)
     case.config = model.Config(mask=4)
     steady(case, 200)
-    lead(case, 0, 2 * 184)
-    for _ in range(gap):
-        case.add(0, 3)
-    for _ in range(40):
-        case.add(3, 3)
-    for _ in range(gap):
-        case.add(0, 3)
+    lead(case, leader, 2 * 184)
+    add_led(case, leader, 0, 3, gap)
+    add_led(case, leader, 3, 3, 40)
+    add_led(case, leader, 0, 3, gap)
     case.idle(30)
     return emit(case)
+
+
+def overruns_core1():
+    """Core 1 ahead to and past the bound, with the enables on and off."""
+    overrun_bound("ovr1_bound", 44, 1, model.Config(mask=4))
+    overrun_bound("ovr1_noen", 45, 1, model.Config(fault_en=0, log_en=0))
+
+    # Masked divergence in flight at the overrun, and a mismatch ahead of it
+    result = overrun_divergence("ovr1_div", 46, 0, 1, model.Config(fault_en=0))
+    assert result.cause == model.CAUSE_OVERRUN and result.fault_pair == 100 and result.overruns[0][0] == 1
+    assert result.log[0]["pair"] == 100 and result.log[0]["flags"] & model.FLAG_MASKED
+    result = overrun_divergence("ovr1_mis", 47, 3, 1)
+    assert result.cause == model.CAUSE_REG and result.fault_pair == 100 and result.overruns[0][2] > result.fault_edge
+
+    overrun_off("ovr1_off", 48, 1)
+
+    # Room made two cycles ahead of the bound, and none by a read at the edge that checks it
+    result = overrun_edge("ovr1_room", 49, 2, 1)
+    assert result.fault_edge is None and not result.overruns
+    result = overrun_edge("ovr1_late", 50, 1, 1)
+    assert result.cause == model.CAUSE_OVERRUN and result.overruns[0][:2] == (1, 284)
 
 
 def log_hold():
@@ -768,13 +797,14 @@ def main():
     dr7("dr7_same", 26, False)
     dr7("dr7_late", 27, True)
     dr7_early()
-    overrun_bound()
+    overrun_bound("ovr_bound", 10, 0, model.Config(mask=4))
     result = overrun_divergence("ovr_div", 30, 0)
     assert result.cause == model.CAUSE_OVERRUN and result.fault_pair == 100
     result = overrun_divergence("ovr_mis", 31, 3)
     assert result.cause == model.CAUSE_REG and result.fault_pair == 100
-    overrun_off()
+    overrun_off("ovr_off", 11, 0)
     overrun_core1()
+    overruns_core1()
     config_changes()
     reset_masked()
     mismatch("rp_hold", 40, "reg", 100, ready=READY_HOLD)
