@@ -98,6 +98,7 @@ signoff: final
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Own checks of the final layout, beside sign-off
@@ -135,6 +136,7 @@ check-bad-inputs:
 	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
+	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad
 
 # Test cases from the reference model
 cases:
@@ -189,7 +191,7 @@ report: dplace
 
 # Cell counts, worst paths and a picture of the final layout
 final-report: final
-	REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc REPORT_STAGE=final $(call OPENROAD,scripts/report_placed.tcl)
+	REPORT_ODB=../$(FINAL_VARIANT)/6_final.odb REPORT_SDC=../$(FINAL_VARIANT)/6_final.sdc REPORT_STAGE=final $(call OPENROAD,scripts/report_placed.tcl)
 	klayout -zz -rd boxes=$(REPORTS)/final/boxes.txt -rd image=$(REPORTS)/final/final.png -r scripts/layout_image.py
 
 clean:

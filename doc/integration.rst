@@ -8,37 +8,50 @@ flash prefetch bus passing through it from north to south.
 Connections
 -----------
 
+The block comes in two revisions with the same function and netlist logic.
+Revision A is the base. Revision B moves the trace port to the east edge
+and takes the revised port budgets below, for the revised top floorplan and
+the cores' next stepping. Every other pin stands in the same place in both.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 60
+   :widths: 24 22 54
 
    * - Interface
-     - Edge
+     - Edge (A / B)
      - What you connect
    * - Core 0 retirement
-     - west
+     - west, 34% to 66% of the edge
      - The retirement stage of core 0, registered on ``clk_core``. The
        block never stalls the core.
    * - Core 1 retirement
-     - east
+     - east, 34% to 66%
      - The retirement stage of core 1.
    * - Feed-through
-     - north to south
+     - north and south, 43.5% to 56.5%
      - ``ft_in`` from the flash prefetch unit, ``ft_out`` to its consumer.
-       The bus gains exactly one ``clk_core`` cycle.
+       The bus gains exactly one ``clk_core`` cycle, in a register stage
+       about 495 um below the north edge.
    * - Trace
-     - south, east end
+     - A: south, 88% to 98%. B: east, 12% to 30%
      - The trace sink, a valid/ready receiver of 64-bit beats. It may hold
        ``trc_ready`` low for any time.
    * - ``fault``
-     - south
+     - south, 42% to 43%
      - The safety controller. ``fault`` is sticky until ``rst_core_n``.
    * - APB3
-     - south, west of centre
+     - south, 22% to 38%
      - The peripheral bus on ``pclk``.
    * - Clocks, resets, scan
-     - south
+     - south, 38.5% to 43%
      - See below.
+
+Fractions count from the west end of the north and south edges and from
+the south end of the west and east edges. The pin-order files give every pin
+in order (``flow/lsc.pins`` for revision A, ``eco/lsc_eco.pins`` for
+revision B), and the LEF of each revision places them. Counted by edge,
+revision A has 144 pins on the north edge, 226 on the east, 226 on the west
+and 314 on the south. Revision B has 292 on the east and 248 on the south.
 
 Port budgets
 ------------
@@ -98,14 +111,33 @@ Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are TopMetal1 stripes running north to
-south. Connect them from TopMetal2 straps of the top. The block draws nothing
-on TopMetal2, and it is designed for 2% static drop of its own, which leaves
-1% of the 3% budget to the top's grid.
+south, 2.2 um wide at a pitch of 75.6 um. Connect them from TopMetal2 straps
+of the top. The block draws nothing on TopMetal2, which is left entirely to
+the top. Static IR drop is judged with a feed point wherever a TopMetal2
+strap of the top would cross a TopMetal1 stripe, with the straps taken to
+run east-west at a pitch of 150 um. The block is designed for 2% static drop
+of its own, which leaves 1% of the 3% budget for each rail to the top's
+grid. If your straps are further apart, the block's own drop grows.
 
 Hand-off views
 --------------
 
-Each revision is delivered with its GDS, LEF, Liberty timing model for the
-slow, typical and fast corners, gate-level netlist, SPEF, SDC and the
-pin-order file. The views are built by ``make handoff`` from the routed
-database.
+``make views`` builds the views of both revisions into ``build/views``: the
+GDS, the LEF abstract (signal pins on their edges, supply pins on
+TopMetal1), a Liberty timing model at the slow, typical and fast corners, the
+gate-level netlist, SPEF at each corner, the SDC of each mode and the
+pin-order file. Each Liberty model is written in a session with only its own
+corner loaded, from constraints without a driving cell on any input, so that
+the fast model carries the fast corner's clock-to-output. ``make
+check-views`` holds the LEF, the models and the pin order to the same pins on
+the same edges, and each model's port timing to within 10 ps of the routed
+block's own timing at each budget group and corner.
+
+The models leave out two things, which you must allow for at the top:
+
+- ``write_timing_model`` drops the block's 5% derates. Inside the block,
+  input setup and hold are then short by up to about 0.26 ns at the slow
+  corner and 0.17 ns at the others.
+- Each output gets only its late clock-to-output arc, so the top's hold
+  check at the block's outputs reads the late arc, which is optimistic by up
+  to about 0.29 ns at the slow corner (``ft_out``).
