@@ -71,12 +71,13 @@ closure: sources
 	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOSURE_STAMP) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "closure: $(FINAL_VARIANT) is up to date"; exit 0; \
 	fi; \
-	rm -f $(CLOSURE_STAMP) $(FINAL_RESULTS)/6_*; \
+	rm -f $(CLOSURE_STAMP) $(FINAL_RESULTS)/6_* $(FINAL_RESULTS)/1_2_yosys.v; \
 	set -e; \
 	signoff run signoff/lsc.toml -D variant=$(VARIANT) --only parasitics -j $(THREADS) --out build/signoff/$(VARIANT)_parasitics; \
 	cp $(RESULTS)/6_final.odb $(FINAL_RESULTS)/6_0_routed.odb; \
 	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_0_routed.sdc; \
 	cp $(RESULTS)/6_final.sdc $(FINAL_RESULTS)/5_route.sdc; \
+	cp $(RESULTS)/1_2_yosys.v $(FINAL_RESULTS)/1_2_yosys.v; \
 	CLOSURE_SPEF_DIR=$(CURDIR)/build/signoff/$(VARIANT)_parasitics/parasitics \
 	  $(ORFS_FINAL) run RUN_LOG_NAME_STEM=6_0_closure RUN_SCRIPT=$(MIRROR)/flow/closure.tcl; \
 	$(ORFS_FINAL) do-6_final.sdc do-6_report do-gds; \

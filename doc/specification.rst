@@ -301,15 +301,17 @@ length left on a small driver takes 1.5 to 2 ns at the slow corner and uses
 up the rest, so repair buffers every wire longer than 400 um, at placement
 and again on the final global routes.
 
-The feed-through stage (144 flops) is fenced in the spine at the height where
+The feed-through stage (144 flops) is placed in the spine at the height where
 its two budgets leave the same slack. A buffered wire costs about 0.77 ns
 per mm at the slow corner (1.0 ns for 1.3 mm, as above). With ``D`` = 1.56 mm
 between the north and south edges and ``d`` the distance of the stage from the
 north edge, the slacks 3.00 - 0.77 d and 3.43 - 0.77 (D - d) are equal at
-d = D / 2 - 0.43 / (2 x 0.77) = 0.50 mm. The fence is 72 um tall, centred
-495 um below the north edge, and spans the spine. Both halves are buffered by
-the same wire-length rule as the read data, which leaves each about 2.6 ns
-of slack.
+d = D / 2 - 0.43 / (2 x 0.77) = 0.50 mm. The flops are set after global
+placement into a band 72 um tall, centred 495 um below the north edge and
+spanning the spine, in the order of their pins, and the legalizer makes
+room for them. (A fence region there made global placement diverge.) Both
+halves are buffered by the same wire-length rule as the read data, which
+leaves each about 2.6 ns of slack.
 
 Vertical signals cannot cross the strips, which block Metal1 to Metal4, so
 the feed-through, the read data on its way to the signature units and the log
@@ -387,6 +389,27 @@ sign-off run in both modes (run record r7) asked for no RTL change. Its open
 items are in the physical design. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and it is recorded in the
 design review.
+
+Revision B
+----------
+
+Revision B serves the cores' next stepping and the revised top floorplan. It
+changes no function and no RTL. Its retirement inputs take 3.65 ns outside
+the block (2.92 ns in revision A), and ``trc_data``, ``trc_valid``, ``fault``
+and ``trc_ready`` take 3.29 ns (2.92 ns). The trace port moves from the east
+end of the south edge to the southern third of the east edge, in the order
+of its own pin-order file (``trc_ready``, ``trc_valid``, ``trc_data[0]`` to
+``trc_data[63]`` from 12% to 30% of the edge, counted from the south).
+
+The revision is a script on revision A's routed database, not a new run of
+the flow. It moves the trace pins, moves the trace registers and port
+buffers beside them, hangs each moved register on the nearest plain
+``clk_core`` leaf that stays within the fanout limit, buffers and sizes what
+the move needs, and routes only the nets that changed. The clock tree, the
+macros, the power grid, the outline and every other pin are frozen, and at
+most 3% of revision A's cells may be added or moved. ``trc_ready`` has no
+register of its own, since the skid buffer takes a beat in the same cycle
+(``take = out_valid_q && trc_ready``), so its input buffer moves instead.
 
 Size
 ----

@@ -26,6 +26,50 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Buffer each SRAM output beside its pin where the load stands far off.
+# Repair leaves the nets that a macro drives, and 226 um of wire took a
+# B_DOUT pin over its 64 fF limit. insert_buffer crashes on this flat
+# block (makeNewInstName), so the buffer is made by hand.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set south [expr {[$inst getOrient] in {R0 MY}}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found load_x load_y
+      if {$load ne $iterm && abs($load_x - $pin_x) + abs($load_y - $pin_y) > [dbu $::env(CLOSURE_MACRO_WIRE)]} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set name "sram_output_buffer_$buffered"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $buffer setLocation $pin_x [expr {$pin_y + [dbu [expr {$south ? -10.0 : 10.0}]]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    incr buffered
+  }
+}
+utl::info FLW 991 "Buffered $buffered SRAM outputs beside their pins"
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
 

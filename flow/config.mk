@@ -99,6 +99,7 @@ export LSC_MAX_WIRE_LENGTH = 400
 # Closure on the routed block, with sign-off's parasitics
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_HOLD_MARGIN = 0.02
+export CLOSURE_MACRO_WIRE = 150
 
 # Fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -21,3 +21,13 @@ r8,r8,clock tree,-0.10,,0.09,,,,,,wire capacitance from extraction; 107 stray fl
 r8,r8,global route,-2.04,-22.07,,0,,608775,57.0,,feed-through and rd_q wires the worst
 r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc main decks NW.b1 262 only, two extra decks stopped
 r9,r9,global route,-1.34,-4.98,,0,,,,,SRAM halo 3 um against NW.b1; stopped in detailed route, not judged
+r10,r10,global place,,,,,,,,,fence region for the feed-through stage: GPL-0304 divergence
+r10,r10,global route,,,,,,,,,30+30 overflow iterations in the spine (Metal2 0.5) with critical nets first; stopped
+r11,r11,global route,-0.43,-0.83,0.05,0,,,58,,Metal2 0.3; SRAM Metal5 pairs every 40 um; critical nets first; last repair from -0.71
+r12,r12,global route,0.17,0,0.05,0,,,58,,no critical-nets option; last repair from -0.36; Metal5 usage 12.8%
+r12,r12,detailed route,,,,0,0,,58,,antennas 0 after the router's repair
+r12,r12_closed,closure,-0.00,0,-0.03,,0,,58,,sign-off parasitics before closure; 8 nets repaired and rerouted
+r14,r14,global route,0.16,0,0.05,0,,,58,,committed flow (SRAM Metal5 pairs from 20 um); last repair from 0.03
+r14,r14_closed,closure,0.13,0,-0.04,,0,,58.4,33730,sign-off parasitics before closure; 3 buffers and 6 nets rerouted
+r14,r14_closed,sign-off,,,,,,,58.4,33730,slack and hold pass; one B_DOUT pin at 64.51 fF against 64; main DRC decks clean
+r14,r14_closed2,closure,0.13,0,-0.04,,0,,,,97 SRAM outputs buffered beside their pins; 200 nets rerouted

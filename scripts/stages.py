@@ -30,6 +30,7 @@ OWN_STAGES = {
     "LSC_MAX_WIRE_LENGTH": "place",
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
+    "CLOSURE_MACRO_WIRE": "final",
 }
 
 
