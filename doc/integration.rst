@@ -133,11 +133,39 @@ check-views`` holds the LEF, the models and the pin order to the same pins on
 the same edges, and each model's port timing to within 10 ps of the routed
 block's own timing at each budget group and corner.
 
-The models leave out two things, which you must allow for at the top:
+The models leave out two things, which you must allow for at the top
+(figures of revision A, variant r14, from ``make check-views``):
 
 - ``write_timing_model`` drops the block's 5% derates. Inside the block,
-  input setup and hold are then short by up to about 0.26 ns at the slow
-  corner and 0.17 ns at the others.
+  input setup and hold are then short by up to 0.18 ns at the slow corner,
+  0.11 ns at the typical corner and 0.08 ns at the fast corner.
 - Each output gets only its late clock-to-output arc, so the top's hold
-  check at the block's outputs reads the late arc, which is optimistic by up
-  to about 0.29 ns at the slow corner (``ft_out``).
+  check at the block's outputs reads the late arc, which is optimistic by
+  up to 0.23 ns at the slow corner (``ft_out``).
+
+Clock latency
+-------------
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the top's own clock must be balanced to it. From the same run, the
+``clk_core`` tree reaches its sinks between these limits, and the model
+carries them as its clock-tree arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``, earliest to latest sink
+     - 0.84 to 2.40 ns
+     - 0.53 to 1.61 ns
+     - 0.35 to 1.15 ns
+   * - ``pclk``
+     - 0.46 to 0.47 ns
+     - 0.29 to 0.30 ns
+     - 0.20 to 0.21 ns
+
+The earliest ``clk_core`` sinks are the SRAM clock pins, which the block
+clocks about 1 ns ahead of its registers at the slow corner.

@@ -15,8 +15,8 @@ reference for the table below.)
 
    Variant r14 after routing and closure (``r14_closed``): macros dark grey,
    flops blue, logic green, repair buffers orange, hold buffers ochre, clock
-   buffers cyan. North is at the bottom of the picture. The band of flops
-   in the spine near the north edge is the feed-through stage.
+   buffers cyan. North is at the top. The band of flops across the spine,
+   about a third of the way down, is the feed-through stage.
 
 Routing
 -------
