@@ -8,7 +8,8 @@ from the third. R4 comes from a fourth review of the SRAM clock plan alone,
 read against the requirements, the specification and the Liberty files,
 after the routed blocks of variant r8 missed hold on ring 0. It ran while
 variant r10 was in placement, and its fixes went into that run's clock tree
-stage. The table keeps every fault that held, with its fix and the test or run
+stage. RB items are faults in the plan of revision B that its script and
+sign-off runs found. The table keeps every fault that held, with its fix and the test or run
 that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -207,3 +208,31 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Open. The shift-mode IR drop is not judged by sign-off, which reads
        the functional workload.
      - Not covered
+   * - RB-1
+     - The plan moves "the trace flops" beside the new pins, but
+       ``trc_ready`` has no register: the skid buffer takes a beat in the
+       cycle it sees ``trc_ready`` (``take = out_valid_q && trc_ready``).
+     - low
+     - The script moves the input buffer and hold cell of ``trc_ready``
+       beside its pin instead, and the 3.29 ns budget holds through the
+       skid buffer's logic.
+     - ECO sign-off slack, ``trc_ready`` group (+0.44 ns at the slow
+       corner, run record of revision B on r14)
+   * - RB-2
+     - A trace register ends scan chain 6, so moving it to the east edge
+       stretches the chain's last link back to ``scan_out[6]`` by about
+       1.3 mm. On the r8 trial this cost a shift-mode setup miss of
+       -0.010 ns elsewhere, from the rerouting around it.
+     - low
+     - The register keeps its chain and place in it, and the script
+       buffers the long link. Shift-mode timing is judged by the ECO's own
+       sign-off.
+     - ``make check-eco-scan`` (8 chains on revision B's netlist) and ECO
+       sign-off shift-mode slack
+   * - RB-3
+     - The east edge now holds the trace port below ``c1_ret_valid[0]``, so
+       the pin order of that edge changes although no other pin moves.
+     - low
+     - [frozen] keeps every pin's shape and place but not the pin order,
+       and the pin-order file of revision B gives the new order.
+     - ECO sign-off frozen check; ``make check-views`` on revision B

@@ -34,6 +34,34 @@ script reported setup misses on 1,014 endpoints, which are the estimate of
 nets that were still unrouted at that point. Sign-off's parasitics of the
 finished layout show none (below).
 
+Sign-off
+--------
+
+``make eco-signoff`` ran ``signoff run signoff/lsc_eco.toml -D variant=r14
+-D base=r14_closed2 --record`` (91 minutes on 4 cores), then the three own
+checks of revision B:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+           note: clock_tree: frozen.except allows 50 changes
+           note: pins: frozen.except allows 66 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        43 of 43 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN lsc_eco (not signed off): 29 passed; open: mutants
+   check_eco_share: PASS, 31 added and 135 moved of 33818 base cells is 0.49% (at most 3%)
+   scan: PASS
+   fourstate: PASS
+
+Setup slack is +0.139 ns at the slow corner and hold slack +0.038 ns at the
+fast corner. Sign-off counts 31 cells added, 135 moved, 10 resized, none
+removed and 398 nets rerouted. The 135 moved are the 131 trace cells and 4
+cells that legalization shifted. Five antenna diodes are among the added
+cells. The mutant check is the base's open item, since the bench and RTL are
+the same.
+
 Before and after
 ----------------
 
@@ -68,3 +96,8 @@ sign-off's parasitics of each layout (base: ``r14_closed2``).
      - 2.267 / 1.282
      - 3.193 / 0.474
      - 3.194 / 0.473
+
+The base column is revision A's layout timed against revision B's budgets,
+so the table shows what the move did: the trace outputs lose 0.22 ns of
+setup at the slow corner to the longer path from the replay unit, and
+``trc_ready`` gains 0.07 ns. Every group keeps a margin.

@@ -61,6 +61,42 @@ than 150 um away (97 pins), and the second pass (``r14_closed2``) rerouted
 crashed in ``makeNewInstName`` on this flat block, so the buffers are made
 with odb.
 
+Sign-off
+--------
+
+``signoff run signoff/lsc.toml -D variant=r14_closed2 --record`` (81 minutes
+on 6 cores) ends:
+
+.. code-block:: text
+
+   PASS  slack        43 of 43 items passed
+   PASS  electrical   23 of 23 items passed
+   PASS  drc          3 of 3 items passed, 4843 s
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF OPEN lsc (not signed off): 28 passed; open: mutants; not
+     applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The worst setup path at the slow
+corner runs from ``u_ring1.read_data[167]`` to ``u_sig1.reg_crc[29]`` with
++0.139 ns. The flops' clock skew at the slow corner is 0.756 ns (insertion
+1.925 to 2.681 ns), and this pair sees most of it: the launch clock arrives
+at 2.807 ns and the capture clock at 2.081 ns, so 0.726 ns of the period is
+lost to skew. The launching leaf ``clkbuf_leaf_137`` hangs on 555 fF of
+level-6 tree wire and takes 0.834 ns. The tree was not rebalanced in this
+run, so that slack is still to be won. The second path, in the replay unit
+(``beat_index_q`` to ``beat_q``), loses 0.315 ns the same way.
+
+The own checks on the same database: floorplan, scan shift (8 chains), the
+four-state reset check, TopMetal2 and current density pass (current
+density judges all 278,323 VDD and 266,472 VSS rows, worst Metal1 0.25 mA/um
+against 1). The clock-tree check passes at the slow corner (SRAM advance
+0.895 to 1.050 ns, south-east leaves at 6 sinks at most) and fails at the
+fast corner, where 12 of 28 SRAM clock pins are 0.336 to 0.398 ns ahead of
+the mean flop arrival against its window of 0.4 ns. Sign-off's hold check
+at the fast corner passes on every SRAM pin, so the window's lower bound,
+an estimate from the clock plan's review, is stricter than the timing it
+stands for. It stays open in ``signoff/pending``.
+
 Before and after
 ----------------
 
@@ -72,19 +108,25 @@ Before and after
      - r14_closed2 sign-off
    * - Setup WNS, slow corner, func
      - -1.149 ns, 36 endpoints
-     - see the sign-off section
-   * - Hold WNS, fast corner
-     - -0.178 ns, 4 endpoints
-     - see the sign-off section
+     - +0.139 ns
+   * - Hold WNS, every corner
+     - -0.178 ns at fast, 4 endpoints
+     - +0.040 ns at fast
    * - Slew and capacitance misses
      - 10 and 22 pins
      - 0 and 0
-   * - DRC, main decks
-     - 262 markers of NW.b1
-     - see the sign-off section
+   * - DRC
+     - 262 markers of NW.b1 (r7)
+     - 0, every deck
    * - SRAM advance, slow corner
      - 0.18 to 0.9 ns
      - 0.895 to 1.050 ns
+   * - Static IR drop, VDD and VSS
+     - 0.17% and 0.18%
+     - 0.21% and 0.13%
+   * - Power, typical corner
+     - 72.3 mW (r7)
+     - 75.2 mW
    * - Cells as placed
      - 31,656
-     - 33,730 (``r14_closed``)
+     - 33,813
