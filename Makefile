@@ -90,17 +90,37 @@ checks: sources
 	@! grep -E '(WARNING|ERROR) STA-[0-9]+.*(not found|no valid objects)' $(LOGS)/check_placed.log
 	CHECK_ODB=$(CHECK_ODB) $(call OPENROAD,scripts/check_floorplan.tcl)
 
-# Every sign-off check on the final layout, then the own checks
+# Every sign-off check on the final layout with the own checks, and beside it
+# revision B with its sign-off. Revision B starts from sign-off's parasitics of
+# the final layout, extracted first (about 3 minutes), so that the two runs
+# (about 90 and 110 minutes) go side by side.
 SIGNOFF_OUT ?= build/signoff/full
+FINAL_SPEF_OUT = build/signoff/$(FINAL_VARIANT)_parasitics
 OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final
 signoff: final
+	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
+	@$(MAKE) --no-print-directory -j2 -k signoff-base eco-signoff ECO_BASE_SPEF=$(FINAL_SPEF_OUT)/parasitics
+
+# Revision A alone, on a final layout that make final has built
+signoff-base:
 	@status=0; \
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# The release bars on both revisions, after make signoff: nothing may be open
+RELEASE_OUT ?= build/signoff/release
+.PHONY: signoff-base release release-base release-eco
+release:
+	@$(MAKE) --no-print-directory -j2 -k release-base release-eco
+
+release-base:
+	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --release --out $(RELEASE_OUT)/lsc
+
+release-eco:
+	signoff run signoff/lsc_eco.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --release -j 4 --out $(RELEASE_OUT)/lsc_eco
 
 # Own checks of the final layout, beside sign-off
 PYTHON_EXE ?= python3
