@@ -208,6 +208,24 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Open. The shift-mode IR drop is not judged by sign-off, which reads
        the functional workload.
      - Not covered
+   * - R4-7
+     - Found by a probe of the released layout: the tree builder's level-6
+       buffers stand in the channels between SRAM rows, up to 690 um from
+       the leaves they drive (``clkbuf_6_52_0`` at y = 673 um drives six
+       leaves at y = 1001 to 1383 um; 27 level-6 nets span 650 to 1000 um).
+       The leaves' input edge reaches 0.92 ns at the slow corner, and the
+       register skew is 0.756 ns.
+     - medium
+     - Open in release 1.0. Setup keeps +0.139 ns with the skew; a tree
+       clustered by channel is left to a later revision.
+     - ``make check-clock-tree`` (skew and worst tree slew), run record of
+       release 1.0
+   * - R4-8
+     - The block carries no metal fill, so the kit's density rules cannot
+       pass on it alone.
+     - low
+     - Left to the top's fill, stated in the integration notes.
+     - Not covered: sign-off's density rules were not run
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

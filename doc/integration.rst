@@ -119,6 +119,15 @@ run east-west at a pitch of 150 um. The block is designed for 2% static drop
 of its own, which leaves 1% of the 3% budget for each rail to the top's
 grid. If your straps are further apart, the block's own drop grows.
 
+Metal fill
+----------
+
+The block's rows are filled with the kit's filler cells (no decap cells),
+but the block carries no metal fill, and the kit's density rules were not
+run on it (sign-off notes "density was not checked" on both revisions).
+The top's fill must cover the block's area on every metal, and the top's
+density check covers it. Fill on TopMetal2 is the top's in any case.
+
 Hand-off views
 --------------
 

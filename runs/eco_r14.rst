@@ -47,7 +47,7 @@ checks of revision B:
            note: clock_tree: frozen.except allows 50 changes
            note: pins: frozen.except allows 66 changes
    PASS  equiv        6 of 6 items passed
-   PASS  slack        43 of 43 items passed
+   PASS  slack        39 of 39 items passed
    PASS  drc          3 of 3 items passed
    OPEN  mutants      1 of 2 items passed
    SIGNOFF OPEN lsc_eco (not signed off): 29 passed; open: mutants

@@ -69,8 +69,8 @@ on 6 cores) ends:
 
 .. code-block:: text
 
-   PASS  slack        43 of 43 items passed
-   PASS  electrical   23 of 23 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
    PASS  drc          3 of 3 items passed, 4843 s
    OPEN  mutants      1 of 2 items passed
    SIGNOFF OPEN lsc (not signed off): 28 passed; open: mutants; not

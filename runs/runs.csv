@@ -33,3 +33,5 @@ r14,r14_closed,sign-off,,,,,,,58.4,33730,slack and hold pass; one B_DOUT pin at 
 r14,r14_closed2,closure,0.13,0,-0.04,,0,,,,97 SRAM outputs buffered beside their pins; 200 nets rerouted
 r14,r14_closed2,sign-off,0.139,0,0.040,0,0,654340,58.4,33813,SIGNOFF OPEN (mutants only); every DRC deck clean; flop skew 0.756 ns
 eco,r14 (revision B),sign-off,0.139,0,0.038,0,0,654902,58.4,33849,SIGNOFF OPEN (mutants only); 31 cells added and 135 moved (0.49%); 398 nets rerouted
+base,base_closed (release 1.0),sign-off,0.139,0,0.040,0,0,654340,58.4,33813,clean make signoff of 6dd6be3; SIGNOFF OPEN (mutants only); databases equal r14_closed2; --release: SIGNOFF FAIL (mutants)
+base,base revision B (release 1.0),sign-off,0.139,0,0.038,0,0,654902,58.4,33849,clean make signoff of 6dd6be3; SIGNOFF OPEN (mutants only); --release: SIGNOFF FAIL (mutants)

@@ -11,59 +11,75 @@ flat level, `lsc`, on IHP SG13G2 at 137 MHz, with 14 two-port SRAM macros
 and a 144-bit feed-through. It comes in two revisions: A, the base, and B,
 which moves the trace port to the east edge and takes tighter port budgets.
 
-![Routed layout of revision A, variant r14](runs/r14_final.png)
+![Routed layout of revision A, release 1.0](runs/release_1_0.png)
 
 ## Status
 
-The design is **not signed off**. The whole `signoff run` of revision A
-(variant r14, closed database `r14_closed2`) ends in SIGNOFF OPEN, and
-that of revision B in SIGNOFF OPEN: every check passes except the
-mutant check, which catches 25 of 30 mutants against the bar of 26 and stays
-open in `signoff/pending` (run record `runs/mutants.rst`). Setup, hold,
-slew, capacitance, clocks, DRC with every deck, LVS, IR drop, antennas and
-equivalence pass at every corner in both modes. Of the own checks, the scan
-shift simulation, the four-state check, TopMetal2, current density, the
-floorplan check and the view check pass; the clock-tree check fails at the
-fast corner, where 12 of 28 SRAM clock pins are 0.34 to 0.40 ns ahead of
-the registers against its window of 0.4 ns (sign-off's hold check passes
-on every one of them).
+Release 1.0 is recorded, and the design is **not signed off**. One `make
+signoff` from a clean checkout of commit 6dd6be3 built both revisions and
+ran their whole sign-off runs: revision A (`signoff/lsc.toml`) and
+revision B (`signoff/lsc_eco.toml`) each end in **SIGNOFF OPEN**, with
+every check passing but the mutant check. `make release` (`signoff run
+--release` on both configurations) then ends in **SIGNOFF FAIL** for both,
+since at the release bars nothing may be open: the mutant check catches 25
+of 30 mutants against the bar of 26. It stays in `signoff/pending` after
+three attempts (run record `runs/mutants.rst`). The run record of the
+release is `runs/release_1_0.rst`.
+
+Setup, hold, slew, capacitance, clocks, DRC with every deck (the kit's
+extra rules too in the whole runs; the release leaves them out over 10,000
+cells), LVS, IR drop, antennas, equivalence and, for revision B, the
+frozen check pass at every corner in both modes. Of the own checks, the
+scan shift simulation, the four-state check, TopMetal2, current density,
+the floorplan check, the ECO share check and the view check pass; the
+clock-tree check fails at the fast corner, where 12 of 28 SRAM clock pins
+are 0.336 to 0.398 ns ahead of the registers against its window of 0.4 ns
+(sign-off's hold check passes on every one of them), so `make signoff`
+exits with an error.
 
 The RTL is frozen (the RTL of commit 2a3d1c8). Revision B is built by
 `make eco` from revision A's routed database, and sign-off proves its
-netlist equivalent to the synthesized netlist and the frozen RTL. Both revisions' hand-off views are built by `make views` and pass
-their own check. Release 1.0 is not recorded: `make signoff` has not been
-run from a clean checkout, and no `signoff run --release` has been made.
+netlist equivalent to the synthesized netlist and the frozen RTL. Both
+revisions' hand-off views are built by `make views` and pass their own
+check.
 
 Closed: specification, review tables of both revisions, reference model,
 RTL, bench with coverage and mutants in CI, constraints, floorplan, scan,
 clock tree, routing, closure with sign-off's parasitics, GDS, sign-off of
 both revisions (all but mutants), revision B, hand-off views, integration
-notes. Open: the mutant bar, the clock-tree check's fast-corner window,
-the flop skew of 0.76 ns at the slow corner (the tree was not rebalanced;
-it costs the worst path 0.73 ns, which still has +0.14 ns), and release
-1.0.
+notes, release 1.0 run. Open: the mutant bar; the clock-tree check's
+fast-corner window; the flop skew of 0.756 ns at the slow corner (not
+rebalanced; it costs the worst path 0.726 ns, which still has +0.139 ns),
+whose cause is a level-6 tree buffer in the channel at y = 673 um that
+drives six leaves up to 690 um north across two SRAM rows (a 0.92 ns edge
+at their inputs); and the kit's density rules, which were not run, since
+the block carries no metal fill (left to the top, see the integration
+notes).
 
-The figures below come from the runs of variants r14_closed2 and its
-revision B, built from commit 36e742a's flow on the RTL of 2a3d1c8
-(run records `runs/r14.rst` and `runs/eco_r14.rst`). They were built by
-`make final VARIANT=r14` and `make eco VARIANT=r14` and judged by `signoff
-run --record` on each configuration, not by one `make signoff` from a clean
-checkout. `runs/signoff.csv` holds the recorded figures of both revisions.
+The figures below come from that clean `make signoff` of commit 6dd6be3,
+whose flow, RTL and scripts equal those of commit 36e742a. Its databases
+are bit for bit those of the earlier runs r14, r14_closed2 and their
+revision B (run records `runs/r14.rst` and `runs/eco_r14.rst`), and
+sign-off's record check passes against `runs/signoff.csv` in every run.
 
 ## Targets
 
-Revision A is variant `r14_closed2`, revision B the ECO of it. Each figure
-comes from that revision's whole sign-off run unless the run column says
-otherwise.
+Revision A is `base_closed` of the clean `make signoff` (the same
+database as variant `r14_closed2`), revision B the ECO of it. Each figure
+comes from that revision's whole sign-off run in release 1.0 (run record
+`runs/release_1_0.rst`) unless the run column says otherwise.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
+| Verdict of the whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
+| Verdict at the release bars | SIGNOFF PASS | SIGNOFF FAIL (mutants) | SIGNOFF FAIL (mutants) | `make release` |
 | Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= 0 | +0.139 ns | +0.139 ns | sign-off |
 | Hold, every corner and mode | >= 0 | +0.040 ns (fast) | +0.038 ns (fast) | sign-off |
 | Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met, worst +0.44 ns (`trc_ready`, slow) | sign-off; `make eco-slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 misses | 0 misses | sign-off |
 | Clock slew, port skew | 150 ps; 2% of the period or 300 ps | 74 ps; 0.28 ns | 74 ps; 0.28 ns | sign-off |
 | DRC, every deck including the extra rules | 0 | 0 | 0 | sign-off |
+| DRC density rules | | not run: no metal fill in the block (left to the top) | not run | sign-off note |
 | LVS | clean | clean | clean | sign-off |
 | Static IR drop | 3% per rail (2% designed) | 0.21% VDD, 0.13% VSS | 0.21% VDD, 0.13% VSS | sign-off |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | sign-off |
@@ -81,7 +97,7 @@ otherwise.
 | Four-state reset, TopMetal2, current density | pass | pass | four-state pass | own checks |
 | SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 0.895 to 1.050 ns slow; 0.336 to 0.458 ns fast (open) | frozen | own check |
 | View check (pins, port timing within 10 ps) | pass | pass | pass | `make check-views` |
-| Global route estimate against sign-off parasitics | about 0.1 ns | +0.16 against +0.13 ns | | r14 record |
+| Global route estimate against sign-off parasitics | about 0.1 ns | +0.16 against +0.139 ns | | r14 record; the clean build's global route log gives +0.16 too |
 
 ## Repository
 
@@ -115,7 +131,8 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make dplace` | Synthesis through detailed placement |
 | `make final` | Clock tree, routing, fill, then the closure stage with sign-off's parasitics, and the GDS of revision A |
 | `make eco` | Revision B from revision A's routed database |
-| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions |
+| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (about 2.5 hours on 15 cores) |
+| `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
