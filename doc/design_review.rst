@@ -212,7 +212,8 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Found by a probe of the released layout: the tree builder's level-6
        buffers stand in the channels between SRAM rows, up to 690 um from
        the leaves they drive (``clkbuf_6_52_0`` at y = 673 um drives six
-       leaves at y = 1001 to 1383 um; 27 level-6 nets span 650 to 1000 um).
+       leaves at y = 1001 to 1383 um; the pins of 26 level-6 nets and one
+       level-4 net span 650 to 1000 um, half perimeter).
        The leaves' input edge reaches 0.92 ns at the slow corner, and the
        register skew is 0.756 ns.
      - medium
