@@ -175,7 +175,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
        misses the write hold of 0.31 ns plus OCV.
      - medium
      - The fast corner has its own window, 0.4 to 1.6 ns, whose upper bound
-       keeps the ``rd_q`` hold margin.
+       keeps the ``rd_q`` hold margin. Release 1.0 misses it (0.336 ns on
+       12 pins); run r15, with a buffer beside the clock port ahead of the
+       register tree (``LSC_TREE_ADVANCE_FLOOR``), meets it (0.434 ns) and
+       is not yet released.
      - ``make check-clock-tree`` at the fast corner; sign-off hold
    * - R4-3
      - A ``sg13g2_buf_8`` root on about 0.36 pF of spine wire gives a

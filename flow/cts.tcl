@@ -229,6 +229,53 @@ proc sram_arrival {} {
   # Late arrivals carry the 5% derate, which the mean flop arrival leaves out
   return [expr {$total / [llength $pins] / 1.05}]
 }
+# Optionally delay the register tree at its root until the SRAM branch leads
+# it by LSC_TREE_ADVANCE_FLOOR (ns, as estimated at placement; unset or 0:
+# no delay, as in release 1.0). The port's wire feeds the SRAM branch's root
+# in the spine, the register tree's root and the clock gates' balancing
+# buffer beside the port; a buffer beside the port takes the last two off the
+# port's wire, so the registers come later and the SRAM branch sooner. The
+# routed advance came out 0.13 to 0.28 ns above this estimate at the slow
+# corner (run r14), and the fast corner sees about half of a cell delay, so
+# a floor of 0.95 ns keeps the routed advance inside 0.7 to 1.3 ns at the
+# slow corner and above 0.4 ns at the fast corner (run r15).
+set advance_floor 0.0
+if {[info exists ::env(LSC_TREE_ADVANCE_FLOOR)] && $::env(LSC_TREE_ADVANCE_FLOOR) ne ""} {
+  set advance_floor $::env(LSC_TREE_ADVANCE_FLOOR)
+}
+if {$advance_floor > 0} {
+  set port_net [[$block findBTerm clk_core] getNet]
+  set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+  set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  set tree_delays 0
+  while {$tree_delays < 3} {
+    estimate_parasitics -placement
+    set flop_arrival [mean_clock_arrival clk_core slow]
+    set advance [expr {$flop_arrival - [sram_arrival]}]
+    utl::info FLW 986 [format "SRAM clock advance %.3f ns with %d register tree delay cells" $advance $tree_delays]
+    if {$advance >= $advance_floor} {
+      break
+    }
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sram_clock_* [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    set net [new_clock_net "clk_core_tree_delay_${tree_delays}_net"]
+    set cell [new_buffer $buffer_master "clk_core_tree_delay_$tree_delays" \
+      [list $port_x [expr {$port_y + 12.0 + 6.0 * $tree_delays}]]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    connect_pin $cell A $port_net
+    connect_pin $cell X $net
+    incr tree_delays
+  }
+}
+
 set advance_min 0.7
 set advance_target 1.05
 set advance_max 1.3

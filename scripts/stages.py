@@ -28,6 +28,7 @@ OWN_STAGES = {
     "TIE_FANOUT": "floorplan",
     "FASTROUTE_TCL": "floorplan",
     "LSC_MAX_WIRE_LENGTH": "place",
+    "LSC_TREE_ADVANCE_FLOOR": "cts",
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
     "CLOSURE_MACRO_WIRE": "final",

@@ -48,13 +48,24 @@ RTL, bench with coverage and mutants in CI, constraints, floorplan, scan,
 clock tree, routing, closure with sign-off's parasitics, GDS, sign-off of
 both revisions (all but mutants), revision B, hand-off views, integration
 notes, release 1.0 run. Open: the mutant bar; the clock-tree check's
-fast-corner window; the flop skew of 0.756 ns at the slow corner (not
+fast-corner window in release 1.0 (met by run r15, not released); the flop skew of 0.756 ns at the slow corner (not
 rebalanced; it costs the worst path 0.726 ns, which still has +0.139 ns),
-whose cause is a level-6 tree buffer in the channel at y = 673 um that
-drives six leaves up to 690 um north across two SRAM rows (a 0.92 ns edge
-at their inputs); and the kit's density rules, which were not run, since
+whose cause is the tree builder's level-6 buffers in the channels between
+SRAM rows, up to 690 um from the leaves they drive (a 0.92 ns edge at
+their inputs, review item R4-7); and the kit's density rules, which were not run, since
 the block carries no metal fill (left to the top, see the integration
 notes).
+
+After release 1.0, run r15 (run record `runs/r15.rst`) passes the
+clock-tree check at both corners (SRAM lead 0.434 to 0.488 ns at the fast
+corner) with a buffer beside the clock port ahead of the register tree, at
++0.089 ns setup and +0.030 ns hold. It is built by `make final VARIANT=r15
+LSC_TREE_ADVANCE_FLOOR=0.95`; the setting is off by default, so that `make
+signoff` rebuilds release 1.0. Its whole sign-off runs (revision A and
+revision B on it) pass every check of the layout; they end in SIGNOFF FAIL
+only because their figures differ from release 1.0's in `runs/signoff.csv`
+(record check), with mutants open. r15 has had no clean-checkout run and
+no `--release`.
 
 The figures below come from that clean `make signoff` of commit 6dd6be3,
 whose flow, RTL and scripts equal those of commit 36e742a. Its databases
@@ -133,6 +144,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make eco` | Revision B from revision A's routed database |
 | `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (about 2.5 hours on 15 cores) |
 | `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes) |
+| `make final VARIANT=r15 LSC_TREE_ADVANCE_FLOOR=0.95` | Run r15: revision A with the register tree delayed at the clock port |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
