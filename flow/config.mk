@@ -91,6 +91,9 @@ export CTS_BUF_LIST = sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Delay the register tree at its root until the SRAM read clocks lead it by
+# 0.95 ns at placement (flow/cts.tcl); 0 rebuilds release 1.0 (run r15)
+export LSC_TREE_ADVANCE_FLOOR = 0.95
 
 # Global route, with a last repair on its routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

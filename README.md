@@ -59,13 +59,14 @@ notes).
 After release 1.0, run r15 (run record `runs/r15.rst`) passes the
 clock-tree check at both corners (SRAM lead 0.434 to 0.488 ns at the fast
 corner) with a buffer beside the clock port ahead of the register tree, at
-+0.089 ns setup and +0.030 ns hold. It is built by `make final VARIANT=r15
-LSC_TREE_ADVANCE_FLOOR=0.95`; the setting is off by default, so that `make
-signoff` rebuilds release 1.0. Its whole sign-off runs (revision A and
-revision B on it) pass every check of the layout; they end in SIGNOFF FAIL
-only because their figures differ from release 1.0's in `runs/signoff.csv`
-(record check), with mutants open. r15 has had no clean-checkout run and
-no `--release`.
++0.089 ns setup and +0.030 ns hold. From the commit after a22b772 the flow
+builds r15 by default (`LSC_TREE_ADVANCE_FLOOR = 0.95` in
+`flow/config.mk`; `make signoff LSC_TREE_ADVANCE_FLOOR=0` rebuilds release
+1.0), and `runs/signoff.csv` holds r15's figures, written by `signoff run
+--record` on r15's closed database and its revision B (checks parasitics,
+placement, routing, power, slack, constrained, exceptions, and for revision
+B frozen, bench and goals). r15 has had no clean-checkout run and no
+`--release` yet; the table below is still release 1.0's.
 
 The figures below come from that clean `make signoff` of commit 6dd6be3,
 whose flow, RTL and scripts equal those of commit 36e742a. Its databases
