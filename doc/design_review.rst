@@ -175,10 +175,11 @@ that covers it. Bench runs are named by their ``+test`` argument.
        misses the write hold of 0.31 ns plus OCV.
      - medium
      - The fast corner has its own window, 0.4 to 1.6 ns, whose upper bound
-       keeps the ``rd_q`` hold margin. Release 1.0 misses it (0.336 ns on
-       12 pins); run r15, with a buffer beside the clock port ahead of the
-       register tree (``LSC_TREE_ADVANCE_FLOOR``), meets it (0.434 ns) and
-       is not yet released.
+       keeps the ``rd_q`` hold margin. Release 1.0 missed it (0.336 ns on
+       12 pins). Closed in release 1.1: a buffer beside the clock port
+       ahead of the register tree (``LSC_TREE_ADVANCE_FLOOR = 0.95``, run
+       r15) gives 0.434 to 0.488 ns at the fast corner and 1.123 to
+       1.204 ns at the slow corner.
      - ``make check-clock-tree`` at the fast corner; sign-off hold
    * - R4-3
      - A ``sg13g2_buf_8`` root on about 0.36 pF of spine wire gives a
@@ -220,10 +221,12 @@ that covers it. Bench runs are named by their ``+test`` argument.
        The leaves' input edge reaches 0.92 ns at the slow corner, and the
        register skew is 0.756 ns.
      - medium
-     - Open in release 1.0. Setup keeps +0.139 ns with the skew; a tree
+     - Open in releases 1.0 and 1.1. Setup keeps +0.139 ns (1.0) and
+       +0.089 ns (1.1) with the skew (0.756 and 0.709 ns; in 1.1 the worst
+       tree edge is 0.880 ns at ``clkbuf_leaf_136_clk_core_regs``); a tree
        clustered by channel is left to a later revision.
-     - ``make check-clock-tree`` (skew and worst tree slew), run record of
-       release 1.0
+     - ``make check-clock-tree`` (skew and worst tree slew), run records of
+       releases 1.0 and 1.1
    * - R4-8
      - The block carries no metal fill, so the kit's density rules cannot
        pass on it alone.

@@ -143,14 +143,14 @@ the same edges, and each model's port timing to within 10 ps of the routed
 block's own timing at each budget group and corner.
 
 The models leave out two things, which you must allow for at the top
-(figures of revision A, variant r14, from ``make check-views``):
+(figures of revision A of release 1.1, from ``make check-views``):
 
 - ``write_timing_model`` drops the block's 5% derates. Inside the block,
-  input setup and hold are then short by up to 0.18 ns at the slow corner,
-  0.11 ns at the typical corner and 0.08 ns at the fast corner.
+  input setup and hold are then short by up to 0.22 ns at the slow corner,
+  0.13 ns at the typical corner and 0.09 ns at the fast corner.
 - Each output gets only its late clock-to-output arc, so the top's hold
   check at the block's outputs reads the late arc, which is optimistic by
-  up to 0.23 ns at the slow corner (``ft_out``).
+  up to 0.24 ns at the slow corner (``ft_out``).
 
 Clock latency
 -------------
@@ -168,13 +168,19 @@ carries them as its clock-tree arcs.
      - Typical
      - Fast
    * - ``clk_core``, earliest to latest sink
-     - 0.84 to 2.40 ns
-     - 0.53 to 1.61 ns
-     - 0.35 to 1.15 ns
+     - 0.91 to 2.54 ns
+     - 0.58 to 1.69 ns
+     - 0.39 to 1.20 ns
+   * - ``clk_core``, mean arrival
+     - 2.08 ns
+     - 1.30 ns
+     - 0.87 ns
    * - ``pclk``
-     - 0.46 to 0.47 ns
+     - 0.45 to 0.47 ns
      - 0.29 to 0.30 ns
      - 0.20 to 0.21 ns
 
 The earliest ``clk_core`` sinks are the SRAM clock pins, which the block
-clocks about 1 ns ahead of its registers at the slow corner.
+clocks 1.12 to 1.20 ns ahead of the mean register arrival at the slow corner
+and 0.43 to 0.49 ns ahead at the fast corner (own clock-tree check).
+Revision B keeps the same tree (0.909 to 2.537 ns at the slow corner).

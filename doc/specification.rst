@@ -200,13 +200,14 @@ Release 1.0 (run r14) meets the slow window (0.895 to 1.050 ns) but not the
 fast one: 12 pins lead by 0.336 to 0.398 ns there, because the branch's
 lead shrinks by about 2.4 times from the slow to the fast corner, more than
 the 1.96 assumed above. Delay cells on the branch can only reduce the lead.
-The setting ``LSC_TREE_ADVANCE_FLOOR`` (unset in release 1.0) adds
-``sg13g2_buf_8`` cells beside the clock port ahead of the register tree and
-the clock gates' branch, so that the port's wire feeds only the SRAM
-branch: the registers come later by the buffer's delay, and the SRAM branch
-earlier. With a floor of 0.95 ns (estimate at placement), run r15 leads by
-1.123 to 1.204 ns at the slow corner and 0.434 to 0.488 ns at the fast
-corner. No flop may take its clock from a cell of the SRAM
+The setting ``LSC_TREE_ADVANCE_FLOOR`` (0.95 ns in ``flow/config.mk``
+from release 1.1; unset in release 1.0) adds ``sg13g2_buf_8`` cells beside
+the clock port ahead of the register tree and the clock gates' branch, so
+that the port's wire feeds only the SRAM branch: the registers come later
+by the buffer's delay, and the SRAM branch earlier. With the floor of
+0.95 ns (estimate at placement), run r15 and release 1.1, which has the
+same layout, lead by 1.123 to 1.204 ns at the slow corner and 0.434 to
+0.488 ns at the fast corner. No flop may take its clock from a cell of the SRAM
 branch, which matters for the ECO revision: the leaf of ring 1, strip 1 lies
 in the south-east corner but is not a tap for moved flops.
 

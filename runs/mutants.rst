@@ -48,4 +48,6 @@ Attempts
    (``lsc_apb``, ``~read_req`` stuck at 1).
 
 Figures: 25 of 30 and 18 of 20 in the sign-off run of variant r14_closed2
-(run record r14), the same draw as every run since r7.
+(run record r14), the same draw as every run since r7, and the same in the
+whole and release runs of both revisions of release 1.1 (run record
+release 1.1).

@@ -37,3 +37,5 @@ base,base_closed (release 1.0),sign-off,0.139,0,0.040,0,0,654340,58.4,33813,clea
 base,base revision B (release 1.0),sign-off,0.139,0,0.038,0,0,654902,58.4,33849,clean make signoff of 6dd6be3; SIGNOFF OPEN (mutants only); --release: SIGNOFF FAIL (mutants)
 r15,e1_closed,sign-off,0.089,0,0.030,0,0,648646,58.3,33478,register tree delayed at the clock port (LSC_TREE_ADVANCE_FLOOR=0.95); clock-tree check passes at both corners; every layout check passes; record fails against release 1.0's figures; not released
 r15,e1 (revision B),sign-off,0.098,0,0.029,0,0,,,33516,frozen and equiv pass; 34 added and 135 moved (0.50%); record fails against release 1.0's figures; not released
+base,base_closed (release 1.1),sign-off,0.089,0,0.030,0,0,648646,58.3,33478,clean make signoff of dcc5c57 (r15's clock tree by default); SIGNOFF OPEN (mutants only); every own check passes; databases equal r15 (e1_closed); --release: SIGNOFF FAIL (mutants)
+base,base revision B (release 1.1),sign-off,0.098,0,0.029,0,0,649256,58.3,33516,clean make signoff of dcc5c57; SIGNOFF OPEN (mutants only); 34 added and 135 moved (0.50%); --release: SIGNOFF FAIL (mutants)

@@ -11,105 +11,101 @@ flat level, `lsc`, on IHP SG13G2 at 137 MHz, with 14 two-port SRAM macros
 and a 144-bit feed-through. It comes in two revisions: A, the base, and B,
 which moves the trace port to the east edge and takes tighter port budgets.
 
-![Routed layout of revision A, release 1.0](runs/release_1_0.png)
+![Routed layout of revision A, release 1.1](runs/release_1_1.png)
 
 ## Status
 
-Release 1.0 is recorded, and the design is **not signed off**. One `make
-signoff` from a clean checkout of commit 6dd6be3 built both revisions and
-ran their whole sign-off runs: revision A (`signoff/lsc.toml`) and
-revision B (`signoff/lsc_eco.toml`) each end in **SIGNOFF OPEN**, with
-every check passing but the mutant check. `make release` (`signoff run
---release` on both configurations) then ends in **SIGNOFF FAIL** for both,
-since at the release bars nothing may be open: the mutant check catches 25
-of 30 mutants against the bar of 26. It stays in `signoff/pending` after
-three attempts (run record `runs/mutants.rst`). The run record of the
-release is `runs/release_1_0.rst`.
+Release 1.1 is recorded, and the design is **not signed off**. One `make
+signoff` from a clean checkout of commit dcc5c57 built both revisions and
+ran their whole sign-off runs and every own check, and exited with status
+0: revision A (`signoff/lsc.toml`) and revision B (`signoff/lsc_eco.toml`)
+each end in **SIGNOFF OPEN**, with every check passing but the mutant
+check. `make release` (`signoff run --release` on both configurations)
+then ends in **SIGNOFF FAIL** for both, since at the release bars nothing
+may be open: the mutant check catches 25 of 30 mutants against the bar of
+26. It stays in `signoff/pending` after three attempts (run record
+`runs/mutants.rst`). The run record of the release is
+`runs/release_1_1.rst`; that of release 1.0 is `runs/release_1_0.rst`.
+
+Release 1.1 differs from release 1.0 only in the clock tree of run r15
+(run record `runs/r15.rst`): `LSC_TREE_ADVANCE_FLOOR = 0.95` in
+`flow/config.mk` puts a buffer beside the `clk_core` port ahead of the
+register tree, so that the SRAM read clocks lead the registers by 0.434 to
+0.488 ns at the fast corner, inside the own clock-tree check's window of
+0.4 to 1.6 ns, which release 1.0 missed (0.336 ns). The clean build's
+databases are bit for bit those of run r15, and `runs/signoff.csv` holds
+their figures (`signoff run --record` before the clean run); sign-off's
+record check passes in every run of the release. `make signoff
+LSC_TREE_ADVANCE_FLOOR=0` rebuilds release 1.0.
 
 Setup, hold, slew, capacitance, clocks, DRC with every deck (the kit's
 extra rules too in the whole runs; the release leaves them out over 10,000
 cells), LVS, IR drop, antennas, equivalence and, for revision B, the
-frozen check pass at every corner in both modes. Of the own checks, the
-scan shift simulation, the four-state check, TopMetal2, current density,
-the floorplan check, the ECO share check and the view check pass; the
-clock-tree check fails at the fast corner, where 12 of 28 SRAM clock pins
-are 0.336 to 0.398 ns ahead of the registers against its window of 0.4 ns
-(sign-off's hold check passes on every one of them), so `make signoff`
-exits with an error.
+frozen check pass at every corner in both modes. The own checks pass: the
+clock-tree check, the scan shift simulation, the four-state check,
+TopMetal2, current density, the floorplan check, the ECO share check and
+the view check.
 
 The RTL is frozen (the RTL of commit 2a3d1c8). Revision B is built by
 `make eco` from revision A's routed database, and sign-off proves its
 netlist equivalent to the synthesized netlist and the frozen RTL. Both
-revisions' hand-off views are built by `make views` and pass their own
-check.
+revisions' hand-off views are built by `make views`, one corner to a
+session, and pass their own check.
 
 Closed: specification, review tables of both revisions, reference model,
 RTL, bench with coverage and mutants in CI, constraints, floorplan, scan,
-clock tree, routing, closure with sign-off's parasitics, GDS, sign-off of
-both revisions (all but mutants), revision B, hand-off views, integration
-notes, release 1.0 run. Open: the mutant bar; the clock-tree check's
-fast-corner window in release 1.0 (met by run r15, not released); the flop skew of 0.756 ns at the slow corner (not
-rebalanced; it costs the worst path 0.726 ns, which still has +0.139 ns),
-whose cause is the tree builder's level-6 buffers in the channels between
-SRAM rows, up to 690 um from the leaves they drive (a 0.92 ns edge at
-their inputs, review item R4-7); and the kit's density rules, which were not run, since
-the block carries no metal fill (left to the top, see the integration
-notes).
-
-After release 1.0, run r15 (run record `runs/r15.rst`) passes the
-clock-tree check at both corners (SRAM lead 0.434 to 0.488 ns at the fast
-corner) with a buffer beside the clock port ahead of the register tree, at
-+0.089 ns setup and +0.030 ns hold. From the commit after a22b772 the flow
-builds r15 by default (`LSC_TREE_ADVANCE_FLOOR = 0.95` in
-`flow/config.mk`; `make signoff LSC_TREE_ADVANCE_FLOOR=0` rebuilds release
-1.0), and `runs/signoff.csv` holds r15's figures, written by `signoff run
---record` on r15's closed database and its revision B (checks parasitics,
-placement, routing, power, slack, constrained, exceptions, and for revision
-B frozen, bench and goals). r15 has had no clean-checkout run and no
-`--release` yet; the table below is still release 1.0's.
-
-The figures below come from that clean `make signoff` of commit 6dd6be3,
-whose flow, RTL and scripts equal those of commit 36e742a. Its databases
-are bit for bit those of the earlier runs r14, r14_closed2 and their
-revision B (run records `runs/r14.rst` and `runs/eco_r14.rst`), and
-sign-off's record check passes against `runs/signoff.csv` in every run.
+clock tree with the SRAM read-clock advance in its window at both corners,
+routing, closure with sign-off's parasitics, GDS, sign-off of both
+revisions (all but mutants), revision B, hand-off views, integration
+notes, release 1.0 and release 1.1 runs. Open: the mutant bar; the flop
+skew of 0.709 ns at the slow corner (not rebalanced; the worst path,
+`rd_q` into the replay beat register, keeps +0.089 ns), whose cause is the
+tree builder's level-6 buffers in the channels between SRAM rows, up to
+690 um from the leaves they drive (a 0.880 ns edge inside the tree, review
+item R4-7); the agreement of the global-route estimate with sign-off,
+which release 1.0 met and release 1.1 misses (-1.23 ns against -0.569 ns
+before the closure stage: an `a21oi_1` on a 288 um wire after the last
+reroute, mended by the closure stage; see the release 1.1 record); and the
+kit's density rules, which were not run, since the block carries no metal
+fill (left to the top, see the integration notes).
 
 ## Targets
 
-Revision A is `base_closed` of the clean `make signoff` (the same
-database as variant `r14_closed2`), revision B the ECO of it. Each figure
-comes from that revision's whole sign-off run in release 1.0 (run record
-`runs/release_1_0.rst`) unless the run column says otherwise.
+Revision A is `base_closed` of the clean `make signoff` of commit dcc5c57
+(the same database as run r15's), revision B the ECO of it. Each figure
+comes from that revision's whole sign-off run in release 1.1 (run record
+`runs/release_1_1.rst`) unless the run column says otherwise.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Verdict of the whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (mutants) | SIGNOFF OPEN (mutants) | `make signoff` |
 | Verdict at the release bars | SIGNOFF PASS | SIGNOFF FAIL (mutants) | SIGNOFF FAIL (mutants) | `make release` |
-| Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= 0 | +0.139 ns | +0.139 ns | sign-off |
-| Hold, every corner and mode | >= 0 | +0.040 ns (fast) | +0.038 ns (fast) | sign-off |
-| Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met, worst +0.44 ns (`trc_ready`, slow) | sign-off; `make eco-slack` |
+| Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= 0 | +0.089 ns | +0.098 ns | sign-off |
+| Hold, every corner and mode | >= 0 | +0.030 ns (fast) | +0.029 ns (fast) | sign-off |
+| Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 misses | 0 misses | sign-off |
-| Clock slew, port skew | 150 ps; 2% of the period or 300 ps | 74 ps; 0.28 ns | 74 ps; 0.28 ns | sign-off |
+| Clock slew, port skew | 150 ps; 2% of the period or 300 ps | 84 ps; 0.276 ns | 84 ps; 0.274 ns | sign-off |
 | DRC, every deck including the extra rules | 0 | 0 | 0 | sign-off |
 | DRC density rules | | not run: no metal fill in the block (left to the top) | not run | sign-off note |
 | LVS | clean | clean | clean | sign-off |
-| Static IR drop | 3% per rail (2% designed) | 0.21% VDD, 0.13% VSS | 0.21% VDD, 0.13% VSS | sign-off |
+| Static IR drop | 3% per rail (2% designed) | 0.16% VDD, 0.13% VSS | 0.16% VDD, 0.13% VSS | sign-off |
 | Routing violations, antennas | 0 | 0, 0 | 0, 0 | sign-off |
 | Equivalence to the RTL | proved | proved | proved | sign-off |
-| Cells added or moved by the ECO | at most 3% | | 0.49% (31 added, 135 moved, 10 resized, 398 nets rerouted) | `make check-eco-share` |
+| Cells added or moved by the ECO | at most 3% | | 0.50% (34 added, 135 moved, 12 resized, 405 nets rerouted) | `make check-eco-share` |
 | Fault latency | <= 9 cycles | 8 cycles | same netlist logic | bench |
 | Throughput | >= 1000 pairs per 1000 cycles | 1000 | same | bench `workload` |
 | Die | 2,209.92 x 1,587.60 um | 3,508,469 um2 | same | sign-off goals |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | same | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | same | sign-off |
-| Cells as placed | plan 31,000, ceiling 62,000 | 33,813 (22,270 synthesized) | 33,849 | sign-off |
-| Utilization | | 58.4% | 58.4% | sign-off |
+| Cells as placed | plan 31,000, ceiling 62,000 | 33,478 (22,270 synthesized) | 33,516 | sign-off |
+| Utilization | | 58.3% | 58.3% | sign-off |
 | Power on the workload, typical corner | | 75.2 mW | 75.3 mW | sign-off |
 | Scan shift, 8 chains | every chain | pass (650 x 6, 648, 83) | pass | own check |
 | Four-state reset, TopMetal2, current density | pass | pass | four-state pass | own checks |
-| SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 0.895 to 1.050 ns slow; 0.336 to 0.458 ns fast (open) | frozen | own check |
-| View check (pins, port timing within 10 ps) | pass | pass | pass | `make check-views` |
-| Global route estimate against sign-off parasitics | about 0.1 ns | +0.16 against +0.139 ns | | r14 record; the clean build's global route log gives +0.16 too |
+| SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 1.123 to 1.204 ns slow; 0.434 to 0.488 ns fast | frozen | own check |
+| Register skew, slow corner | | 0.709 ns (open, R4-7) | 0.696 ns (sign-off) | own check |
+| View check (pins, port timing within 10 ps) | pass | pass (largest gap 1.7 ps) | pass | `make check-views` |
+| Global route estimate against sign-off parasitics | about 0.1 ns | missed: -1.23 ns at global route against -0.569 ns from sign-off's parasitics before the closure stage (release 1.0: +0.16 against +0.13 ns) | | clean build's global route and closure logs; r15 record |
 
 ## Repository
 
@@ -145,7 +141,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make eco` | Revision B from revision A's routed database |
 | `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (about 2.5 hours on 15 cores) |
 | `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes) |
-| `make final VARIANT=r15 LSC_TREE_ADVANCE_FLOOR=0.95` | Run r15: revision A with the register tree delayed at the clock port |
+| `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
