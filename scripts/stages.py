@@ -29,6 +29,7 @@ OWN_STAGES = {
     "FASTROUTE_TCL": "floorplan",
     "LSC_MAX_WIRE_LENGTH": "place",
     "LSC_TREE_ADVANCE_FLOOR": "cts",
+    "LSC_FINAL_SETUP_REPAIR": "route",
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
     "CLOSURE_MACRO_WIRE": "final",

@@ -36,7 +36,11 @@ register tree, so that the SRAM read clocks lead the registers by 0.434 to
 databases are bit for bit those of run r15, and `runs/signoff.csv` holds
 their figures (`signoff run --record` before the clean run); sign-off's
 record check passes in every run of the release. `make signoff
-LSC_TREE_ADVANCE_FLOOR=0` rebuilds release 1.0.
+LSC_TREE_ADVANCE_FLOOR=0` rebuilds release 1.0. After the release, the
+setting `LSC_FINAL_SETUP_REPAIR` of run r16 was added to `flow/route.tcl`;
+it is off by default and its code is then skipped, so the release's layout
+should be unchanged, but the route stage has not been rebuilt at that
+commit to show it.
 
 Setup, hold, slew, capacitance, clocks, DRC with every deck (the kit's
 extra rules too in the whole runs; the release leaves them out over 10,000
@@ -65,7 +69,10 @@ tree builder's level-6 buffers in the channels between SRAM rows, up to
 item R4-7); the agreement of the global-route estimate with sign-off,
 which release 1.0 met and release 1.1 misses (-1.23 ns against -0.569 ns
 before the closure stage: an `a21oi_1` on a 288 um wire after the last
-reroute, mended by the closure stage; see the release 1.1 record); and the
+reroute, mended by the closure stage; see the release 1.1 record; run
+r16, a second setup repair after that reroute, made both figures and the
+closed block worse, -0.314 ns at sign-off, and is not adopted: run record
+`runs/r16.rst`); and the
 kit's density rules, which were not run, since the block carries no metal
 fill (left to the top, see the integration notes).
 
@@ -142,6 +149,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (about 2.5 hours on 15 cores) |
 | `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes) |
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
+| `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
