@@ -38,9 +38,10 @@ their figures (`signoff run --record` before the clean run); sign-off's
 record check passes in every run of the release. `make signoff
 LSC_TREE_ADVANCE_FLOOR=0` rebuilds release 1.0. After the release, the
 setting `LSC_FINAL_SETUP_REPAIR` of run r16 was added to `flow/route.tcl`;
-it is off by default and its code is then skipped, so the release's layout
-should be unchanged, but the route stage has not been rebuilt at that
-commit to show it.
+it is off by default and its code is then skipped: `make route` at commit
+42174d9, on the clean build of the release, gave the same global-route log
+(every figure) and the same detailed-route database (`5_2_route.odb`,
+SHA-1 `04eaeff4...`) as release 1.1; the later stages were not rerun.
 
 Setup, hold, slew, capacitance, clocks, DRC with every deck (the kit's
 extra rules too in the whole runs; the release leaves them out over 10,000
