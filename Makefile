@@ -61,6 +61,7 @@ route: cts
 final: route
 	$(ORFS) finish
 	$(MAKE) --no-print-directory closure
+	$(MAKE) --no-print-directory fill
 
 # Timing closure on the routed block with sign-off's parasitics, redone when
 # the routed block or the closure settings change
@@ -71,7 +72,7 @@ closure: sources
 	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOSURE_STAMP) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "closure: $(FINAL_VARIANT) is up to date"; exit 0; \
 	fi; \
-	rm -f $(CLOSURE_STAMP) $(FINAL_RESULTS)/6_* $(FINAL_RESULTS)/1_2_yosys.v; \
+	rm -f $(CLOSURE_STAMP) $(FILL_STAMP) $(FINAL_RESULTS)/6_* $(FINAL_RESULTS)/1_2_yosys.v; \
 	set -e; \
 	signoff run signoff/lsc.toml -D variant=$(VARIANT) --only parasitics -j $(THREADS) --out build/signoff/$(VARIANT)_parasitics; \
 	cp $(RESULTS)/6_final.odb $(FINAL_RESULTS)/6_0_routed.odb; \
@@ -96,7 +97,8 @@ checks: sources
 # (about 90 and 110 minutes) go side by side.
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_SPEF_OUT = build/signoff/$(FINAL_VARIANT)_parasitics
-OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final
+OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final \
+  check-fill-timing
 signoff: final
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
 	@$(MAKE) --no-print-directory -j2 -k signoff-base eco-signoff ECO_BASE_SPEF=$(FINAL_SPEF_OUT)/parasitics
@@ -157,7 +159,7 @@ check-bad-inputs:
 	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
-	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad
+	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad
 
 # Test cases from the reference model
 cases:
@@ -220,4 +222,4 @@ clean:
 	  $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/lsc/$(VARIANT) \
 	  $(FLOW_WORK)/stamps/$(VARIANT)
 
-include mk/eco.mk mk/views.mk
+include mk/fill.mk mk/eco.mk mk/views.mk

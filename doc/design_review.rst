@@ -231,8 +231,16 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The block carries no metal fill, so the kit's density rules cannot
        pass on it alone.
      - low
-     - Left to the top's fill, stated in the integration notes.
-     - Not covered: sign-off's density rules were not run
+     - Release 1.2: both revisions are filled by ``make final`` and ``make
+       eco`` (OpenROAD's fill from the platform's rules, then the kit's
+       generator), sign-off runs the kit's density rules on the filled GDS,
+       and the fill's effect on timing is bounded and kept as closure margin
+       (specification, section Fill). The top must not fill over the block
+       (integration notes).
+     - Closed by the release 1.2 run (``runs/release_1_2.rst``): density
+       rules run in both whole sign-off runs; the rules that fill cannot meet
+       are listed in ``signoff/pending`` with their figures;
+       ``make check-fill-timing`` and ``make check-eco-fill-timing``
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

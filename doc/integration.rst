@@ -122,11 +122,28 @@ grid. If your straps are further apart, the block's own drop grows.
 Metal fill
 ----------
 
-The block's rows are filled with the kit's filler cells (no decap cells),
-but the block carries no metal fill, and the kit's density rules were not
-run on it (sign-off notes "density was not checked" on both revisions).
-The top's fill must cover the block's area on every metal, and the top's
-density check covers it. Fill on TopMetal2 is the top's in any case.
+The block is handed over filled (specification, section Fill), in its GDS
+view alone: Activ, GatPoly, Metal1 to Metal5 and TopMetal1 carry the kit's
+fill inside the block, from 3 um inside its edge. **The top must not fill
+over the block on any of these layers**, and must leave out the block's
+area when it runs its own fill generator on them; the LEF abstract
+obstructs the whole block on Metal1 to Metal5 and TopMetal1, which keeps a
+LEF-driven fill out. TopMetal2 over the block is the top's: the block draws
+nothing on it, fill included, and the top's TopMetal2 straps and fill may
+cross it.
+
+The kit's density rules were run on each filled revision by sign-off. The
+rules that fill inside the block cannot meet (global Activ, Metal1, Metal2
+and Metal3 minima, Metal2's minimum in two 800 um windows, and TopMetal2's
+global minimum, which the top's straps and fill provide) are listed with
+their figures in the README. The global minima are judged again at the top
+over the whole die, where the top's own area adds to them.
+
+The block's timing views (Liberty, SPEF) come from the database without the
+fill. The fill's effect is bounded by a run of the project's own and kept as
+margin in the closure stage: at most 0.14 ns of setup slack at the slow
+corner and 0.02 ns of hold slack at the fast corner, which the block's
+slack covers (README, release record).
 
 Hand-off views
 --------------

@@ -382,6 +382,94 @@ the levels, because their drops add: the block is designed for 2% of its
 own, which leaves 1% for the top's grid. Current density is checked against
 the DC limits of the technology LEF by a script of the project's own.
 
+Fill
+----
+
+Both revisions are handed over filled on every layer whose density the
+kit's rules check inside the block: Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1. TopMetal2 stays empty, since it belongs to the top.
+
+Generators. The metals are filled first by OpenROAD's ``density_fill`` with
+the platform's fill rules (the flow's ``ihp-sg13g2`` ``fill.json``: shapes
+of 2 x 5 um on Metal1 to Metal5, 1.2 um apart and 1.0 um from other metal;
+5 x 10 um on TopMetal1, 3.0 um apart and 4.9 um from other metal), which
+meet the kit's fill rules (MFil.a2, largest width 5 um; MFil.c, 0.42 um to
+metal; TM1Fil.a1, 10 um; TM1Fil.c, 3 um). The kit's own generator
+(``filler.py`` with its three fill macros, run from the installed kit) then
+draws the only Activ and GatPoly fill and fills the gaps that the first
+leaves on the metals with its own squares, 0.42 um from other metal on
+Metal1 to Metal5 (MFil.c) and 3 um on TopMetal1. The kit's generator alone,
+at the distances it takes in batch mode, left Metal4 at 32.7% against the
+kit's global minimum of 35% on release 1.1's layout; with OpenROAD's fill
+first, Metal4 and Metal5 pass. Neither generator is changed or copied:
+``scripts/fill_db.tcl`` runs ``density_fill`` on the routed database in a
+session that never writes it, and ``scripts/fill.py`` hands the kit's
+generator a scratch copy of the GDS. That copy holds OpenROAD's fill, a ring
+on EdgeSeal around the fill area (the kit's generator fills the inside of a
+seal ring) and the kit's nofill layers over the keep-outs below; only the
+fill shapes come back.
+
+Keep-outs. Fill stays 3 um inside the block's edge (TM1Fil.c, the kit's
+largest spacing of fill to other metal, so that whatever the top draws
+against the edge keeps every fill spacing). On Activ, GatPoly and Metal1 to
+Metal4 it stays out of the floorplan's keep-outs: the SRAM strips with their
+halos (3 um, 6 um on the pin edge) and the gaps between SRAM backs. Metal5
+and TopMetal1 fill passes over them, as the supply stripes do; the macros'
+obstructions end at Metal4. Every signal pin keeps 2 um free of fill around
+it on its own layer and the metal layers above and below it, so that the
+top can reach it from any side and by a via. The supply pins are the
+TopMetal1 stripes, which the top joins from TopMetal2; they keep the
+clearance on TopMetal1.
+
+Spacing to signal wires: 1.0 um for OpenROAD's shapes and 0.42 um for the
+kit's gap fill on Metal1 to Metal5; 4.9 um and 3 um on TopMetal1.
+
+Where the fill lives. The fill is in the GDS alone: ``6_final.gds`` of
+each revision carries it as flat shapes on the kit's filler datatype (22)
+in the top cell ``lsc``, and no database (``6_final.odb``) holds any. Sign-off
+allows fill in the GDS alone, in the design's top cell (``signoff help
+decks``). What each later step sees of it:
+
+* The closure stage works on the routed database before any fill, with
+  sign-off's parasitics, and keeps the fill's bound (below) as margin.
+* Revision B's ECO starts from revision A's closed database, which holds no
+  fill; ``make eco`` streams revision B's GDS and fills it anew, so that its
+  fill follows the moved trace pins and the rerouted nets.
+* Views: the GDS view is the filled GDS; the LEF abstract obstructs the
+  whole block on Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 free;
+  the Liberty and SPEF views come from the database, without the fill.
+* Sign-off: DRC (the kit's main, extra and density rules) and LVS read the
+  filled GDS. Sign-off's parasitics, and so every timing check, come from the
+  database and do not see the fill.
+
+The fill's effect on timing is bounded by ``make check-fill-timing``: the
+routed block is extracted twice with the kit's rules, as sign-off and the
+views extract it (capacitance 12% up at the slow corner and down at the fast
+one), once as it is and once with the metal fill of the GDS added as wires
+of a grounded net. A grounded shape takes more charge from a wire beside it
+than a floating one, so this bounds the fill from above. The worst 100
+paths of each path group are timed under both at the slow and fast corners
+in both modes, and the largest loss of slack of any of their endpoints is
+the bound. On release 1.1's layout the bound was 0.138 ns for setup (slow
+corner; the worst slack went from +0.089 to -0.011 ns) and 0.019 ns for hold
+at the fast corner (0.031 ns at the slow corner, where hold slack is above
+0.14 ns). The closure stage therefore repairs setup to 0.14 ns and hold to
+0.02 ns more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
+``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
+a bound exceeds these margins or any endpoint's slack with the fill is
+negative. The figures of each release are in its run record.
+
+Density rules that fill cannot meet. The SRAM strips, which no fill may
+enter, cover 38.5% of the block and carry their own density (Activ 41%,
+Metal1 38%, Metal2 40%, Metal3 45%, Metal4 46%). The standard-cell area is
+58.2% of the block; its rows are covered by cells and filler cells, whose
+Activ and Metal1 leave no gap that a fill shape fits, and its routed Metal2
+and Metal3 leave gaps that the generators' shapes fill only in part. The
+global minima of Activ (AFil.g), Metal1, Metal2 and Metal3 (M1.j to M3.j)
+and Metal2's minimum in the two 800 um windows over the south of the
+spine (M2Fil.h) are therefore missed, and TopMetal2's global minimum (TM2.c)
+is the top's. Each stays in ``signoff/pending`` with its figure.
+
 Test
 ----
 

@@ -70,8 +70,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 991 "Buffered $buffered SRAM outputs beside their pins"
-repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -verbose
+# Sign-off's parasitics leave out the fill, which lives in the GDS alone: the
+# bound of its effect (make check-fill-timing) is kept on top of each margin
+set setup_margin [expr {$::env(CLOSURE_SETUP_MARGIN) + $::env(CLOSURE_FILL_SETUP_MARGIN)}]
+set hold_margin [expr {$::env(CLOSURE_HOLD_MARGIN) + $::env(CLOSURE_FILL_HOLD_MARGIN)}]
+utl::info FLW 990 "closure margins: setup $setup_margin ns, hold $hold_margin ns, fill included"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the new and resized cells only, since an upsized cell can overlap its neighbour
 set locked {}

@@ -103,6 +103,11 @@ export LSC_MAX_WIRE_LENGTH = 400
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_HOLD_MARGIN = 0.02
 export CLOSURE_MACRO_WIRE = 150
+# The fill lives in the GDS alone, so sign-off's parasitics leave it out. The
+# closure keeps the bound of its effect on top of each margin; make
+# check-fill-timing measures the bound and fails if it exceeds these
+export CLOSURE_FILL_SETUP_MARGIN = 0.14
+export CLOSURE_FILL_HOLD_MARGIN = 0.02
 
 # Fill without decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

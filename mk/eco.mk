@@ -31,15 +31,17 @@ $(ECO_ODB): $(BASE_ODB) eco/eco.tcl $(ECO_SDC) $(ECO_PINS)
 
 $(ECO_NETLIST): $(ECO_ODB)
 
-# Stream the GDS with the flow's own KLayout merge
-$(ECO_GDS): $(ECO_ODB)
+# Stream the GDS with the flow's own KLayout merge, then fill it as revision
+# A is filled, so that the fill follows the ECO's cells and wires
+$(ECO_GDS): $(ECO_ODB) $(FILL_SCRIPTS)
 	$(ECO_ORFS) do-gds
+	$(call fill_gds,$(ECO_RESULTS),eco)
 
 # Every sign-off check of revision B, then its own checks. ECO_SIGNOFF_ARGS
 # can narrow the run while you work, such as --only frozen,equiv,timing.
 ECO_BASE_VARIANT = $(notdir $(patsubst %/,%,$(dir $(BASE_ODB))))
 ECO_SIGNOFF_ARGS ?=
-ECO_CHECKS = check-eco-share check-eco-scan check-eco-fourstate
+ECO_CHECKS = check-eco-share check-eco-scan check-eco-fourstate check-eco-fill-timing
 eco-signoff: eco
 	@status=0; \
 	signoff run signoff/lsc_eco.toml -D variant=$(VARIANT) -D base=$(ECO_BASE_VARIANT) --out $(ECO_SIGNOFF_OUT) \

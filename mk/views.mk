@@ -112,3 +112,6 @@ check-views-bad: $(call views_files,$(VIEWS_BASE)) $(call views_block,$(VIEWS_BA
 	! python3 scripts/check_views.py $(VIEWS_DIR)/$(VIEWS_BASE) $(VIEWS_CHECK_DIR)/$(VIEWS_BASE) \
 	  --liberty $(VIEWS_BAD)/$(VIEWS_DESIGN)_slow_1p08V_125C.lib > $(VIEWS_BAD)/lib.log
 	grep 'FAIL slow_1p08V_125C ft_in ft_in\[5\] setup' $(VIEWS_BAD)/lib.log
+	! python3 scripts/check_views.py $(VIEWS_DIR)/$(VIEWS_BASE) $(VIEWS_CHECK_DIR)/$(VIEWS_BASE) \
+	  --lef $(VIEWS_BAD)/$(VIEWS_DESIGN)_no_metal5_obs.lef > $(VIEWS_BAD)/obs.log
+	grep 'FAIL obstruction: Metal5 is filled but the LEF does not obstruct the whole block' $(VIEWS_BAD)/obs.log

@@ -207,9 +207,10 @@ resized and 405 nets rerouted by the ECO.
 Global route estimate against sign-off
 --------------------------------------
 
-This is the one figure of milestone closure that release 1.1 misses and
-release 1.0 met (+0.16 ns at global route against +0.13 ns from sign-off's
-parasitics before the closure stage). In the clean build's global-route
+This is the flow's agreement target for the global-route estimate (about
+0.1 ns from sign-off's parasitics), which release 1.1 misses and release 1.0
+met (+0.16 ns at global route against +0.13 ns from sign-off's parasitics
+before the closure stage). In the clean build's global-route
 log, setup repair ends at +0.165 ns; hold repair then inserts 21 buffers,
 and after the reroute that follows it the estimate reads -1.23 ns, with no
 setup repair after that reroute. Sign-off's parasitics of the routed block

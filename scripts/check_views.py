@@ -11,6 +11,11 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 TOLERANCE_NS = 0.010
 SUPPLY_LAYER = "TopMetal1"
 
+# The block is filled on these metal layers (scripts/fill.py), so its LEF
+# obstructs the whole block on each of them; TopMetal2 is the top's
+FILLED_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+TOP_LAYER = "TopMetal2"
+
 # Port budget groups: name, direction, clock, port names
 GROUPS = [
     ("retirement", "input", "clk_core", r"c[01]_ret_(valid|rec0|rec1)\[\d+\]"),
@@ -64,6 +69,30 @@ def read_lef(path):
             "shapes": shapes,
         }
     return width, height, pins
+
+
+def check_obstructions(report, lef_path):
+    """The LEF obstructs the whole block on every filled metal layer and
+    leaves TopMetal2 to the top."""
+    report.note(f"obstructions of {lef_path}")
+    text = re.sub(r"#.*", "", read_text(lef_path))
+    width, height, _ = read_lef(lef_path)
+    blocks = re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    if not blocks:
+        report.fail("obstruction: the LEF has no OBS")
+        return
+    covered = {}
+    for body in blocks:
+        for layer, rects in re.findall(r"LAYER\s+(\S+)[^;]*;(.*?)(?=LAYER|$)", body, re.S):
+            for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", rects):
+                x0, y0, x1, y1 = map(float, rect)
+                whole = x0 <= 0.0 and y0 <= 0.0 and x1 >= width - 1e-3 and y1 >= height - 1e-3
+                covered[layer] = covered.get(layer, False) or whole
+    for layer in FILLED_METALS:
+        if not covered.get(layer):
+            report.fail(f"obstruction: {layer} is filled but the LEF does not obstruct the whole block on it")
+    if TOP_LAYER in covered:
+        report.fail(f"obstruction: the LEF obstructs {TOP_LAYER}, which is the top's")
 
 
 def edges_of(shape, width, height):
@@ -408,6 +437,7 @@ def main():
             models[corner] = read_model(path)
             blocks[corner] = read_block(block_dir / f"block_{corner}.tsv")
         check_pins(report, arguments.lef or views / f"{DESIGN}.lef", views / f"{DESIGN}.pins", views / f"{DESIGN}.v", models)
+        check_obstructions(report, arguments.lef or views / f"{DESIGN}.lef")
         tables = {corner: check_timing(report, corner, models[corner], blocks[corner]) for corner in CORNERS}
     except (OSError, ValueError, KeyError, IndexError) as error:
         report.fail(f"cannot run: {error}")

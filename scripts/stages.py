@@ -33,6 +33,8 @@ OWN_STAGES = {
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
     "CLOSURE_MACRO_WIRE": "final",
+    "CLOSURE_FILL_SETUP_MARGIN": "final",
+    "CLOSURE_FILL_HOLD_MARGIN": "final",
 }
 
 

@@ -13,6 +13,11 @@ synth = "build/flow/results/ihp-sg13g2/lsc/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/lsc/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/lsc/$variant/6_final.gds"
 
+# The GDS carries the kit's fill (scripts/fill.py), so the kit's density
+# rules run too
+[decks]
+density = true
+
 # One SDC, whose mode comes from SIGNOFF_MODE
 [[mode]]
 name = "func"

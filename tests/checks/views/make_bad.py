@@ -36,3 +36,10 @@ print("make_bad: trc_ready moved to the east edge of the LEF")
 print("make_bad: ft_in[5] with a setup constraint 20 ps short in the slow model")
 model = f"{DESIGN}_slow_1p08V_125C.lib"
 (out / model).write_text(shift_setup((views / model).read_text(), "ft_in[5]", -0.020))
+
+print("make_bad: the Metal5 obstruction left out of the LEF")
+lef = (views / f"{DESIGN}.lef").read_text()
+lef, count = re.subn(r"\n\s*LAYER Metal5 ;\n\s*RECT[^;]*;", "", lef)
+if count != 1:
+    sys.exit("make_bad: no single Metal5 obstruction in the LEF")
+(out / f"{DESIGN}_no_metal5_obs.lef").write_text(lef)

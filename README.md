@@ -145,10 +145,11 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 |---|---|
 | `make ci` | The test command. Sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the replay window proof, and the flow through global placement with its checks and `signoff run --early` (about 6 minutes on 4 threads) |
 | `make dplace` | Synthesis through detailed placement |
-| `make final` | Clock tree, routing, fill, then the closure stage with sign-off's parasitics, and the GDS of revision A |
-| `make eco` | Revision B from revision A's routed database |
-| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (about 2.5 hours on 15 cores) |
-| `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes) |
+| `make final` | Clock tree, routing, filler cells, then the closure stage with sign-off's parasitics, the GDS of revision A, and its density fill (`make fill`) |
+| `make eco` | Revision B from revision A's closed database, its GDS and its density fill |
+| `make check-fill-timing`, `make check-eco-fill-timing` | The bound of the fill's effect on setup and hold of each revision, against the closure's fill margins |
+| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (release 1.1's clean run took 130 minutes on this project's 15-core machine; another run of release 1.1 from a fresh clone took about 5 hours, 9,234 s of it in revision A's extra DRC decks) |
+| `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (about 25 minutes in release 1.1's run) |
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
