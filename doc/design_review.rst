@@ -240,7 +240,10 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Closed by the release 1.2 run (``runs/release_1_2.rst``): density
        rules run in both whole sign-off runs; the rules that fill cannot meet
        are listed in ``signoff/pending`` with their figures;
-       ``make check-fill-timing`` and ``make check-eco-fill-timing``
+       ``make check-fill-timing`` and ``make check-eco-fill-timing`` pass
+       (bounds 0.138 ns setup and 0.019 ns hold, slack with the fill
+       +0.061 and +0.046 ns); ``make check-views`` checks the LEF's
+       obstructions
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

@@ -400,8 +400,9 @@ draws the only Activ and GatPoly fill and fills the gaps that the first
 leaves on the metals with its own squares, 0.42 um from other metal on
 Metal1 to Metal5 (MFil.c) and 3 um on TopMetal1. The kit's generator alone,
 at the distances it takes in batch mode, left Metal4 at 32.7% against the
-kit's global minimum of 35% on release 1.1's layout; with OpenROAD's fill
-first, Metal4 and Metal5 pass. Neither generator is changed or copied:
+kit's global minimum of 35% on release 1.1's layout, and Metal2 and Metal3
+lower than the two together; with OpenROAD's fill first, Metal4 (36.6%) and
+Metal5 (39.0%) pass. Neither generator is changed or copied:
 ``scripts/fill_db.tcl`` runs ``density_fill`` on the routed database in a
 session that never writes it, and ``scripts/fill.py`` hands the kit's
 generator a scratch copy of the GDS. That copy holds OpenROAD's fill, a ring
@@ -457,7 +458,10 @@ at the fast corner (0.031 ns at the slow corner, where hold slack is above
 0.02 ns more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
 ``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
 a bound exceeds these margins or any endpoint's slack with the fill is
-negative. The figures of each release are in its run record.
+negative. In release 1.2 the bounds are the same (0.138 and 0.019 ns), and
+the worst slacks with the fill are +0.061 ns (setup, slow corner) and
++0.046 ns (hold, fast corner) in revision A. The figures of each release
+are in its run record.
 
 Density rules that fill cannot meet. The SRAM strips, which no fill may
 enter, cover 38.5% of the block and carry their own density (Activ 41%,

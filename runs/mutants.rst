@@ -51,3 +51,56 @@ Figures: 25 of 30 and 18 of 20 in the sign-off run of variant r14_closed2
 (run record r14), the same draw as every run since r7, and the same in the
 whole and release runs of both revisions of release 1.1 (run record
 release 1.1).
+
+The check's own proofs
+----------------------
+
+Besides running the bench, sign-off's mutant check builds for each mutant
+a miter of the mutated and the original netlist and hands it to ABC's
+bounded proof (``dprove -F 2 ... -A 8``, under a CPU limit of 20 s,
+``prlimit --cpu=20``; logs ``mutants/proofs/proofN.log`` of each whole
+sign-off run). For the five survivors (mutants 2, 15, 17, 22 and 28 of
+``mutants/mutants.csv``, the same numbers in every run since r7), the logs
+of release 1.2's whole sign-off runs (both revisions) show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Proof log, release 1.2
+   * - ``lsc_ring``, ring 1 full guard
+     - 2
+     - "No output failed in 7 frames", then "Reached limit on the number of
+       timeframes (8)", and nothing more: no difference within the bound
+   * - ``lsc_sig``, ``store_crc_q`` never reset
+     - 15
+     - "No output failed in 6 frames", then the same limit of 8
+   * - ``lsc_cdc``, LOG[0].CYCLE bit-31 select
+     - 17
+     - "No output failed in 7 frames", then the same limit of 8
+   * - ``lsc_cdc``, read sample enable
+     - 22
+     - "No output failed in 7 frames", then the same limit of 8
+   * - ``lsc_compare``, ``captured_late_q`` never reset
+     - 28
+     - "No output failed in 7 frames", then the same limit of 8
+
+So each of the five ends at its bound of 8 timeframes with no difference
+found, in both revisions' runs. That is not a proof of equivalence: the
+bound is short against the cycle stamp of mutant 17 (2^31 cycles) and
+against the reset and synchronizer sequences of mutants 15, 22 and 28.
+
+One difference between runs is listed as a weakness. In release 1.1's
+whole run of revision A, the log of mutant 22 went on after the bound:
+"Networks are NOT EQUIVALENT. Time = 17.41 sec" and "Output 0 of miter
+... was asserted in frame 12". The proof's later phase found a difference
+12 cycles from its start state, close to the 20 s CPU limit; in release
+1.2 the log stops at the bound, so that phase did not report within the
+limit on a machine busy with both runs. The miter starts from any state and
+leaves the reset and clock-domain inputs free, so its trace need not be a
+legal sequence at the ports; the trace is not in the log and was not
+replayed here. It agrees with the reasoning above: the difference needs the
+read sample and the rise of ``core_running`` at the same edge, which only a
+start state or a reset that the synchronizers would not allow arranges. The
+bench has no run that reaches that state, and mutant 22 stays a survivor.

@@ -40,3 +40,5 @@ r15,e1 (revision B),sign-off,0.098,0,0.029,0,0,,,33516,frozen and equiv pass; 34
 base,base_closed (release 1.1),sign-off,0.089,0,0.030,0,0,648646,58.3,33478,clean make signoff of dcc5c57 (r15's clock tree by default); SIGNOFF OPEN (mutants only); every own check passes; databases equal r15 (e1_closed); --release: SIGNOFF FAIL (mutants)
 base,base revision B (release 1.1),sign-off,0.098,0,0.029,0,0,649256,58.3,33516,clean make signoff of dcc5c57; SIGNOFF OPEN (mutants only); 34 added and 135 moved (0.50%); --release: SIGNOFF FAIL (mutants)
 r16,r16_closed,sign-off (parasitics and slack only),-0.314,-0.314,0.032,0,,,58.6,33930,second setup repair after the hold reroute at global route (LSC_FINAL_SETUP_REPAIR=1): estimate -1.04 ns at global route and -0.79 ns from sign-off's parasitics before closure; not adopted
+base,base_closed (release 1.2),sign-off,0.111,0,0.042,0,0,648779,58.3,33485,clean make signoff of 705a14e: filled GDS (OpenROAD's fill then the kit's generator) and closure margins for the fill (0.14 setup; 0.02 hold); SIGNOFF OPEN (mutants; density rules AFil.g M1.j M2.j M3.j M2Fil.h TM2.c); with the fill's bound setup +0.061 and hold +0.046; every own check passes
+base,base revision B (release 1.2),sign-off,0.111,0,0.043,0,0,649388,58.3,33523,clean make signoff of 705a14e; filled after the ECO; SIGNOFF OPEN (mutants; the same density rules); 34 added and 135 moved (0.50%); with the fill's bound setup +0.061 and hold +0.047
