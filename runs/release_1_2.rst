@@ -31,7 +31,10 @@ record check compared this run's figures with them and passed (within 2%;
 below). After the release, ``signoff run --record`` with ``--only
 slack,placement,routing,power,size,goals`` (and ``frozen`` for revision B)
 on the clean build's databases wrote release 1.2's figures into
-``runs/signoff.csv``, for the runs that follow.
+``runs/signoff.csv``, for the runs that follow. Those recording runs are
+partial, and their goals check reports an error, since the bench's figures
+that the goals read were not measured in them; their verdicts are not
+sign-off results.
 
 Verdicts: **SIGNOFF OPEN** for both revisions in the whole runs, and
 **SIGNOFF FAIL** for both at the release bars, where nothing may be open.
