@@ -68,7 +68,8 @@ final: route
 CLOSURE_STAMP = $(FINAL_RESULTS)/closure.digest
 closure: sources
 	@mkdir -p $(FINAL_RESULTS)
-	@digest=$$(cat $(RESULTS)/6_final.odb $(MIRROR)/flow/closure.tcl $(MIRROR)/flow/config.mk | sha256sum | cut -c1-16); \
+	@digest=$$(cat $(RESULTS)/6_final.odb $(MIRROR)/flow/closure.tcl $(MIRROR)/flow/config.mk \
+	  $(MIRROR)/scripts/filler_trim.tcl $(MIRROR)/scripts/filler_trim.py | sha256sum | cut -c1-16); \
 	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOSURE_STAMP) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "closure: $(FINAL_VARIANT) is up to date"; exit 0; \
 	fi; \

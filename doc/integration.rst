@@ -132,18 +132,20 @@ LEF-driven fill out. TopMetal2 over the block is the top's: the block draws
 nothing on it, fill included, and the top's TopMetal2 straps and fill may
 cross it.
 
-The kit's density rules were run on each filled revision by sign-off. The
-rules that fill inside the block cannot meet (global Activ, Metal1, Metal2
-and Metal3 minima, Metal2's minimum in two 800 um windows, and TopMetal2's
-global minimum, which the top's straps and fill provide) are listed with
-their figures in the README. The global minima are judged again at the top
-over the whole die, where the top's own area adds to them.
+The kit's density rules were run on each filled revision by sign-off, and
+every one passes inside the block except TopMetal2's global minimum, which
+the top's straps and fill provide. It is judged again at the top over the
+whole die.
+
+Some long stretches of the standard-cell rows carry the kit's Activ and
+GatPoly fill in place of filler cells (specification, section Fill). Their
+rows have no cells there, and the Metal1 rails run on through them.
 
 The block's timing views (Liberty, SPEF) come from the database without the
 fill. The fill's effect is bounded by a run of the project's own and kept as
-margin in the closure stage: at most 0.14 ns of setup slack at the slow
-corner and 0.02 ns of hold slack at the fast corner, which the block's
-slack covers (README, release record).
+margin in the closure stage: the closure keeps 0.14 ns of setup slack at
+the slow corner and 0.02 ns of hold slack at the fast corner for it, and the
+fill costs less than that (README, release record).
 
 Hand-off views
 --------------

@@ -389,41 +389,131 @@ Both revisions are handed over filled on every layer whose density the
 kit's rules check inside the block: Activ, GatPoly, Metal1 to Metal5 and
 TopMetal1. TopMetal2 stays empty, since it belongs to the top.
 
-Generators. The metals are filled first by OpenROAD's ``density_fill`` with
-the platform's fill rules (the flow's ``ihp-sg13g2`` ``fill.json``: shapes
-of 2 x 5 um on Metal1 to Metal5, 1.2 um apart and 1.0 um from other metal;
-5 x 10 um on TopMetal1, 3.0 um apart and 4.9 um from other metal), which
-meet the kit's fill rules (MFil.a2, largest width 5 um; MFil.c, 0.42 um to
-metal; TM1Fil.a1, 10 um; TM1Fil.c, 3 um). The kit's own generator
-(``filler.py`` with its three fill macros, run from the installed kit) then
-draws the only Activ and GatPoly fill and fills the gaps that the first
-leaves on the metals with its own squares, 0.42 um from other metal on
-Metal1 to Metal5 (MFil.c) and 3 um on TopMetal1. The kit's generator alone,
-at the distances it takes in batch mode, left Metal4 at 32.7% against the
-kit's global minimum of 35% on release 1.1's layout, and Metal2 and Metal3
-lower than the two together; with OpenROAD's fill first, Metal4 (36.6%) and
-Metal5 (39.0%) pass. Neither generator is changed or copied:
-``scripts/fill_db.tcl`` runs ``density_fill`` on the routed database in a
-session that never writes it, and ``scripts/fill.py`` hands the kit's
-generator a scratch copy of the GDS. That copy holds OpenROAD's fill, a ring
-on EdgeSeal around the fill area (the kit's generator fills the inside of a
-seal ring) and the kit's nofill layers over the keep-outs below; only the
-fill shapes come back.
+Generators. Three generators draw the fill, each on the layers where it
+does best.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Layers
+     - Generator
+     - Shapes
+   * - Activ, GatPoly
+     - The kit's ``filler.py``, run unchanged from the installed kit with
+       ``no_metal``
+     - The kit's own pattern (layout rules, sections Activ:filler and
+       GatPoly:filler)
+   * - Metal1 to Metal5
+     - ``scripts/fill_metal.py``
+     - Rectangles from 5 x 5 um down to 1 x 1 um (MFil.a1, MFil.a2), largest
+       first, each size placed by KLayout's region fill in what the larger
+       ones left, 0.42 um apart (MFil.b; 2.4 um on Metal5) on the 5 nm grid
+   * - TopMetal1
+     - OpenROAD's ``density_fill`` with the platform's fill rules, then the
+       kit's generator
+     - 5 x 10 um shapes 4.9 um from other metal, and the kit's squares in the
+       gaps, 3 um from other metal (TM1Fil.c)
+
+The kit's generator fills the inside of a seal ring, so ``scripts/fill.py``
+hands it a scratch copy of the GDS with a ring on EdgeSeal around the fill
+area and the kit's nofill layers over the keep-outs; only the fill shapes
+come back. Metal5's wider fill space keeps the layer at about 39%, since
+the 0.42 um space gave 66%, over the kit's global maximum of 60% (M5.k).
+
+Filler trim. The standard-cell rows hold about one third logic cells, and
+their filler cells draw Activ ties along the rails and a dummy GatPoly
+stripe, which leave no room for Activ fill (1.10 um from Cont and GatPoly,
+AFil.c; 1.00 um from NWell, AFil.d). Where a stretch of 75 um or more holds
+filler cells alone and a stack of such rows can take the kit's 3.4 um fill
+squares 1.5 um inside it, the closure stage (and the ECO of revision B)
+removes the filler cells after placing them (``trim_fillers`` in
+``scripts/filler_trim.tcl``, stretches picked by ``scripts/filler_trim.py``).
+About 187,600 filler cells (0.68 mm2, 19% of the die) go, mostly in the
+north band and the south corners, and the kit's generator fills those areas
+with Activ and GatPoly. The Metal1 rails stay, since they are the grid's
+followpins, and the cells beside a cleared area keep their ties. The well,
+tie and latch-up rules, LVS and sign-off's database-to-GDS check pass on the
+trimmed layout. The estimated net gain of Activ was +1.31 points of the die
+at 20 um, +1.80 at 75 um and +1.13 at 200 um, so 75 um gains most with the
+fewest cells removed.
+
+Metal1. Metal1 fill goes in the rows outside the logic cells: between the
+rails of filler cells, 3.34 um apart, a 2.48 um high strip fits (2.50 um
+less the snap margin), and the cleared stretches take the same strips.
 
 Keep-outs. Fill stays 3 um inside the block's edge (TM1Fil.c, the kit's
 largest spacing of fill to other metal, so that whatever the top draws
 against the edge keeps every fill spacing). On Activ, GatPoly and Metal1 to
-Metal4 it stays out of the floorplan's keep-outs: the SRAM strips with their
-halos (3 um, 6 um on the pin edge) and the gaps between SRAM backs. Metal5
-and TopMetal1 fill passes over them, as the supply stripes do; the macros'
+Metal4 it stays out of the floorplan's keep-outs (the SRAM strips with their
+halos and the gaps between SRAM backs) and off the SRAMs. Metal5 and
+TopMetal1 fill passes over them, as the supply stripes do; the macros'
 obstructions end at Metal4. Every signal pin keeps 2 um free of fill around
-it on its own layer and the metal layers above and below it, so that the
-top can reach it from any side and by a via. The supply pins are the
-TopMetal1 stripes, which the top joins from TopMetal2; they keep the
-clearance on TopMetal1.
+it on its own layer and the metal layers above and below it, so that the top
+can reach it from any side and by a via. The supply pins are the TopMetal1
+stripes, which the top joins from TopMetal2; they keep the clearance on
+TopMetal1.
 
-Spacing to signal wires: 1.0 um for OpenROAD's shapes and 0.42 um for the
-kit's gap fill on Metal1 to Metal5; 4.9 um and 3 um on TopMetal1.
+Spacing to signal wires. The metal fill is timing-aware. Before it is drawn,
+``scripts/fill_nets.tcl`` extracts the routed block at the slow corner and
+lists the nets to protect: every clock net, and the nets of each setup path
+in either mode whose slack is under 1.0 ns or whose endpoint is among the
+worst 150 of its path group (``FILL_PROTECT_SLACK`` and
+``FILL_GROUP_PATHS`` in ``mk/fill.mk``). These are the paths that the fill
+timing check compares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Wire
+     - Space on its own layer
+     - Space on the layers above and below
+   * - Clock net
+     - 3.0 um
+     - 1.5 um
+   * - Net of a protected setup path
+     - 2.5 um
+     - 1.5 um
+   * - Any other signal or supply wire
+     - 0.42 um (MFil.c)
+     - none
+
+Each figure was chosen by the bound that ``make check-fill-timing``
+measured on release 1.2's closed layout (setup at the slow corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Protection (clock; setup nets)
+     - Setup bound
+     - Hold bound
+     - Metal2, worst window
+   * - 2.0 / 0.6 um; 1.5 / 0.6 um, functional paths under 1 ns only,
+       other wires 0.6 um
+     - 0.237 ns
+     - 0.013 ns
+     - 26.95%
+   * - 3.0 / 1.5 um; 2.5 / 1.5 um, both modes and the worst of each group,
+       other wires 0.6 um
+     - 0.098 ns
+     - 0.009 ns
+     - 25.00%
+   * - 4.0 / 3.0 um for both, other wires 0.6 um
+     - 0.069 ns
+     - 0.006 ns
+     - 24.08%
+   * - 3.0 / 1.5 um; 2.5 / 1.5 um, other wires 0.42 um (adopted)
+     - 0.106 ns
+     - 0.008 ns
+     - 25.62%
+
+The first setting left the scan-out ports' shift paths and the worst
+``pclk`` paths unprotected, and they lost up to 0.237 ns. The widest
+setting fails Metal2's 800 um windows in the south (M2Fil.h, 25%). Fill
+beside the other wires at the rules' 0.42 um adds Metal2 in the dense south
+and moves the bound by 8 ps, since those paths keep over 1 ns of slack.
 
 Where the fill lives. The fill is in the GDS alone: ``6_final.gds`` of
 each revision carries it as flat shapes on the kit's filler datatype (22)
@@ -451,28 +541,19 @@ of a grounded net. A grounded shape takes more charge from a wire beside it
 than a floating one, so this bounds the fill from above. The worst 100
 paths of each path group are timed under both at the slow and fast corners
 in both modes, and the largest loss of slack of any of their endpoints is
-the bound. On release 1.1's layout the bound was 0.138 ns for setup (slow
-corner; the worst slack went from +0.089 to -0.011 ns) and 0.019 ns for hold
-at the fast corner (0.031 ns at the slow corner, where hold slack is above
-0.14 ns). The closure stage therefore repairs setup to 0.14 ns and hold to
-0.02 ns more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
+the bound. The closure stage repairs setup to 0.14 ns and hold to 0.02 ns
+more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
 ``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
 a bound exceeds these margins or any endpoint's slack with the fill is
-negative. In release 1.2 the bounds are the same (0.138 and 0.019 ns), and
-the worst slacks with the fill are +0.061 ns (setup, slow corner) and
-+0.046 ns (hold, fast corner) in revision A. The figures of each release
-are in its run record.
+negative. The margins were set in release 1.2 from that release's fill
+(bounds 0.138 and 0.019 ns). The timing-aware fill brings the bounds to
+about 0.11 and 0.01 ns, and the margins stay, so that the closed layout is
+release 1.2's and revision B's fill has room too. The figures of each
+release are in its run record.
 
-Density rules that fill cannot meet. The SRAM strips, which no fill may
-enter, cover 38.5% of the block and carry their own density (Activ 41%,
-Metal1 38%, Metal2 40%, Metal3 45%, Metal4 46%). The standard-cell area is
-58.2% of the block; its rows are covered by cells and filler cells, whose
-Activ and Metal1 leave no gap that a fill shape fits, and its routed Metal2
-and Metal3 leave gaps that the generators' shapes fill only in part. The
-global minima of Activ (AFil.g), Metal1, Metal2 and Metal3 (M1.j to M3.j)
-and Metal2's minimum in the two 800 um windows over the south of the
-spine (M2Fil.h) are therefore missed, and TopMetal2's global minimum (TM2.c)
-is the top's. Each stays in ``signoff/pending`` with its figure.
+Density. With this fill every density rule of the kit passes on both
+revisions except TopMetal2's global minimum (TM2.c), which is the top's and
+stays in ``signoff/pending``.
 
 Test
 ----

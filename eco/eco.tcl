@@ -444,8 +444,10 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 
-# Fill and reconnect the supplies
+# Fill as revision A is filled, and reconnect the supplies
 filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [file normalize [info script]]] .. scripts filler_trim.tcl]
+trim_fillers $::env(FILL_CELLS) $::env(RESULTS_DIR)/filler_trim
 global_connect
 
 # Check that the macros and the clock tree's cells stand as they did

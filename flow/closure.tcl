@@ -127,8 +127,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 
-# Fill and write the closed block
+# Fill, clear the long filler-only stretches for Activ fill, and write the
+# closed block
 filler_placement $::env(FILL_CELLS)
+source [file join [file dirname [file normalize [info script]]] .. scripts filler_trim.tcl]
+trim_fillers $::env(FILL_CELLS) $::env(RESULTS_DIR)/filler_trim
 global_connect
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

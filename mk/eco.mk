@@ -24,7 +24,7 @@ ECO_SIGNOFF_OUT ?= build/signoff/eco
 eco: $(ECO_GDS)
 
 # The base's outputs come from make final, which this never starts
-$(ECO_ODB): $(BASE_ODB) eco/eco.tcl $(ECO_SDC) $(ECO_PINS)
+$(ECO_ODB): $(BASE_ODB) eco/eco.tcl $(ECO_SDC) $(ECO_PINS) scripts/filler_trim.tcl scripts/filler_trim.py
 	@test -d $(MIRROR)/flow || { echo "eco: no flow sources of variant $(VARIANT) in $(MIRROR)"; exit 1; }
 	ECO_START_ODB=$(BASE_ODB) ECO_SDC=$(ECO_SDC) ECO_PINS=$(ECO_PINS) ECO_SPEF_DIR=$(abspath $(ECO_BASE_SPEF)) \
 	  $(ECO_ORFS) run RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/eco/eco.tcl
@@ -33,9 +33,9 @@ $(ECO_NETLIST): $(ECO_ODB)
 
 # Stream the GDS with the flow's own KLayout merge, then fill it as revision
 # A is filled, so that the fill follows the ECO's cells and wires
-$(ECO_GDS): $(ECO_ODB) $(FILL_SCRIPTS)
+$(ECO_GDS): $(ECO_ODB) $(FILL_SCRIPTS) mk/fill.mk
 	$(ECO_ORFS) do-gds
-	$(call fill_gds,$(ECO_RESULTS),eco)
+	$(call fill_gds,$(ECO_RESULTS),eco,$(ECO_SDC))
 
 # Every sign-off check of revision B, then its own checks. ECO_SIGNOFF_ARGS
 # can narrow the run while you work, such as --only frozen,equiv,timing.

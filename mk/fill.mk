@@ -1,24 +1,43 @@
 # Density fill of each revision's GDS, and the bound of its effect on timing
 
 FILL_WORK = build/fill
-FILL_SCRIPTS = scripts/fill.py scripts/fill_db.tcl
+FILL_SCRIPTS = scripts/fill.py scripts/fill_db.tcl scripts/fill_nets.tcl scripts/fill_metal.py
 # OpenROAD's fill rules of the platform, and the inset of all fill from the
 # block's edge (scripts/fill.py gives the reason)
 FILL_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
 FILL_INSET = 3.0
 
-# fill_gds RESULTS NAME: fill RESULTS/6_1_merged.gds (the flow's unfilled
+# Nets that the metal fill keeps its distance from: the clock nets, and the
+# nets of every setup path with less slack than this at the slow corner or
+# among the worst endpoints of its group, in either mode
+FILL_PROTECT_SLACK = 1.0
+FILL_GROUP_PATHS = 150
+
+# fill_gds RESULTS NAME SDC: fill RESULTS/6_1_merged.gds (the flow's unfilled
 # stream of RESULTS/6_final.odb) into RESULTS/6_final.gds, in FILL_WORK/NAME:
-# OpenROAD's metal fill from the platform's rules, then the kit's generator
+# Activ, GatPoly and TopMetal1 by OpenROAD's fill from the platform's rules and
+# the kit's generator, Metal1 to Metal5 by scripts/fill_metal.py
 define fill_gds
 	@mkdir -p $(FILL_WORK)/$(2)
 	FILL_ODB=$(1)/6_final.odb FILL_KEEPOUTS=$(FILL_WORK)/$(2)/keepouts.txt FILL_RULES=$(FILL_RULES) \
 	  FILL_INSET=$(FILL_INSET) FILL_METAL=$(FILL_WORK)/$(2)/metal_fill.txt \
 	  openroad -no_init -exit -threads 1 scripts/fill_db.tcl > $(FILL_WORK)/$(2)/fill_db.log 2>&1 \
 	  || (tail -20 $(FILL_WORK)/$(2)/fill_db.log; exit 1)
+	@for mode in func shift; do \
+	  FILL_ODB=$(1)/6_final.odb FILL_LIBS="$(FILL_LIBS_slow)" FILL_SDC=$(3) FILL_RCX_RULES=$(VIEWS_RULES) \
+	    FILL_RC_SCALE=$(FILL_RC_slow) FILL_MODE=$$mode FILL_PROTECT_SLACK=$(FILL_PROTECT_SLACK) \
+	    FILL_GROUP_PATHS=$(FILL_GROUP_PATHS) FILL_NETS=$(FILL_WORK)/$(2)/nets_$$mode.txt \
+	    openroad -no_init -exit -threads 4 scripts/fill_nets.tcl > $(FILL_WORK)/$(2)/fill_nets_$$mode.log 2>&1 \
+	    || { tail -20 $(FILL_WORK)/$(2)/fill_nets_$$mode.log; exit 1; }; \
+	  grep FLW $(FILL_WORK)/$(2)/fill_nets_$$mode.log; \
+	done
+	cat $(FILL_WORK)/$(2)/nets_func.txt $(FILL_WORK)/$(2)/nets_shift.txt > $(FILL_WORK)/$(2)/nets.txt
 	$(PYTHON_EXE) scripts/fill.py --gds $(1)/6_1_merged.gds --keepouts $(FILL_WORK)/$(2)/keepouts.txt \
-	  --metal-fill $(FILL_WORK)/$(2)/metal_fill.txt --inset $(FILL_INSET) \
-	  --work $(FILL_WORK)/$(2) --out $(1)/6_final.filling.gds
+	  --metal-fill $(FILL_WORK)/$(2)/metal_fill.txt --inset $(FILL_INSET) --kit-skip no_metal \
+	  --work $(FILL_WORK)/$(2) --out $(FILL_WORK)/$(2)/base_fill.gds
+	$(PYTHON_EXE) scripts/fill_metal.py --gds $(FILL_WORK)/$(2)/base_fill.gds \
+	  --keepouts $(FILL_WORK)/$(2)/keepouts.txt --nets $(FILL_WORK)/$(2)/nets.txt --inset $(FILL_INSET) \
+	  --table $(FILL_WORK)/$(2)/metal_fill.tsv --out $(1)/6_final.filling.gds
 	mv $(1)/6_final.filling.gds $(1)/6_final.gds
 endef
 
@@ -27,7 +46,7 @@ endef
 FILL_STAMP = $(FINAL_RESULTS)/fill.digest
 .PHONY: fill
 fill:
-	@digest=$$(cat $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.odb $(FILL_SCRIPTS) | sha256sum | cut -c1-16); \
+	@digest=$$(cat $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.odb $(FILL_SCRIPTS) flow/lsc.sdc mk/fill.mk | sha256sum | cut -c1-16); \
 	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(FILL_STAMP) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "fill: $(FINAL_VARIANT) is up to date"; exit 0; \
 	fi; \
@@ -36,7 +55,7 @@ fill:
 
 .PHONY: fill-run
 fill-run:
-	$(call fill_gds,$(FINAL_RESULTS),$(FINAL_VARIANT))
+	$(call fill_gds,$(FINAL_RESULTS),$(FINAL_VARIANT),$(CURDIR)/flow/lsc.sdc)
 
 # Effect of the fill on timing: the routed block extracted with and without
 # its metal fill, the worst FILL_TIMING_PATHS paths of each group compared at

@@ -11,6 +11,8 @@
 #     fill macros that it runs), which fills Activ and GatPoly, the only fill of
 #     those layers, and fills the gaps that the first leaves on the metals with
 #     its own shapes, 0.42 um from other metal (MFil.c).
+# With --kit-skip no_metal, both leave Metal1 to Metal5 to scripts/fill_metal.py
+# and fill Activ, GatPoly and TopMetal1 alone.
 # The kit's generator fills the inside of a seal ring. The block has none, and
 # its keep-outs are in the database, so this script:
 #   1. writes a scratch copy of the GDS with OpenROAD's fill (less each shape in
@@ -43,6 +45,7 @@ EDGESEAL = (39, 0)
 
 # Layers that the block fills; TopMetal2 stays empty
 FILLED = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+OWN_METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Fill stays this far inside the block's edge: the kit's largest spacing of fill
 # to other metal (TM1Fil.c, 3 um), so that anything the top draws against the
@@ -124,9 +127,9 @@ def scratch(layout, top, die, keepouts, pins, inset):
             top.shapes(layout.layer(DRAWN[near], NOFILL)).insert(clear)
 
 
-def add_metal_fill(layout, top, path, die, keepouts, pins):
-    """Add OpenROAD's metal fill to the scratch copy, leaving out each shape
-    that enters a keep-out on Metal4 and below or a pin's clearance."""
+def add_metal_fill(layout, top, path, die, keepouts, pins, layers):
+    """Add OpenROAD's fill on layers to the scratch copy, leaving out each
+    shape that enters a keep-out on Metal4 and below or a pin's clearance."""
     dbu = layout.dbu
     blocked = {}
     for name in KEEPOUT_LAYERS:
@@ -147,7 +150,7 @@ def add_metal_fill(layout, top, path, die, keepouts, pins):
                 sys.exit(f"fill: {path}:{number}: unparsed line: {line.rstrip()}")
             shapes.setdefault(words[0], kdb.Region()).insert(box)
     for name, region in shapes.items():
-        if name not in FILLED:
+        if name not in layers:
             continue
         kept = region.outside(blocked[name]) if name in blocked else region
         kept = kept.not_interacting(blocked[name]) if name in blocked else kept
@@ -202,6 +205,9 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     die, keepouts, pins = read_keepouts(args.keepouts)
 
+    # Leave Metal1 to Metal5 to scripts/fill_metal.py when the kit skips them
+    layers = [name for name in FILLED if not ("no_metal" in args.kit_skip and name in OWN_METALS)]
+
     layout = kdb.Layout()
     layout.read(args.gds)
     top = layout.cell(args.top)
@@ -219,7 +225,7 @@ def main():
     else:
         scratch(layout, top, die, keepouts, pins, args.inset)
         if args.metal_fill:
-            add_metal_fill(layout, top, args.metal_fill, die, keepouts, pins)
+            add_metal_fill(layout, top, args.metal_fill, die, keepouts, pins, layers)
         layout.write(scratch_gds)
         say(f"scratch copy with {len(keepouts)} keep-outs and {len(pins)} pin clearances: {scratch_gds}")
         if os.path.exists(filled_gds):
@@ -245,7 +251,7 @@ def main():
         count = 0
         if index is not None:
             iterator = filled_top.begin_shapes_rec(index)
-            if name in FILLED:
+            if name in layers:
                 target = top.shapes(layout.layer(DRAWN[name], FILLER))
                 while not iterator.at_end():
                     shape = iterator.shape()
@@ -258,10 +264,10 @@ def main():
                     iterator.next()
         counts[name] = count
 
-    for name in FILLED:
+    for name in layers:
         say(f"{name}: {counts[name]} fill shapes")
     say(f"TopMetal2: {counts['TopMetal2']} fill shapes from the generator, left out")
-    empty = [name for name in FILLED if counts[name] == 0]
+    empty = [name for name in layers if counts[name] == 0]
     if empty:
         sys.exit("fill: no fill on " + ", ".join(empty))
 
