@@ -9,8 +9,10 @@ read against the requirements, the specification and the Liberty files,
 after the routed blocks of variant r8 missed hold on ring 0. It ran while
 variant r10 was in placement, and its fixes went into that run's clock tree
 stage. RB items are faults in the plan of revision B that its script and
-sign-off runs found. The table keeps every fault that held, with its fix and the test or run
-that covers it. Bench runs are named by their ``+test`` argument.
+sign-off runs found. R5 items are findings on release 1.2's fill, read
+against its run record, its layout and the kit's layout rules. The table
+keeps every fault that held, with its fix and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +246,62 @@ that covers it. Bench runs are named by their ``+test`` argument.
        (bounds 0.138 ns setup and 0.019 ns hold, slack with the fill
        +0.061 and +0.046 ns); ``make check-views`` checks the LEF's
        obstructions
+   * - R5-1
+     - Metal1 (M1.j, 27.5% in release 1.2). Cells cover about a third of the
+       rows and filler cells the rest. A filler cell draws Metal1 only on its
+       two rails, 0.44 um each, which leaves 3.34 um between them (2.50 um
+       after MFil.c on both sides), yet the kit's generator drew 0.5% of
+       Metal1 fill, on its fixed grid of 1 and 4 um squares.
+     - medium
+     - Release 1.3: ``scripts/fill_metal.py`` fills the rows outside the
+       logic cells with 2.48 um high strips (specification, section Fill).
+     - Release 1.3 run (``runs/release_1_3.rst``): M1.j passes on both
+       revisions
+   * - R5-2
+     - Metal2 and Metal3 (M2.j, M3.j, M2Fil.h). The platform's fill rules
+       give OpenROAD one 2 x 5 um shape 1.0 um from metal, so gaps narrower
+       than that stay empty, while the kit's rules allow 1 to 5 um shapes
+       0.42 um from fill and metal. The two 800 um windows over the south,
+       (400,0)-(1200,800) and (800,0)-(1600,800) um, were 0.5 and 0.8 points
+       under 25% on Metal2.
+     - medium
+     - Release 1.3: shapes from 5 x 5 um down to 1 x 1 um, largest first,
+       each size in what the larger ones left, 0.42 um from fill and from
+       wires off the critical nets.
+     - Release 1.3 run: M2.j, M3.j and every MnFil.h window pass on both
+       revisions
+   * - R5-3
+     - Activ (AFil.g, 32.1%). The filler cells' ties and dummy GatPoly leave
+       no room for Activ fill in the rows, which hold about 28% Activ. The
+       room left by the rules in release 1.2's layout is 0.054 mm2 (1.5% of
+       the die, none of it in the rows), so Activ could reach at most 33.5%.
+     - medium
+     - Release 1.3: the closure stage and the ECO remove the filler cells
+       from stretches of 75 um or more that hold no logic cell, and the kit's
+       generator fills them with Activ and GatPoly. The trial on a copy of
+       release 1.2's layout kept every well, tie and latch-up rule, LVS and
+       the database-to-GDS check clean and gave 36.45%.
+     - Release 1.3 run: AFil.g passes on both revisions, with the main and
+       extra rules and LVS
+   * - R5-4
+     - Maxima. Fill between the rails could push Metal1 past M1.k (60%
+       global) or M1Fil.k (75% in a window), and a dense Metal5 fill gave 66%
+       in a trial.
+     - low
+     - Metal5's fill keeps 2.4 um between fill shapes. Every global and
+       windowed maximum is read in the density deck.
+     - Release 1.3 run: every maximum passes
+   * - R5-5
+     - Timing. Fill closer to wires couples more, and release 1.2's bound
+       (0.138 ns of setup at the slow corner) was for fill 1.0 um from signal
+       metal on most of the block.
+     - medium
+     - The metal fill keeps 3.0 um from clock nets and 2.5 um from the nets
+       of the near-critical setup paths on their layer, and 1.5 um on the
+       layers above and below (specification, section Fill). The closure's
+       margins (0.14 and 0.02 ns) stay above the new bound.
+     - ``make check-fill-timing`` and ``make check-eco-fill-timing`` in the
+       release 1.3 run
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

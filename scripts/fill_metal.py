@@ -36,6 +36,8 @@ PROTECT_NEXT = {"clock": 1.5, "setup": 1.5}
 GRID = 0.005
 SNAP_MARGIN = 0.005
 
+ROUNDS = 3
+
 # Keep-outs hold the SRAMs and their pin access up to Metal4
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4"]
 PIN_CLEARANCE = 2.0
@@ -120,29 +122,91 @@ def instance_boxes(layout, top, names):
     return region.merged()
 
 
+def keep_apart(boxes, space):
+    """Boxes kept in order, leaving out each that comes closer than space to
+    one kept before it."""
+    bucket = 10000
+    kept = []
+    grid = {}
+    for box in boxes:
+        columns = range((box.left - space) // bucket, (box.right + space) // bucket + 1)
+        rows = range((box.bottom - space) // bucket, (box.top + space) // bucket + 1)
+        clash = False
+        for column in columns:
+            for row in rows:
+                for other in grid.get((column, row), ()):
+                    dx = max(0, other.left - box.right, box.left - other.right)
+                    dy = max(0, other.bottom - box.top, box.bottom - other.top)
+                    if dx * dx + dy * dy < space * space:
+                        clash = True
+                        break
+                if clash:
+                    break
+            if clash:
+                break
+        if clash:
+            continue
+        kept.append(box)
+        for column in range(box.left // bucket, box.right // bucket + 1):
+            for row in range(box.bottom // bucket, box.top // bucket + 1):
+                grid.setdefault((column, row), []).append(box)
+    return kept
+
+
 def place(layout, region, width, height, space):
-    """Boxes of width x height, space apart, on the 5 nm grid inside region."""
-    cell = layout.create_cell("FILL_SCRATCH")
+    """Boxes of width x height, space apart, on the 5 nm grid inside region.
+
+    Each round fills what the last left. KLayout's fill picks an origin for
+    each part of a polygon, which can leave boxes of neighbouring parts too
+    close, so the boxes are snapped to the grid and thinned to the space
+    before the next round."""
     shape = layout.create_cell("FILL_SHAPE")
     scratch_layer = layout.layer(1000, 0)
     box = kdb.Box(0, 0, um(layout, width), um(layout, height))
     shape.shapes(scratch_layer).insert(box)
     step_x = kdb.Vector(um(layout, width + space), 0)
     step_y = kdb.Vector(0, um(layout, height + space))
-    margin = kdb.Vector(um(layout, space), um(layout, space))
-    cell.fill_region_multi(region, shape.cell_index(), box, step_x, step_y, margin, None, kdb.Box())
     grid = um(layout, GRID)
+    gap = um(layout, space) - grid
     boxes = []
-    iterator = cell.begin_shapes_rec(scratch_layer)
-    while not iterator.at_end():
-        placed = iterator.shape().box.transformed(iterator.trans())
-        dx = round(placed.left / grid) * grid - placed.left
-        dy = round(placed.bottom / grid) * grid - placed.bottom
-        boxes.append(placed.moved(dx, dy))
-        iterator.next()
-    layout.delete_cell_rec(cell.cell_index())
+    dropped = 0
+    room = region
+    for _ in range(ROUNDS):
+        cell = layout.create_cell("FILL_SCRATCH")
+        cell.fill_region(room, shape.cell_index(), box, step_x, step_y, None, None, kdb.Vector(), None, kdb.Box())
+        found = []
+        iterator = cell.begin_shapes_rec(scratch_layer)
+        while not iterator.at_end():
+            placed = iterator.shape().box.transformed(iterator.trans())
+            dx = round(placed.left / grid) * grid - placed.left
+            dy = round(placed.bottom / grid) * grid - placed.bottom
+            found.append(placed.moved(dx, dy))
+            iterator.next()
+        layout.delete_cell(cell.cell_index())
+        if not found:
+            break
+        kept = keep_apart(found, gap)
+        dropped += len(found) - len(kept)
+        boxes += kept
+        room = room - kdb.Region(kept).sized(um(layout, space))
+    layout.delete_cell(shape.cell_index())
     layout.delete_layer(scratch_layer)
-    return boxes
+    return boxes, dropped
+
+
+def check_fill(layout, name, fill, metal):
+    """Spaces and widths of the fill, by the rules it was drawn to."""
+    euclidian = kdb.Metrics.Euclidian
+    faults = {
+        "fill to fill": fill.space_check(um(layout, FILL_SPACE[name]), False, euclidian).count(),
+        "fill to metal": fill.separation_check(metal, um(layout, 0.42), False, euclidian).count(),
+        "width under 1 um": fill.width_check(um(layout, 1.0), False, euclidian).count(),
+        "wider than 5 um": fill.with_bbox_max(um(layout, 5.0) + 1, None).count(),
+        "off the grid": fill.grid_check(um(layout, GRID), um(layout, GRID)).count(),
+    }
+    bad = {kind: count for kind, count in faults.items() if count}
+    if bad:
+        sys.exit(f"fill_metal: {name} fill breaks its rules: " + ", ".join(f"{count} {kind}" for kind, count in bad.items()))
 
 
 def windows(die):
@@ -230,13 +294,16 @@ def main():
         placed = kdb.Region()
         target = top.shapes(layout.layer(GDS[name], FILLER))
         counts = []
+        dropped = 0
         for width, height in (METAL1_SIZES if name == "Metal1" else SIZES):
             room = allowed - placed.sized(um(layout, space))
-            boxes = place(layout, room, width, height, space)
+            boxes, thinned = place(layout, room, width, height, space)
+            dropped += thinned
             for box in boxes:
                 target.insert(box)
             placed.insert(boxes)
             counts.append(len(boxes))
+        check_fill(layout, name, placed, metal)
         placed.merge()
         fill_area = placed.area()
 
@@ -251,7 +318,7 @@ def main():
             shares.append(100.0 * (total & kdb.Region(box)).area() / box.area())
         rows.append((name, sum(counts), fill_area * 1e-12, drawn_share, global_share, min(shares), max(shares)))
         say(f"{name}: {sum(counts)} shapes ({', '.join(str(count) for count in counts)}), "
-            f"{fill_area * 1e-12:.3f} mm2 of fill; drawn {drawn_share:.2f}%, with fill {global_share:.2f}%, "
+            f"{fill_area * 1e-12:.3f} mm2 of fill, {dropped} shapes left out for space; drawn {drawn_share:.2f}%, with fill {global_share:.2f}%, "
             f"windows {min(shares):.2f} to {max(shares):.2f}% ({time.time() - layer_start:.0f} s)")
         if sum(counts) == 0:
             sys.exit(f"fill_metal: no {name} fill")
