@@ -42,3 +42,5 @@ base,base revision B (release 1.1),sign-off,0.098,0,0.029,0,0,649256,58.3,33516,
 r16,r16_closed,sign-off (parasitics and slack only),-0.314,-0.314,0.032,0,,,58.6,33930,second setup repair after the hold reroute at global route (LSC_FINAL_SETUP_REPAIR=1): estimate -1.04 ns at global route and -0.79 ns from sign-off's parasitics before closure; not adopted
 base,base_closed (release 1.2),sign-off,0.111,0,0.042,0,0,648779,58.3,33485,clean make signoff of 705a14e: filled GDS (OpenROAD's fill then the kit's generator) and closure margins for the fill (0.14 setup; 0.02 hold); SIGNOFF OPEN (mutants; density rules AFil.g M1.j M2.j M3.j M2Fil.h TM2.c); with the fill's bound setup +0.061 and hold +0.046; every own check passes
 base,base revision B (release 1.2),sign-off,0.111,0,0.043,0,0,649388,58.3,33523,clean make signoff of 705a14e; filled after the ECO; SIGNOFF OPEN (mutants; the same density rules); 34 added and 135 moved (0.50%); with the fill's bound setup +0.061 and hold +0.047
+base,base_closed (release 1.3),sign-off,0.111,0,0.042,0,0,648779,58.3,33485,clean make signoff of 9ad56af: own timing-aware metal fill and filler trim for Activ fill; SIGNOFF OPEN (mutants; TM2.c); every other density rule passes; fill bound 0.106 setup and 0.008 hold; with the bound setup +0.081 and hold +0.046; every own check passes
+base,base revision B (release 1.3),sign-off,0.111,0,0.043,0,0,649388,58.3,33523,clean make signoff of 9ad56af; filled after the ECO; SIGNOFF OPEN (mutants; TM2.c); 34 added and 135 moved (0.50%); fill bound 0.095 setup and 0.008 hold; with the bound setup +0.081 and hold +0.046
