@@ -49,6 +49,13 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Transition limits
+# Data pins are held to a tenth of the clk_core period and every pin of both
+# clock trees to 0.30 ns, well inside the Liberty's 2.5 ns, so that repair
+# leaves no weak driver on a long path and the tree keeps its edges sharp
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.30 [all_clocks]
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
