@@ -19,17 +19,6 @@ proc new_clock_net {name} {
   return $net
 }
 
-proc centre_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + [um $pin_x]}]
-    set y [expr {$y + [um $pin_y]}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 # Split a clock net in two with a twin of its driver on the same parent,
 # the eastern half of the loads going to the twin, and split the parent in
 # turn if that takes it over the fanout limit
@@ -66,6 +55,8 @@ proc split_clock_net {net} {
 
 # The tree builder leaves a few flops on trunk nets among leaf buffers, at
 # the end of long wires with slow edges. Give those flops a leaf of their own.
+# Its dummy loads have no output and are no buffers here: counted, they sent
+# whole leaves one level down, 0.18 ns late.
 set stray 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -81,7 +72,8 @@ foreach net [$block getNets] {
     set master [[[$iterm getInst] getMaster] getName]
     if {$master eq "sg13g2_sdfrbpq_1"} {
       lappend flops $iterm
-    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]} {
+    } elseif {[$iterm isInputSignal] && [string match sg13g2_buf_* $master]
+              && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
       incr buffers
     }
   }
@@ -155,7 +147,6 @@ utl::info FLW 984 "Split $split clock nets over 8 loads"
 set ::clock_tree_built 1
 source $::env(LSC_SDC)
 estimate_parasitics -placement
-set flop_arrival [mean_clock_arrival clk_core slow]
 
 # Nets get a _net suffix, because a net named like an instance breaks the
 # SPEF annotation and the netlist simulators
@@ -184,23 +175,6 @@ dict for {ring banks} [sram_instances] {
   }
 }
 
-# Drive each channel from its spine end, and every channel from one root
-set root_net [new_clock_net sram_clock_root_net]
-dict for {key leaves} $channels {
-  lassign $key ring channel
-  set inputs [lmap leaf $leaves { $leaf findITerm A }]
-  lassign [centre_of $inputs] x y
-  set box [[lindex [dict get [sram_instances] $ring] 1] getBBox]
-  set spine_x [expr {$ring ? [um [$box xMin]] - 10.0 : [um [$box xMax]] + 10.0}]
-  set channel_net [new_clock_net "sram_clock_channel_${ring}_${channel}_net"]
-  set channel_buffer [new_buffer $buffer_master "sram_clock_channel_${ring}_$channel" [list $spine_x $y]]
-  connect_pin $channel_buffer A $root_net
-  connect_pin $channel_buffer X $channel_net
-  foreach leaf $leaves {
-    connect_pin $leaf A $channel_net
-  }
-}
-
 # Stand the root in the spine, halfway between the outer channels. A root
 # beside the port, driving the spine wire, came out 0.3 ns slower.
 set channel_y [lmap key [dict keys $channels] {
@@ -208,13 +182,128 @@ set channel_y [lmap key [dict keys $channels] {
 }]
 set root_x [expr {([um [[$block getDieArea] xMin]] + [um [[$block getDieArea] xMax]]) / 2}]
 set root_y [expr {([tcl::mathfunc::min {*}$channel_y] + [tcl::mathfunc::max {*}$channel_y]) / 2}]
+
+# Feed the root from the clock port and each channel's spine end from the
+# root, and each leaf from its channel's buffer, all over repeated paths of
+# flow/tree.tcl. Single long wires here reached 0.50 ns edges (release 1.3).
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set root_feed [trunk_path sram_clock_trunk $port_net \
+  [list [list $port_x $port_y] [list $root_x $port_y] [list $root_x $root_y]] sram_clock_trunk_end]
 set root [new_buffer $buffer_master sram_clock_root [list $root_x $root_y]]
+set root_net [new_clock_net sram_clock_root_net]
+connect_pin $root A $root_feed
 connect_pin $root X $root_net
+dict for {key leaves} $channels {
+  lassign $key ring channel
+  lassign [centre_of [lmap leaf $leaves { $leaf findITerm A }]] x y
+  set box [[lindex [dict get [sram_instances] $ring] 1] getBBox]
+  set spine_x [expr {$ring ? [um [$box xMin]] - 10.0 : [um [$box xMax]] + 10.0}]
+  set channel_net [trunk_path "sram_clock_channel_${ring}_${channel}" $root_net \
+    [list [list $root_x $root_y] [list $root_x $y] [list $spine_x $y]] "sram_clock_channel_${ring}_$channel"]
+  foreach leaf $leaves {
+    lassign [centre_of [list [$leaf findITerm A]]] leaf_x leaf_y
+    set leaf_feed [trunk_path "[$leaf getName]_feed" $channel_net \
+      [list [list $spine_x $y] [list $leaf_x $y] [list $leaf_x $leaf_y]] "[$leaf getName]_feed_end" 0]
+    connect_pin $leaf A $leaf_feed
+  }
+}
 odb::dbNet_destroy $sram_net
 
-# Feed the branch from the clock port, then slow it down to the advance
-set port_net [[$block findBTerm clk_core] getNet]
-connect_pin $root A $port_net
+# Balance the regions at their roots
+
+# Each region root of flow/tree.tcl and each clock gate starts a group. Pad
+# the early groups with buffers ahead of their root until every group's mean
+# register arrival comes within balance_tolerance of the latest group's as
+# first estimated. A clock gate waits while the root of its gate group is
+# still short, so that the gates share most of their padding, and each
+# round starts from legal places: stacked pads spread 0.3 ns late (run r19). A buffer adds about 0.1 ns, so a group ends between 0.06 ns
+# early and 0.04 ns late. Buffers rather than delay cells keep the groups in
+# step at the fast corner.
+set balance_tolerance 0.06
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc group_sinks {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+set groups {}
+set parents {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clk_core_.*_root$} $name] && $name ne "clk_core_trunk_spine_root"} {
+    dict set groups $name [list [$inst findITerm A] [group_sinks [[$inst findITerm X] getNet]]]
+  } elseif {[string match *gcp* [[$inst getMaster] getName]]} {
+    dict set groups $name [list [$inst findITerm CLK] [group_sinks [[$inst findITerm GCLK] getNet]]]
+    dict set parents $name [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  }
+}
+set padded 0
+set target ""
+for {set round 0} {$round < 16} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set means {}
+  dict for {name group} $groups {
+    dict set means $name [mean_arrival [lindex $group 1]]
+  }
+  set order [lsort -real -stride 2 -index 1 $means]
+  if {$target eq ""} {
+    set target [lindex $order end]
+    utl::info FLW 963 [format "Region balance target %.3f ns, set by %s" $target [lindex $order end-1]]
+  }
+  set short [dict filter $means script {name mean} { expr {$target - $mean > $balance_tolerance} }]
+  utl::info FLW 962 [format "Region balance round %d: group means %.3f to %.3f ns, %d pad buffers, %d groups short" \
+    $round [lindex $order 1] [lindex $order end] $padded [dict size $short]]
+  if {[dict size $short] == 0} {
+    break
+  }
+  foreach name [dict keys $short] {
+    if {[dict exists $parents $name] && [dict exists $short [[dict get $parents $name] getName]]} {
+      continue
+    }
+    set input [lindex [dict get $groups $name] 0]
+    set pad [odb::dbInst_create $block $pad_master "clk_core_pad_$padded"]
+    $pad setLocation {*}[[$input getInst] getLocation]
+    $pad setPlacementStatus PLACED
+    set pad_net [new_clock_net "clk_core_pad_${padded}_net"]
+    connect_pin $pad A [$input getNet]
+    connect_pin $pad X $pad_net
+    $input disconnect
+    $input connect $pad_net
+    incr padded
+  }
+}
+set flop_arrival [mean_clock_arrival clk_core slow]
+
 proc sram_arrival {} {
   set total 0.0
   set pins {}
@@ -231,14 +320,12 @@ proc sram_arrival {} {
 }
 # Optionally delay the register tree at its root until the SRAM branch leads
 # it by LSC_TREE_ADVANCE_FLOOR (ns, as estimated at placement; unset or 0:
-# no delay, as in release 1.0). The port's wire feeds the SRAM branch's root
-# in the spine, the register tree's root and the clock gates' balancing
-# buffer beside the port; a buffer beside the port takes the last two off the
-# port's wire, so the registers come later and the SRAM branch sooner. The
-# routed advance came out 0.13 to 0.28 ns above this estimate at the slow
-# corner (run r14), and the fast corner sees about half of a cell delay, so
-# a floor of 0.95 ns keeps the routed advance inside 0.7 to 1.3 ns at the
-# slow corner and above 0.4 ns at the fast corner (run r15).
+# no delay, as in release 1.0), with up to six buffers beside the port ahead
+# of the register trunk. The routed advance came out 0.13 to 0.28 ns above
+# this estimate at the slow corner (run r14), and the fast corner sees about
+# half of a cell delay, so a floor of 0.95 ns keeps the routed advance inside
+# 0.7 to 1.3 ns at the slow corner and above 0.4 ns at the fast corner (run
+# r15). The register trunk of release 1.4 meets the floor without them.
 set advance_floor 0.0
 if {[info exists ::env(LSC_TREE_ADVANCE_FLOOR)] && $::env(LSC_TREE_ADVANCE_FLOOR) ne ""} {
   set advance_floor $::env(LSC_TREE_ADVANCE_FLOOR)
@@ -249,7 +336,7 @@ if {$advance_floor > 0} {
   set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
   set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
   set tree_delays 0
-  while {$tree_delays < 3} {
+  while {$tree_delays < 6} {
     estimate_parasitics -placement
     set flop_arrival [mean_clock_arrival clk_core slow]
     set advance [expr {$flop_arrival - [sram_arrival]}]
@@ -294,10 +381,10 @@ while {1} {
   set master [expr {$spare > 0.8 ? "sg13g2_dlygate4sd3_1" : $spare > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
   set net [new_clock_net "sram_clock_delay_${delays}_net"]
   set cell [new_buffer [[ord::get_db] findMaster $master] "sram_clock_delay_$delays" [list $root_x $root_y]]
-  connect_pin $cell A $port_net
+  connect_pin $cell A $root_feed
   connect_pin $cell X $net
   connect_pin $root A $net
-  set port_net $net
+  set root_feed $net
   incr delays
 }
 if {$advance < $advance_min || $advance > $advance_max} {

@@ -17,6 +17,8 @@ set mode [setting CLOCK_MODE ""]
 # Limits from the specification
 set cluster_limit 8
 set corner_cluster_limit 6
+# Register skew at every corner
+set skew_limit 0.35
 # SRAM clock advance ahead of the mean flop arrival, by corner
 set advance_ranges {slow {0.7 1.3} fast {0.4 1.6}}
 
@@ -314,6 +316,9 @@ foreach clock [all_clocks] {
   dict set flop_means $clock_name $flop_mean
   puts [format "%s %s flops %d, insertion min %.3f mean %.3f max %.3f ns, skew %.3f ns" \
     $tag $clock_name [llength $flop_arrivals] $earliest $flop_mean $latest [expr {$latest - $earliest}]]
+  if {$latest - $earliest > $skew_limit} {
+    fail [format "%s register skew %.3f ns over the limit of %.2f ns" $clock_name [expr {$latest - $earliest}] $skew_limit]
+  }
 
   # SRAM clock pins ahead of the mean flop arrival
   if {[llength $macro_arrivals]} {
