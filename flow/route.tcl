@@ -1,14 +1,25 @@
 # Repair on the final global routes
 
-# Incremental routing after repair and antenna repair can send a net around
-# a crowded column edge, three times its span on Metal5, so check timing
-# again on the routes that detailed routing will follow
+# Legalize and route every net afresh after each repair. An incremental
+# route of the 900 nets of the long-wire repair had not ended after 17
+# minutes (run r17), and incremental routes left detours (51 nets over 1.5
+# times their fresh length in release 1.3; the CRC paths at -1.59 ns in run
+# r22). A fresh route goes on with the few edges left overflowing and reports
+# them, since detailed routing clears them (2 on Metal5 in run r19).
 proc reroute {} {
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental
+  grt::clear_route_guides
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
   estimate_parasitics -global_routing
 }
+
+# Free more of Metal4 and Metal5 for the fresh routes. The vertical edges at
+# the top of the feed-through stage overflowed by one track in every route
+# (capacity 16 to 22), and the last fresh route sent 69 nets over six times
+# their span around them (run r21), while Metal4 and Metal5 carried only 17%
+# of their tracks.
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -24,6 +35,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute
+repair_antennas
+estimate_parasitics -global_routing
 
 # Optionally repair setup once more on the routes after the hold reroute,
 # which can leave a weak driver on a rerouted wire (release 1.1: an

@@ -2,21 +2,33 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Raise the wire capacitance to what extraction gives on this block at the
-# slow corner's maximum RC (nominal times 1.12). The platform's figure for
-# Metal5 is less than half of it, which hid the long east-west wires over the
-# SRAMs from repair.
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.54E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.99E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.91E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.17E-04
-set_wire_rc -signal -resistance 2.07259E-03 -capacitance 2.0E-04
-set_wire_rc -clock -resistance 2.48603E-03 -capacitance 2.0E-04
+# Take the layer RC from sign-off's extraction of release 1.3, per micron of
+# detailed route: 0.44 ohm/um on Metal2 to Metal5 and 20 ohm a via. The
+# platform's 0.63 to 2.5 ohm/um put 0.23 ns too much on the long clock wires
+# and 0.3 ns on the worst path at global route. flow/route.tcl ends with a
+# fresh global route, so the estimate reads routes that detailed routing
+# follows rather than the detours of the incremental ones.
+set_layer_rc -layer Metal2 -resistance 4.4E-04 -capacitance 1.81E-04
+set_layer_rc -layer Metal3 -resistance 4.4E-04 -capacitance 2.11E-04
+set_layer_rc -layer Metal4 -resistance 4.4E-04 -capacitance 2.13E-04
+set_layer_rc -layer Metal5 -resistance 4.4E-04 -capacitance 2.00E-04
+set_layer_rc -via Via1 -resistance 2.0E-02
+set_layer_rc -via Via2 -resistance 2.0E-02
+set_layer_rc -via Via3 -resistance 2.0E-02
+set_layer_rc -via Via4 -resistance 2.0E-02
 
-# Reapply the derates and the fanout limit, which write_sdc leaves out
+# Give placement's Steiner estimate the same figures, with 15% for the
+# routes' detours. The clock tree builder and the region balance of
+# flow/cts.tcl read the clock figure: at the platform's 2.5 ohm/um the trunk
+# wires read 0.23 ns slow against extraction.
+set_wire_rc -signal -resistance 5.0E-04 -capacitance 2.1E-04
+set_wire_rc -clock -resistance 5.0E-04 -capacitance 1.9E-04
+
+# Reapply the derates, the fanout limit and the transition limits, which
+# write_sdc can leave out
 set sdc_file [open $::env(LSC_SDC)]
 foreach line [split [read $sdc_file] "\n"] {
-  if {[regexp {^\s*(set_timing_derate|set_max_fanout)\s} $line]} {
+  if {[regexp {^\s*(set_timing_derate|set_max_fanout|set_max_transition)\s} $line]} {
     eval $line
   }
 }
@@ -45,6 +57,18 @@ proc um {dbu} {
 
 proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Find the centre of some pins in microns
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + [um $pin_x]}]
+    set y [expr {$y + [um $pin_y]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 # Find the row site in the cell library
