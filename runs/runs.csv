@@ -44,3 +44,10 @@ base,base_closed (release 1.2),sign-off,0.111,0,0.042,0,0,648779,58.3,33485,clea
 base,base revision B (release 1.2),sign-off,0.111,0,0.043,0,0,649388,58.3,33523,clean make signoff of 705a14e; filled after the ECO; SIGNOFF OPEN (mutants; the same density rules); 34 added and 135 moved (0.50%); with the fill's bound setup +0.061 and hold +0.047
 base,base_closed (release 1.3),sign-off,0.111,0,0.042,0,0,648779,58.3,33485,clean make signoff of 9ad56af: own timing-aware metal fill and filler trim for Activ fill; SIGNOFF OPEN (mutants; TM2.c); every other density rule passes; fill bound 0.106 setup and 0.008 hold; with the bound setup +0.081 and hold +0.046; every own check passes
 base,base revision B (release 1.3),sign-off,0.111,0,0.043,0,0,649388,58.3,33523,clean make signoff of 9ad56af; filled after the ECO; SIGNOFF OPEN (mutants; TM2.c); 34 added and 135 moved (0.50%); fill bound 0.095 setup and 0.008 hold; with the bound setup +0.081 and hold +0.046
+r17,t2,global route (stopped),,,,0,,,,,register tree by region with a trunk of its own for each of 20 parts; layer RC from extraction; transition limits; skew 0.256 ns slow at the tree stage (check); incremental reroute after 1620 long-wire buffers had not ended after 17 minutes; stopped
+r18,t3,global route (stopped),,,,0,,,,,stray rule ignores dummy loads; skew 0.168 ns slow and 0.075 ns fast at the tree stage; SRAM advance 0.386 ns at the fast corner (below 0.4); incremental reroute stalled again; stopped
+r19,r19,global route (failed),-0.206,,,2,,,,,one trunk up the spine with taps; fresh global routes; skew 0.389 ns at the tree stage (stacked pads); last fresh route ended with 2 overflowing edges and GRT-0116
+r20,r20,global route (failed),-0.112,,,1,,,,,balance on legal places with shared gate padding; skew 0.186 ns slow and 0.082 ns fast at the tree stage (check passes); last fresh route ended with 1 overflowing edge and GRT-0116
+r21,r21,closure (stopped),-0.98,-25.73,,0,0,,,,r20 from synthesis with fresh routes allowed to overflow; estimate -1.026 ns against -1.040 ns from sign-off's parasitics on the same worst path before closure; routed register skew 0.217 ns slow; feed-through and one SRAM trunk net detoured up to 12 times their span; closure ended at -0.362 ns with 79 transition misses; stopped
+r22,r22,global route,-1.59,-26.12,,0,,,,,incremental routes after setup and hold repair: CRC paths detoured to -1.59 ns; stopped in detailed routing
+r23,r23,detailed route (stopped),-0.756,-3.10,,0,35,,,,fresh routes with Metal4 and Metal5 at 0.05: no overflow; a 24-cell rebuffer chain on the worst path; detailed routing stalled at 35 violations at the top of the feed-through band; stopped
