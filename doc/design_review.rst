@@ -302,6 +302,53 @@ it. Bench runs are named by their ``+test`` argument.
        margins (0.14 and 0.02 ns) stay above the new bound.
      - ``make check-fill-timing`` and ``make check-eco-fill-timing`` in the
        release 1.3 run
+   * - R6-1
+     - Register tree (R4-7 again). The tree builder's level-6 buffers stand
+       in the channels between SRAM rows, up to 690 um from the leaves they
+       drive. The worst edge inside the tree is 0.880 ns at the slow corner
+       (``clkbuf_leaf_136_clk_core_regs/A``), the register skew 0.709 ns, and
+       the SRAM branch's unrepeated wires reach 0.50 ns. ``make
+       check-clock-tree`` on release 1.3's revision A fails with the new
+       limits (skew 0.35 ns, clock transition 0.30 ns).
+     - high
+     - Release 1.4: a tree by region of the floorplan (specification,
+       section Clock tree). Roots at the centre of each region's registers,
+       one repeated trunk up the spine with taps, trees built inside each
+       region only, regions balanced at their roots, and repeated paths on
+       the SRAM branch.
+     - Trial runs r17 to r21: after routing (run r21, sign-off's
+       parasitics) the register skew is 0.217 ns slow and 0.092 ns fast and
+       register clock pins see 0.109 ns at most; the SRAM branch failed
+       there only on a net that global routing detoured. Open until
+       ``make check-clock-tree`` passes on both revisions of a release run
+   * - R6-2
+     - Constraints too kind. ``flow/lsc.sdc`` set no transition limit, so
+       data nets were held only to the Liberty's 2.507 ns, and the worst path
+       of releases 1.2 and 1.3 (``u_ring1.read_data[218]`` to
+       ``u_sig1.store_crc[23]``) ran through three ``sg13g2_buf_1`` in a chain
+       and an ``sg13g2_xnor2_1`` on 89 fF with a 1.16 ns edge.
+     - medium
+     - Release 1.4: 0.75 ns on data pins and 0.30 ns on every pin of both
+       clock trees, in both modes (specification, section Transition
+       limits), honoured by every repair stage.
+     - Open: sign-off's electrical check with the new limits on a closed
+       block (no trial reached sign-off)
+   * - R6-3
+     - Global-route estimate. From release 1.1 the estimate at the end of
+       global route read -1.23 ns where sign-off's parasitics of the routed
+       block gave -0.569 ns before the closure stage. The flow's layer RC
+       put 1.5 to 5.6 times extraction's resistance on each micron
+       (0.23 ns too much on the long clock wires of the worst path), and each
+       incremental reroute left detours that detailed routing partly
+       followed (51 nets over 1.5 times their fresh length).
+     - medium
+     - Release 1.4: the layer RC from sign-off's extraction (0.44 ohm/um,
+       20 ohm a via) and a fresh global route after each repair at global
+       route.
+     - Run r21: -1.026 ns at global route against -1.040 ns from sign-off's
+       parasitics before closure, on the same worst path (``make
+       compare-parasitics``). The fresh routes brought detours of their own
+       at the feed-through band (runs r21 to r24, open with release 1.4)
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

@@ -146,26 +146,53 @@ synchronizer or a handshake whose data is held stable, and is bounded by
 Clock tree
 ~~~~~~~~~~
 
+The register tree of ``clk_core`` is built by region of the floorplan,
+because the macros split the core into strips that one H-tree over the die
+cannot serve. The regions are the south band below the SRAM columns, the
+spine between them, the west and east bands beside them and each channel
+between two SRAM rows. A region is cut where its registers leave a gap of
+more than 100 um along its longer side, then into parts of at most 750 um,
+so the south band becomes three parts and the bands two or three. The ten
+log clock gates stand in two groups of their own.
+
+Each part gets a root buffer at the centre of its registers.
+``flow/tree.tcl`` feeds the roots from a hub in the spine beside the clock
+port. One trunk runs up the spine with a tap at each height where branches
+leave it, and each branch runs along its channel and into its region, with
+an ``sg13g2_buf_8`` repeater beside its tap and at least one every 500 um.
+The parts in the south band branch off at the hub. No trunk crosses an
+SRAM, and only one clock net crosses each stretch of the spine, which the
+feed-through stage already crowds. The tree builder then builds a
+tree inside each part only, with the nets of the roots, of the clock gates
+and of ``pclk`` named to it, so that every buffer stands among the sinks it
+drives. ``flow/cts.tcl`` balances the parts at their roots: from the
+estimate after the tree, it pads every part whose mean register arrival lies
+more than 0.06 ns before the latest part's with ``sg13g2_buf_2`` cells ahead
+of its root, one a round. Buffers rather than delay cells keep the parts in
+step from the slow to the fast corner.
+
 Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
 also binds clock nets. Every leaf whose driver or sink centre lies in the
 south-east corner (the eastern third of the die and its southern third) holds
 at most 6, so that the ECO revision can tap them for moved flops without
-adding a clock cell. The 28 SRAM clock pins have their own branch, which arrives 0.7 to
-1.3 ns before the mean flop arrival at the slow corner and 0.4 to 1.6 ns
-before it at the fast corner.
+adding a clock cell. The register skew must stay within 0.35 ns and every
+pin of both trees within 0.30 ns of transition at the slow corner. The 28
+SRAM clock pins have their own branch, which arrives 0.7 to 1.3 ns before
+the mean flop arrival at the slow corner and 0.4 to 1.6 ns before it at the
+fast corner.
 
-The branch leaves the clock port through a short chain of delay cells, which
-sets the advance, to a root buffer in the spine, halfway between the outer
-channels. The root drives one buffer at the spine end of each channel
-(strip 1's channel and the three shared channels of each column, 8 in all),
-and each of these drives one leaf buffer for each macro in its channel. A
-leaf stands 10 um from its macro's pin edge, opposite ``A_CLK`` and
-``B_CLK``, which lie 30 um apart near the middle of the edge. Every macro
-therefore has its own short leaf wire, and the long wires (the root net in
-the spine and the 360 um run along each channel) carry no pin load. In the
-first routed blocks a leaf at the spine end drove both macros of a channel
-over 370 um of wire, and after routing two leaves of ring 0 arrived 0.5 ns
-late.
+The branch leaves the clock port over a repeated trunk to a root buffer in
+the spine, halfway between the outer channels, and a short chain of delay
+cells ahead of the root sets the advance. The root drives one buffer at the
+spine end of each channel (strip 1's channel and the three shared channels of
+each column, 8 in all), and each of these drives one leaf buffer for each
+macro in its channel, each over a repeated path of its own. A leaf stands
+10 um from its macro's pin edge, opposite ``A_CLK`` and ``B_CLK``, which lie
+30 um apart near the middle of the edge. Every macro therefore has its own
+short leaf wire. In the first routed blocks a leaf at the spine end drove
+both macros of a channel over 370 um of wire, and after routing two leaves
+of ring 0 arrived 0.5 ns late. Up to release 1.3 the long wires of the
+branch had no repeaters and reached 0.50 ns edges.
 
 Both ports of each macro stay on the branch, because the advance is there
 for the write port:
@@ -207,7 +234,9 @@ that the port's wire feeds only the SRAM branch: the registers come later
 by the buffer's delay, and the SRAM branch earlier. With the floor of
 0.95 ns (estimate at placement), run r15 and release 1.1, which has the
 same layout, lead by 1.123 to 1.204 ns at the slow corner and 0.434 to
-0.488 ns at the fast corner. No flop may take its clock from a cell of the SRAM
+0.488 ns at the fast corner. From release 1.4 the register tree's own trunk
+and balance bring the registers late enough, and the floor is met without
+these buffers (1.189 ns estimated in run r21). No flop may take its clock from a cell of the SRAM
 branch, which matters for the ECO revision: the leaf of ring 1, strip 1 lies
 in the south-east corner but is not a tap for moved flops.
 
@@ -254,6 +283,40 @@ The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
        leaves 3.79 ns for clock-to-Q and the output buffer.
    * - APB ports
      - 10 ns outside in each direction, so every APB output is registered.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+``flow/lsc.sdc`` sets two transition limits in both modes, on top of the
+Liberty's own (2.507 ns on most inputs of the slow library). The timer
+takes the tighter of the two at every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit
+     - Reason
+     - Held by
+   * - Every data pin
+     - 0.75 ns
+     - About a tenth of the ``clk_core`` period. Under the Liberty's limit
+       alone, repair left weak drivers on the worst paths: in release 1.3 the
+       worst path ran through three ``sg13g2_buf_1`` in a chain and an
+       ``sg13g2_xnor2_1`` on 89 fF with a 1.16 ns edge.
+     - Repair in placement, at global route and in the closure stage (a
+       margin of 20% and 10%). Sign-off's electrical check at every corner,
+       of which the slow corner binds.
+   * - Every pin of both clock trees, from the port to the register and
+       SRAM clock pins
+     - 0.30 ns
+     - Sharp edges keep the register skew within 0.35 ns and the clock's
+       delay from depending on the wire. Release 1.3 had 0.88 ns at a leaf
+       input, at the end of a 690 um wire.
+     - ``make check-clock-tree`` at the slow and fast corners in each mode,
+       on sign-off's parasitics. Sign-off's electrical check at every
+       corner. Sign-off's clocks check holds the register clock pins to
+       150 ps at the typical corner.
 
 Floorplan
 ---------
@@ -329,6 +392,19 @@ leaves each about 2.6 ns of slack.
 Vertical signals cannot cross the strips, which block Metal1 to Metal4, so
 the feed-through, the read data on its way to the signature units and the log
 writes all run in the spine. Metal5 runs east-west over the strips.
+
+The vertical edges at the top of the feed-through band are the most crowded
+of the block (16 to 22 tracks to a 7.2 um edge, each overflowing by one in
+the first global routes of runs r21 and r22). Global routing after each
+repair in ``flow/route.tcl`` therefore routes every net afresh with Metal4
+and Metal5 reserved at 10% rather than 15%, since those layers carry only
+17% of their tracks. Incremental routes, and fresh routes at 15%, sent the
+nets that cross the band around it, the feed-through bits up to 12 times
+their span. With the extra tracks the global routes keep to the band, but
+detailed routing has not yet cleared the Metal2 below them (runs r23 and
+r24), so this part of the plan is open. The wire RC of the flow comes from sign-off's extraction
+(0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, 0.18 to 0.21 fF/um), so the
+estimate at global route reads what sign-off reads on the same routes.
 
 Pins
 ~~~~

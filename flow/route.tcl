@@ -18,8 +18,9 @@ proc reroute {} {
 # the top of the feed-through stage overflowed by one track in every route
 # (capacity 16 to 22), and the last fresh route sent 69 nets over six times
 # their span around them (run r21), while Metal4 and Metal5 carried only 17%
-# of their tracks.
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
+# of their tracks. At 0.05 detailed routing stalled on the Metal2 below
+# (run r23), at 0.10 on 9 violations (run r24).
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

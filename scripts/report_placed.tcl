@@ -38,7 +38,7 @@ proc cell_class {inst} {
   if {[string match sg13g2_*df* $name]} {
     return flop
   }
-  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock)} [$inst getName]]} {
+  if {[regexp {^(clkbuf|clkload|delaybuf|sram_clock|clk_core_)} [$inst getName]]} {
     return clock_buffer
   }
   if {[string match sg13g2_*lgcp* $name]} {

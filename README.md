@@ -15,90 +15,70 @@ which moves the trace port to the east edge and takes tighter port budgets.
 
 ## Status
 
-Release 1.3 is recorded, and the design is **not signed off**. One `make
-signoff` from a clean checkout of commit 9ad56af built both revisions,
-filled, and ran their whole sign-off runs and every own check, and exited
-with status 0: revision A (`signoff/lsc.toml`) and revision B
-(`signoff/lsc_eco.toml`) each end in **SIGNOFF OPEN**. Two checks are open
-in each, both listed in `signoff/pending`: the mutant check (25 of 30
-against the bar of 26, after three attempts, run record `runs/mutants.rst`)
-and DRC, where one density rule, TopMetal2's global minimum (TM2.c), stays
-open because TopMetal2 is the top's layer and the block draws nothing on
-it. Every other DRC rule passes on the filled GDS: the main and extra
-rules and every other density rule, each global and windowed minimum and
-maximum included. LVS passes. `make release` (`signoff run --release` on
-both configurations) then ends in **SIGNOFF FAIL** for both, since at the
-release bars nothing may be open. The run record of the release is
-`runs/release_1_3.rst`; those of releases 1.2, 1.1 and 1.0 are
-`runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst`.
+Release 1.3 is the latest recorded release, and the design is **not signed
+off**. One `make signoff` from a clean checkout of commit 9ad56af built both
+revisions and ended in **SIGNOFF OPEN** for each, with two checks open: the
+mutant check (25 of 30 against the bar of 26, after three attempts, run
+record `runs/mutants.rst`) and DRC rule TM2.c, TopMetal2's global density.
+`make release` ended in **SIGNOFF FAIL** for both. The record is
+`runs/release_1_3.rst`, and the table below gives its figures.
 
-Release 1.3 differs from release 1.2 in the fill alone (specification,
-section Fill). The routed databases are release 1.2's bit for bit, and the
-closure stage does the same work; it then removes the filler cells from
-stretches of 75 um or more that hold no logic cell (187,629 cells), where
-the kit's generator draws Activ and GatPoly fill. Metal1 to Metal5 are
-filled by the project's own generator, `scripts/fill_metal.py`, with
-shapes of 1 to 5 um sized and spaced by the kit's fill rules and fitted to
-the gaps, largest first. The fill is timing-aware: it keeps 3.0 um from
-clock nets and 2.5 um from the nets of the near-critical setup paths on
-their layer, and 1.5 um on the layers above and below, and 0.42 um from
-every other wire. `make check-fill-timing` measures its effect at 0.106 ns
-of setup slack (slow corner) and 0.008 ns of hold slack (fast corner), down
-from 0.138 and 0.019 ns in release 1.2, within the closure's fill margins
-of 0.14 and 0.02 ns, which stay. With the bound, revision A keeps +0.081 ns
-of setup slack and +0.046 ns of hold slack. Sign-off's record check
-compared this run with release 1.2's figures in `runs/signoff.csv` and
-passed.
+TM2.c is now listed in `signoff/pending` as a fault of the command ('tool:'):
+sign-off runs the kit's chip-level global TopMetal2 density rule on the block
+with no waiver, while TopMetal2 belongs to the top and the block may draw
+nothing on it. `make check-topmetal2` (no TopMetal2 shape outside the kit's
+cells) stands in for it.
 
-Density on revision A's filled GDS (sign-off's run of the kit's density
-deck): Activ 36.45% (release 1.2: 32.11%), GatPoly 19.82%, Metal1 46.26%
-(27.49%), Metal2 37.52% (29.16%), Metal3 42.86% (34.04%), Metal4 43.92%,
-Metal5 38.87%, TopMetal1 36.04%, TopMetal2 0%. Metal2's worst 800 um
-window, in the south, is at 25.62% against 25%. Revision B's figures differ by at most 0.7 points (Metal3 42.18%), and its
-worst Metal2 window is at 25.61%.
+### Release 1.4, in progress
 
-Setup, hold, slew, capacitance, clocks, LVS, IR drop, antennas, equivalence
-and, for revision B, the frozen check pass at every corner in both modes.
-The own checks pass: the fill timing bound, the clock-tree check, the scan
-shift simulation, the four-state check, TopMetal2 (on the filled GDS),
-current density (on the database's supply shapes, which the floating fill
-does not change), the floorplan check, the ECO share check and the view
-check (which now also checks the LEF's obstructions).
+The flow of this commit is the candidate for release 1.4, which rebuilds the
+clock tree and the repair under tighter constraints. It has not been built
+by a clean `make signoff`, and no run of it has reached sign-off. What it
+changes, with the trial runs r17 to r24 (run records in `runs/`):
 
-The RTL is frozen (the RTL of commit 2a3d1c8). Revision B is built by
-`make eco` from revision A's closed database, and sign-off proves its
-netlist equivalent to the synthesized netlist and the frozen RTL. Both
-revisions' hand-off views are built by `make views`, one corner to a
-session, and pass their own check.
+- Transition limits in `flow/lsc.sdc`: 0.75 ns on data pins, 0.30 ns on
+  every pin of both clock trees (specification, section Transition limits).
+- The register tree is built by region of the floorplan (specification,
+  section Clock tree): a root at the centre of each region's registers, one
+  repeated trunk up the spine with taps, trees built inside each region
+  only, and the regions balanced at their roots. The SRAM branch has
+  repeated paths. Routed (run r21, sign-off's parasitics before closure),
+  the register skew is 0.217 ns at the slow corner and 0.092 ns at the fast
+  corner, against 0.709 ns in release 1.3, and the worst register clock pin
+  sees 0.109 ns. `make clock-tree-map` draws a tree by level
+  (`runs/release_1_3_tree.png`, `runs/r20_tree.png`).
+- The flow's wire RC comes from sign-off's extraction. On run r21's worst
+  path the estimate at global route (-1.026 ns) and sign-off's parasitics
+  before the closure stage (-1.040 ns) agree within 0.014 ns, against
+  0.66 ns in releases 1.1 to 1.3.
+- Global routing after each repair routes every net afresh, with Metal4 and
+  Metal5 reserved at 10% for those routes.
+
+What stops the release is the routing of the spine at the top of the
+feed-through band, where the vertical edges hold 16 to 22 tracks and every
+global route overflowed. With the stock reserve the global routes sent the
+nets that cross it around it, up to 12 times their span (run r21: the
+feed-through bits and one SRAM trunk net; run r22, incremental: the CRC
+paths), and the closure stage could not mend them (-0.362 ns and 79
+transition misses in run r21). With Metal4 and Metal5 freed, the global
+routes end without detours (-0.756 ns in run r23 and -0.822 ns in run r24,
+both on a chain of 24 `rebuffer` cells that setup repair left on one path),
+but detailed routing stalls on the crowded Metal2 of the band (35 violations
+in run r23 at 5%; 9 in run r24 at 10%).
 
 Closed: specification, review tables of both revisions, reference model,
 RTL, bench with coverage and mutants in CI, constraints, floorplan, scan,
-clock tree with the SRAM read-clock advance in its window at both corners,
-routing, closure with sign-off's parasitics and the fill's margin, fill
-with every density rule of the block met, GDS, sign-off of both revisions
-(all but mutants and TM2.c), revision B, hand-off views, integration notes,
-releases 1.0 to 1.3. Open:
+routing, closure and fill of release 1.3, GDS, sign-off of both revisions in
+release 1.3 (all but mutants and TM2.c), revision B, hand-off views,
+integration notes, releases 1.0 to 1.3. Open:
 
+- Release 1.4: the routing of the feed-through band above, then one clean
+  `make signoff` and `make release` of the release commit.
 - The mutant bar (25 of 30 against 26).
-- TopMetal2's global density (TM2.c, 0% against 25%), which the top's
-  straps and fill provide over the block.
-- The flop skew of 0.709 ns at the slow corner (not rebalanced), whose
-  cause is the tree builder's level-6 buffers in the channels between SRAM
-  rows, up to 690 um from the leaves they drive (a 0.880 ns edge inside the
-  tree, review item R4-7).
-- The agreement of the global-route estimate with sign-off, which release
-  1.0 met and releases 1.1 to 1.3 miss (-1.23 ns against -0.569 ns before
-  the closure stage: an `a21oi_1` on a 288 um wire after the last reroute,
-  mended by the closure stage; see the release 1.1 record; run r16, a
-  second setup repair after that reroute, made both figures and the closed
-  block worse, -0.314 ns at sign-off, and is not adopted: run record
-  `runs/r16.rst`).
-- Weak drivers on the worst paths, not resized: release 1.1's, an
-  `o21ai_1` with a 0.98 ns transition and a `buf_1` on 72 fF between
-  `u_ring0.read_data[22]` and `u_replay.beat_q[22]`; release 1.2's and
-  1.3's (the same closed block), `u_ring1.read_data[218]` to
-  `u_sig1.store_crc[23]` (+0.111 ns), three `buf_1` in a chain and an
-  `xnor2_1` on 89 fF with a 1.16 ns transition.
+- TM2.c, a fault of the command for this block ('tool:' row).
+- The weak drivers on release 1.3's worst paths (review item R6-2), which
+  the new transition limits address in the flow but no closed block shows
+  yet.
 
 ## Targets
 
@@ -151,7 +131,7 @@ run column says otherwise.
 | `tests/` | Generated cases, replay window proof, four-state reset check, scan shift simulation, bad inputs of the own checks |
 | `flow/` | Constraints, floorplan, pins, grid, placement, clock tree, routing and closure settings of revision A |
 | `eco/` | Revision B: the script on revision A's routed database, its constraints and pin order |
-| `mk/` | Make rules of the fill, of revision B and of the hand-off views |
+| `mk/` | Make rules of the fill, of revision B, of the hand-off views and of the clock-tree map |
 | `scripts/` | The project's own checks, reports and view writers |
 | `signoff/` | Sign-off configurations of both revisions, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
@@ -179,6 +159,8 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
+| `make clock-tree-map TREE_ODB=...` | The clock trees of a database by level: a table of every tree driver, a summary and a picture over the floorplan |
+| `make compare-parasitics VARIANT=... [COMPARE_ODB=... COMPARE_PARASITICS=SPEF]` | The worst setup paths of a database at the slow corner from its global routes or from a SPEF, to hold the estimate at global route against sign-off's parasitics |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
