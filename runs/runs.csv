@@ -51,3 +51,4 @@ r20,r20,global route (failed),-0.112,,,1,,,,,balance on legal places with shared
 r21,r21,closure (stopped),-0.98,-25.73,,0,0,,,,r20 from synthesis with fresh routes allowed to overflow; estimate -1.026 ns against -1.040 ns from sign-off's parasitics on the same worst path before closure; routed register skew 0.217 ns slow; feed-through and one SRAM trunk net detoured up to 12 times their span; closure ended at -0.362 ns with 79 transition misses; stopped
 r22,r22,global route,-1.59,-26.12,,0,,,,,incremental routes after setup and hold repair: CRC paths detoured to -1.59 ns; stopped in detailed routing
 r23,r23,detailed route (stopped),-0.756,-3.10,,0,35,,,,fresh routes with Metal4 and Metal5 at 0.05: no overflow; a 24-cell rebuffer chain on the worst path; detailed routing stalled at 35 violations at the top of the feed-through band; stopped
+r25,r25,global route (failed),,,,,,,,,removing 61 rebuffer cells in chains after setup repair at global route: remove_buffers stopped with signal 11 in grt::GlobalRouter::removeNet while the global routes were held; not kept
