@@ -316,11 +316,10 @@ it. Bench runs are named by their ``+test`` argument.
        one repeated trunk up the spine with taps, trees built inside each
        region only, regions balanced at their roots, and repeated paths on
        the SRAM branch.
-     - Trial runs r17 to r21: after routing (run r21, sign-off's
-       parasitics) the register skew is 0.217 ns slow and 0.092 ns fast and
-       register clock pins see 0.109 ns at most; the SRAM branch failed
-       there only on a net that global routing detoured. Open until
-       ``make check-clock-tree`` passes on both revisions of a release run
+     - Run r24: ``make check-clock-tree`` passes on the closed block
+       (skew 0.203 ns slow and 0.091 ns fast, worst tree transition
+       0.175 ns, SRAM advance in its window at both corners; trial runs r17
+       to r24). Open until it passes on both revisions of a release run
    * - R6-2
      - Constraints too kind. ``flow/lsc.sdc`` set no transition limit, so
        data nets were held only to the Liberty's 2.507 ns, and the worst path
@@ -331,8 +330,8 @@ it. Bench runs are named by their ``+test`` argument.
      - Release 1.4: 0.75 ns on data pins and 0.30 ns on every pin of both
        clock trees, in both modes (specification, section Transition
        limits), honoured by every repair stage.
-     - Open: sign-off's electrical check with the new limits on a closed
-       block (no trial reached sign-off)
+     - Run r24: sign-off's electrical check passes with the new limits on
+       the closed block. Open until a release run carries them
    * - R6-3
      - Global-route estimate. From release 1.1 the estimate at the end of
        global route read -1.23 ns where sign-off's parasitics of the routed

@@ -33,8 +33,25 @@ cells) stands in for it.
 
 The flow of this commit is the candidate for release 1.4, which rebuilds the
 clock tree and the repair under tighter constraints. It has not been built
-by a clean `make signoff`, and no run of it has reached sign-off. What it
-changes, with the trial runs r17 to r24 (run records in `runs/`):
+by a clean `make signoff`, and revision B and the whole sign-off run with
+the decks have not been run on it. Its best trial, run r24 (`make final
+VARIANT=r24` from run r21's placement and tree, then `signoff run --only
+timing,size,placement,routing,power` on `r24_closed`), gives these figures
+against release 1.3's (run records r17 to r25 in `runs/`):
+
+| Figure | Run r24 | Release 1.3 |
+|---|---|---|
+| Register skew, slow / fast corner (`make check-clock-tree`) | 0.203 / 0.091 ns, passes | 0.709 ns, fails the new limit |
+| Worst transition in both clock trees, slow corner | 0.175 ns (limit 0.30) | 0.880 ns |
+| SRAM advance, slow / fast corner | 1.081 to 1.274 / 0.454 to 0.531 ns | 1.122 to 1.203 / 0.434 to 0.487 ns |
+| Setup, slow corner | -0.382 ns on 2 endpoints behind a rebuffer chain, next +0.086 ns | +0.111 ns |
+| Hold, every corner and mode | +0.044 ns | +0.042 ns |
+| Electrical check with the SDC's 0.75 / 0.30 ns limits | pass | no SDC limits |
+| Hold / clock / repair buffers | 568 / 1,562 / 11,105 | 1,493 / 1,301 / 9,559 |
+| Cell area, power on the workload | 659,308 um2, 77.3 mW | 648,779 um2, 75.2 mW |
+| Estimate at global route against sign-off, worst path before closure | -1.026 against -1.040 ns (run r21) | -1.23 against -0.569 ns |
+
+What changed:
 
 - Transition limits in `flow/lsc.sdc`: 0.75 ns on data pins, 0.30 ns on
   every pin of both clock trees (specification, section Transition limits).
@@ -42,29 +59,20 @@ changes, with the trial runs r17 to r24 (run records in `runs/`):
   section Clock tree): a root at the centre of each region's registers, one
   repeated trunk up the spine with taps, trees built inside each region
   only, and the regions balanced at their roots. The SRAM branch has
-  repeated paths. Routed (run r21, sign-off's parasitics before closure),
-  the register skew is 0.217 ns at the slow corner and 0.092 ns at the fast
-  corner, against 0.709 ns in release 1.3, and the worst register clock pin
-  sees 0.109 ns. `make clock-tree-map` draws a tree by level
-  (`runs/release_1_3_tree.png`, `runs/r20_tree.png`).
-- The flow's wire RC comes from sign-off's extraction. On run r21's worst
-  path the estimate at global route (-1.026 ns) and sign-off's parasitics
-  before the closure stage (-1.040 ns) agree within 0.014 ns, against
-  0.66 ns in releases 1.1 to 1.3.
-- Global routing after each repair routes every net afresh, with Metal4 and
-  Metal5 reserved at 10% for those routes.
+  repeated paths. `make clock-tree-map` draws a tree by level
+  (`runs/release_1_3_tree.png`, `runs/r24_tree.png`).
+- The flow's wire RC comes from sign-off's extraction, and global routing
+  after each repair routes every net afresh, with Metal4 and Metal5 reserved
+  at 10% for those routes.
 
-What stops the release is the routing of the spine at the top of the
-feed-through band, where the vertical edges hold 16 to 22 tracks and every
-global route overflowed. With the stock reserve the global routes sent the
-nets that cross it around it, up to 12 times their span (run r21: the
-feed-through bits and one SRAM trunk net; run r22, incremental: the CRC
-paths), and the closure stage could not mend them (-0.362 ns and 79
-transition misses in run r21). With Metal4 and Metal5 freed, the global
-routes end without detours (-0.756 ns in run r23 and -0.822 ns in run r24,
-both on a chain of 24 `rebuffer` cells that setup repair left on one path),
-but detailed routing stalls on the crowded Metal2 of the band (35 violations
-in run r23 at 5%; 9 in run r24 at 10%).
+What is left before the release: setup repair at global route strings a
+chain of 24 `rebuffer` cells on the path from `u_compare.compare_pointer[3]`
+to `u_ring0.write_count[7]`, which the closure stage cannot undo, and
+removing the chains there crashed the global router (run r25). The spine
+at the top of the feed-through band stays the hardest place to route: with
+the stock reserve the global routes sent nets around it up to 12 times
+their span (runs r21 and r22), and with Metal4 and Metal5 at 5% detailed
+routing stalled there (run r23); at 10% it took 53 minutes (run r24).
 
 Closed: specification, review tables of both revisions, reference model,
 RTL, bench with coverage and mutants in CI, constraints, floorplan, scan,
@@ -72,13 +80,15 @@ routing, closure and fill of release 1.3, GDS, sign-off of both revisions in
 release 1.3 (all but mutants and TM2.c), revision B, hand-off views,
 integration notes, releases 1.0 to 1.3. Open:
 
-- Release 1.4: the routing of the feed-through band above, then one clean
-  `make signoff` and `make release` of the release commit.
+- Release 1.4: the rebuffer chain on the `compare_pointer` path (setup
+  -0.382 ns in run r24), revision B, then one clean `make signoff` and
+  `make release` of the release commit with `signoff run --record` on the
+  adopted run beforehand.
 - The mutant bar (25 of 30 against 26).
 - TM2.c, a fault of the command for this block ('tool:' row).
-- The weak drivers on release 1.3's worst paths (review item R6-2), which
-  the new transition limits address in the flow but no closed block shows
-  yet.
+- The weak drivers on release 1.3's worst paths (review item R6-2): the
+  new limits pass sign-off's electrical check on run r24, but no release
+  carries them yet.
 
 ## Targets
 
