@@ -31,8 +31,9 @@ cells) stands in for it.
 
 ### Release 1.4, in progress
 
-The flow of this commit is the candidate for release 1.4, which rebuilds the
-clock tree and the repair under tighter constraints. It has not been built
+The flow of this commit, unchanged since commit 23fb8bd, is the candidate
+for release 1.4, which rebuilds the clock tree and the repair under tighter
+constraints. It has not been built
 by a clean `make signoff`, and revision B and the whole sign-off run with
 the decks have not been run on it. Its best trial, run r24 (`make final
 VARIANT=r24` from run r21's placement and tree, then `signoff run --only
@@ -68,7 +69,7 @@ What changed:
 What is left before the release: setup repair at global route strings a
 chain of 24 `rebuffer` cells on the path from `u_compare.compare_pointer[3]`
 to `u_ring0.write_count[7]`, which the closure stage cannot undo, and
-removing the chains there crashed the global router (run r25). The spine
+removing the chains there crashed the global router (runs r25 and r26). The spine
 at the top of the feed-through band stays the hardest place to route: with
 the stock reserve the global routes sent nets around it up to 12 times
 their span (runs r21 and r22), and with Metal4 and Metal5 at 5% detailed
