@@ -70,7 +70,7 @@ Found
 * Three causes of skew were read from the tree. The leaves that carry one of
   the tree builder's dummy loads were taken for trunk nets by the stray
   rule of ``flow/cts.tcl``, so their registers went one level down
-  (0.18 ns late, 25 leaves). A region with a gap in it (the feed-through
+  (0.18 ns late; 29 registers moved). A region with a gap in it (the feed-through
   stage in the spine) got leaves 600 um wide. The SRAM advance at the fast
   corner fell under its window, since the register tree delay stopped at
   three cells.
