@@ -22,9 +22,69 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Remove the chains of rebuffer cells that setup repair at global route
+# strings on a side path: each cell driven by another rebuffer cell alone,
+# and standing within CLOSURE_CHAIN_SPAN um of it, is pure delay (run r24:
+# 36 buf_2 side by side, 4.2 ns, on the worst path). This is done before
+# the incremental global route starts, since remove_buffers crashes in the
+# router's net callback (runs r25, r26); the nets that keep the chains'
+# heads are then marked for the router by reconnecting a load, and
+# unrouted below with the other touched nets.
+set chained {}
+set heads {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || ![string match rebuffer* [$driver getName]]
+      || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $::env(CLOSURE_CHAIN_SPAN)]} {
+    continue
+  }
+  lappend chained [$inst getName]
+  dict set heads [$driver getName] 1
+}
+set chain_nets {}
+if {[llength $chained] > 0} {
+  # A chain's head stays, unless it is itself driven by another chain cell
+  foreach name $chained {
+    dict unset heads $name
+  }
+  remove_buffers {*}$chained
+  foreach name [dict keys $heads] {
+    set net [[[$block findInst $name] findITerm X] getNet]
+    dict set chain_nets [$net getName] $net
+  }
+}
+utl::info FLW 992 "Removed [llength $chained] chained rebuffer cells behind [dict size $heads] heads"
+report_worst_slack -max
+
 # Repair slew and capacitance, then setup, then hold
 remove_fillers
 global_route -start_incremental
+foreach net [dict values $chain_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Buffer each SRAM output beside its pin where the load stands far off.
@@ -108,6 +168,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $chain_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -103,6 +103,8 @@ export LSC_MAX_WIRE_LENGTH = 400
 export CLOSURE_SETUP_MARGIN = 0.05
 export CLOSURE_HOLD_MARGIN = 0.02
 export CLOSURE_MACRO_WIRE = 150
+# The longest link (um) of a rebuffer chain that the closure stage removes
+export CLOSURE_CHAIN_SPAN = 40
 # The fill lives in the GDS alone, so sign-off's parasitics leave it out. The
 # closure keeps the bound of its effect on top of each margin; make
 # check-fill-timing measures the bound and fails if it exceeds these

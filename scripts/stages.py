@@ -33,6 +33,7 @@ OWN_STAGES = {
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
     "CLOSURE_MACRO_WIRE": "final",
+    "CLOSURE_CHAIN_SPAN": "final",
     "CLOSURE_FILL_SETUP_MARGIN": "final",
     "CLOSURE_FILL_HOLD_MARGIN": "final",
 }
