@@ -54,3 +54,4 @@ r23,r23,detailed route (stopped),-0.756,-3.10,,0,35,,,,fresh routes with Metal4 
 r25,r25,global route (failed),,,,,,,,,removing 61 rebuffer cells in chains after setup repair at global route: remove_buffers stopped with signal 11 in grt::GlobalRouter::removeNet while the global routes were held; not kept
 r24,r24_closed,sign-off (timing; size; placement; routing; power),-0.382,-0.658,0.044,0,0,659308,,34256,Metal4 and Metal5 at 0.10 for the fresh routes; detailed routing clean after 3159 s; closure from -0.40 ns; setup fails only on 2 endpoints behind a 24-cell rebuffer chain (next +0.086); electrical passes with the new limits; make check-clock-tree passes: skew 0.203 ns slow and 0.091 ns fast; SRAM advance 1.081 to 1.274 slow and 0.454 to 0.531 fast; hold buffers 568 (release 1.3: 1493)
 r26,r26,global route (failed),-0.316,,,,,,,,the rebuffer chain removal with the global routes cleared first: the same signal 11 in grt::GlobalRouter::removeNet; not kept
+r27,r27_closed,sign-off (timing; electrical; size; placement; routing; power),0.150,0,0.044,0,0,658941,,,closure stage removes 41 chained rebuffer cells behind 6 heads before the incremental route (no crash); 266 nets rerouted clean; make check-clock-tree passes with r24's figures; recorded by signoff run --record
