@@ -149,6 +149,8 @@ check-bad-inputs:
 	$(PYTHON_EXE) tests/checks/generate.py --broken-chain $(FINAL_RESULTS)/6_final.v build/checks/bad/broken_chain.v
 	CLOCK_SDC=tests/checks/clock_slew_limit.sdc CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_MODE=func \
 	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl | grep 'over the limit of 0.05'
+	CLOCK_SDC=tests/checks/clock_slew_limit_sourced.sdc CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_CORNER=slow CLOCK_MODE=func \
+	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl | grep 'over the limit of 0.05'
 	python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \
 	  --work build/checks/bad/ok tests/checks/current_density/ok/VDD.current.csv
 	! python3 scripts/check_current_density.py --odb tests/checks/current_density/grid.def \

@@ -175,7 +175,9 @@ Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
 also binds clock nets. Every leaf whose driver or sink centre lies in the
 south-east corner (the eastern third of the die and its southern third) holds
 at most 6, so that the ECO revision can tap them for moved flops without
-adding a clock cell. The register skew must stay within 0.35 ns and every
+adding a clock cell; in revision B they hold up to 8 (``make
+check-eco-clock-tree``, which reads revision B's constraints with the
+files they source). The register skew must stay within 0.35 ns and every
 pin of both trees within 0.30 ns of transition at the slow corner. The 28
 SRAM clock pins have their own branch, which arrives 0.7 to 1.3 ns before
 the mean flop arrival at the slow corner and 0.4 to 1.6 ns before it at the
@@ -283,6 +285,21 @@ The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
        leaves 3.79 ns for clock-to-Q and the output buffer.
    * - APB ports
      - 10 ns outside in each direction, so every APB output is registered.
+
+Closure. The routed block is closed by a scripted stage
+(``flow/closure.tcl``) that times it with sign-off's own parasitics,
+repairs transition, capacitance, setup and hold, and reroutes only the
+nets it touched. Before any repair it removes the chains of ``rebuffer``
+cells that setup repair at global route can string on a side path: a
+``rebuffer`` buffer driven by another one alone, with no other load on
+that net and within 40 um of it (``CLOSURE_CHAIN_SPAN``), is pure delay.
+The head of each chain stays and drives the chain's old load. On the
+worst path of the release 1.4 trials 36 such cells stood within a 20 by
+30 um box and gave 4.2 ns; with them removed, sign-off's setup slack went
+from -0.382 to +0.150 ns on the same routed block (run r27). The removal
+runs before the stage's incremental global route starts, since removing
+buffers while the global router holds its routes stops it (runs r25 and
+r26).
 
 Transition limits
 ~~~~~~~~~~~~~~~~~

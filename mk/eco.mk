@@ -19,7 +19,7 @@ ECO_PINS = $(CURDIR)/eco/lsc_eco.pins
 ECO_BASE_SPEF ?= $(SIGNOFF_OUT)/parasitics
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
-.PHONY: eco eco-signoff eco-slack check-eco-share check-eco-scan check-eco-fourstate check-eco-bad-inputs
+.PHONY: eco eco-signoff eco-slack check-eco-clock-tree check-eco-share check-eco-scan check-eco-fourstate check-eco-bad-inputs
 
 eco: $(ECO_GDS)
 
@@ -54,6 +54,12 @@ eco-signoff: eco
 # Share of the base's cells that the ECO added or moved
 check-eco-share:
 	python3 scripts/check_eco_share.py $(ECO_SIGNOFF_OUT)/report.json
+
+# The clock-tree check of revision B, on its sign-off run's parasitics; its
+# south-east leaves may hold 8 sinks, since the ECO has used the 2 kept free
+check-eco-clock-tree:
+	CLOCK_ODB=$(ECO_ODB) CLOCK_SDC=$(ECO_SDC) CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CLOCK_CORNER_LIMIT=8 \
+	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 check-eco-scan:
 	python3 tests/scan/run.py $(ECO_NETLIST) --work build/checks/eco_scan --threads 4

@@ -16,7 +16,10 @@ set mode [setting CLOCK_MODE ""]
 
 # Limits from the specification
 set cluster_limit 8
-set corner_cluster_limit 6
+# Leaves in the south-east corner keep 2 sinks free for revision B's moved
+# flops (specification, section Clock tree); revision B's own check sets
+# CLOCK_CORNER_LIMIT to 8, the Liberty fanout limit, since it has used them
+set corner_cluster_limit [setting CLOCK_CORNER_LIMIT 6]
 # Register skew at every corner
 set skew_limit 0.35
 # SRAM clock advance ahead of the mean flop arrival, by corner
@@ -156,9 +159,30 @@ if {$spef ne "" || $routed} {
 }
 
 # Clock slew limits of the constraints, set_max_transition -clock_path
+# The lines of an SDC, with each file that it sources read in its place
+# (revision B's constraints source revision A's)
+proc sdc_lines {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+(.+)$} $line -> argument]} {
+      set argument [string map [list {[info script]} [list $path]] [string trim $argument]]
+      set sourced [subst $argument]
+      if {![file exists $sourced]} {
+        fail "cannot find $sourced, which $path sources"
+        continue
+      }
+      lappend lines {*}[sdc_lines $sourced]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
 set slew_limits {}
-set sdc_file [open $sdc_path]
-foreach line [split [read $sdc_file] "\n"] {
+foreach line [sdc_lines $sdc_path] {
   if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} {
     continue
   }
@@ -172,7 +196,6 @@ foreach line [split [read $sdc_file] "\n"] {
     dict set slew_limits $name $value
   }
 }
-close $sdc_file
 
 # Macro masters, whose clock pins are no flops
 set macro_masters {}

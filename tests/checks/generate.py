@@ -25,6 +25,10 @@ def clock_slew_limit():
 source flow/lsc.sdc
 set_max_transition -clock_path 0.05 [get_clocks clk_core]
 """)
+    # The same limit behind a source, as revision B's constraints read revision A's
+    write(os.path.join(HERE, "clock_slew_limit_sourced.sdc"), f"""# {MARK}
+source [file join [file dirname [file normalize [info script]]] clock_slew_limit.sdc]
+""")
 
 
 def current_density():
