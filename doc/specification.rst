@@ -531,6 +531,14 @@ trimmed layout. The estimated net gain of Activ was +1.31 points of the die
 at 20 um, +1.80 at 75 um and +1.13 at 200 um, so 75 um gains most with the
 fewest cells removed.
 
+A cleared stretch ends at a cell, whose NWell reaches 0.24 um past its
+edge. Where the row that shares that NWell (an R0 row and the MX row above
+it) has a cell starting or ending just across the gap, the two wells meet
+only at a corner, and NW.b wants 0.62 um between them: release 1.4 had one
+such pair, 0.48 um apart. After the trim, ``mend_well_gaps`` in
+``scripts/filler_trim.tcl`` fills each gap of under 0.62 um between such
+corners in the lower row with filler cells, so that the wells overlap.
+
 Metal1. Metal1 fill goes in the rows outside the logic cells: between the
 rails of filler cells, 3.34 um apart, a 2.48 um high strip fits (2.50 um
 less the snap margin), and the cleared stretches take the same strips.

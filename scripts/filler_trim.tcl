@@ -148,4 +148,110 @@ proc trim_fillers {fillers work} {
   }
   utl::info FLW 1066 [format "filler trim: removed %d of %d filler cells in %d stretches, %.0f um2" \
     $removed $filler_count $box_count [expr {$removed_area / $units / $units}]]
+  mend_well_gaps $fillers
+}
+
+# Where a cleared stretch ends at a cell, the cell's NWell ends 0.24 um past
+# it. If the row that shares that NWell (an R0 row and the MX row above it)
+# has a cell or filler starting or ending just across the gap, the two wells
+# meet only at a corner, and a gap of under 0.62 um breaks NW.b (release 1.4
+# run: one marker at (144.00, 544.32) um). Fill each such gap in the lower
+# row so that the wells overlap.
+proc mend_well_gaps {fillers} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDefUnits])}]
+  set extension [expr {round(0.24 * $units)}]
+  set space [expr {round(0.62 * $units)}]
+  # Rows by height: orientation, top, and the intervals of their segments
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] orient [$row getOrient]
+    dict set rows [$box yMin] top [$box yMax]
+    dict set rows [$box yMin] site [[$row getSite] getWidth]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  # Covered intervals of each row, abutting cells merged
+  set covered [dict create]
+  foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+      continue
+    }
+    set box [$instance getBBox]
+    dict lappend covered [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  dict for {y intervals} $covered {
+    set merged {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval left right
+      if {[llength $merged] && $left <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+      } else {
+        lappend merged [list $left $right]
+      }
+    }
+    dict set covered $y $merged
+  }
+  set fill_1 [[ord::get_db] findMaster [lindex [lsort $fillers] 0]]
+  set fill_2 [[ord::get_db] findMaster [lindex [lsort $fillers] 1]]
+  set mended 0
+  dict for {y row} $rows {
+    set top [dict get $row top]
+    if {[dict get $row orient] ne "R0" || ![dict exists $rows $top] || [dict get $rows $top orient] ne "MX"
+        || ![dict exists $covered $y] || ![dict exists $covered $top]} {
+      continue
+    }
+    set lower [dict get $covered $y]
+    set upper [dict get $covered $top]
+    # Gaps [a, b] between an end in one row and a start in the other, with
+    # nothing in either row between them
+    set gaps {}
+    foreach {one other} [list $lower $upper $upper $lower] {
+      foreach a [lmap interval $one { lindex $interval 1 }] {
+        foreach b [lmap interval $other { lindex $interval 0 }] {
+          set well_gap [expr {$b - $a - 2 * $extension}]
+          if {$well_gap <= 0 || $well_gap >= $space} {
+            continue
+          }
+          set clear 1
+          foreach interval [concat $lower $upper] {
+            lassign $interval left right
+            if {$left < $b && $right > $a} {
+              set clear 0
+            }
+          }
+          if {$clear} {
+            lappend gaps [list $a $b]
+          }
+        }
+      }
+    }
+    foreach gap [lsort -unique $gaps] {
+      lassign $gap a b
+      set inside 0
+      foreach segment [dict get $segments $y] {
+        if {$a >= [lindex $segment 0] && $b <= [lindex $segment 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        utl::warn FLW 1068 [format "filler trim: NWell gap at (%.2f, %.2f) um lies outside the rows" \
+          [expr {$a / $units}] [expr {$top / $units}]]
+        continue
+      }
+      set x $a
+      while {$x < $b} {
+        set master [expr {$b - $x >= [$fill_2 getWidth] ? $fill_2 : $fill_1}]
+        set instance [odb::dbInst_create $block $master "NWELL_MEND_${mended}_[expr {$x / [dict get $row site]}]"]
+        $instance setOrient R0
+        $instance setLocation $x $y
+        $instance setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+      }
+      utl::info FLW 1069 [format "filler trim: NWell gap of %.2f um mended at (%.2f, %.2f) um" \
+        [expr {($b - $a - 2 * $extension) / $units}] [expr {$a / $units}] [expr {$top / $units}]]
+      incr mended
+    }
+  }
+  utl::info FLW 1067 "filler trim: $mended NWell gaps mended"
 }
