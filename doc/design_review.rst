@@ -10,7 +10,10 @@ after the routed blocks of variant r8 missed hold on ring 0. It ran while
 variant r10 was in placement, and its fixes went into that run's clock tree
 stage. RB items are faults in the plan of revision B that its script and
 sign-off runs found. R5 items are findings on release 1.2's fill, read
-against its run record, its layout and the kit's layout rules. The table
+against its run record, its layout and the kit's layout rules. R6 items
+are findings on release 1.3's routed block (its register tree, its
+constraints and the global-route estimate), read against its run records;
+R6-4 was found in the release 1.4 trials and R6-5 in its release run. The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -316,10 +319,11 @@ it. Bench runs are named by their ``+test`` argument.
        one repeated trunk up the spine with taps, trees built inside each
        region only, regions balanced at their roots, and repeated paths on
        the SRAM branch.
-     - Run r24: ``make check-clock-tree`` passes on the closed block
-       (skew 0.203 ns slow and 0.091 ns fast, worst tree transition
-       0.175 ns, SRAM advance in its window at both corners; trial runs r17
-       to r24). Open until it passes on both revisions of a release run
+     - Release 1.4 run: ``make check-clock-tree`` (revision A) and ``make
+       check-eco-clock-tree`` (revision B) pass at both corners in both
+       modes: register skew 0.203 ns slow and 0.091 ns fast (B: 0.201 and
+       0.091 ns), worst tree transition 0.175 ns, SRAM
+       advance in its window at both corners (trials r17 to r24)
    * - R6-2
      - Constraints too kind. ``flow/lsc.sdc`` set no transition limit, so
        data nets were held only to the Liberty's 2.507 ns, and the worst path
@@ -330,8 +334,8 @@ it. Bench runs are named by their ``+test`` argument.
      - Release 1.4: 0.75 ns on data pins and 0.30 ns on every pin of both
        clock trees, in both modes (specification, section Transition
        limits), honoured by every repair stage.
-     - Run r24: sign-off's electrical check passes with the new limits on
-       the closed block. Open until a release run carries them
+     - Release 1.4 run: sign-off's electrical check passes with the new
+       limits on both revisions, at every corner and mode
    * - R6-3
      - Global-route estimate. From release 1.1 the estimate at the end of
        global route read -1.23 ns where sign-off's parasitics of the routed
@@ -347,7 +351,42 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r21: -1.026 ns at global route against -1.040 ns from sign-off's
        parasitics before closure, on the same worst path (``make
        compare-parasitics``). The fresh routes brought detours of their own
-       at the feed-through band (runs r21 to r24, open with release 1.4)
+       at the feed-through band (runs r21 to r24). Open: on the release 1.4
+       run's block the worst path before closure is the rebuffer chain of
+       R6-4, 37 stages on short nets, where the estimate reads -0.822 ns
+       against -0.402 ns. The estimate gives each two-pin net under 2 fF of
+       extracted wire 2.39 fF on average against 0.99 fF (7,378 nets), about
+       10 ps a stage; over 710 endpoints it is 0.13 ns pessimistic at the
+       median. Its cause inside the estimator was not traced
+   * - R6-4
+     - Rebuffer chains. Setup repair at global route strung 36
+       ``sg13g2_buf_2`` and one ``sg13g2_buf_1`` in a chain within a 20 by
+       30 um box on the path from ``u_compare.compare_pointer[3]`` to
+       ``u_ring0.write_count[7]`` (4.2 ns of delay, 41 chained cells in all),
+       and the closure stage's setup repair did not remove them: sign-off
+       setup -0.382 ns on 2 endpoints in run r24. Removing them at global
+       route stopped the router (signal 11, runs r25 and r26).
+     - high
+     - The closure stage removes every ``rebuffer`` buffer driven by
+       another one alone within 40 um, before its incremental global route
+       starts, and reroutes the heads' nets (specification, section Timing
+       budget).
+     - Run r27 on run r24's routed block: setup +0.150 ns (revision A) and
+       +0.142 ns (revision B). Release 1.4 run: +0.150 ns (A) and +0.142 ns (B), equal to
+       run r27
+   * - R6-5
+     - Filler trim against the NWell rules. Two cleared stretches meeting
+       across the shared NWell of an R0 row and the MX row above it left
+       the NWell corners of ``place18694`` and ``input247`` 0.48 um apart
+       at (144.00, 544.32) um: DRC NW.b (0.62 um) in both revisions of the
+       release 1.4 run, which release 1.3's trim had not met.
+     - high
+     - ``mend_well_gaps`` after the trim fills each such gap in the lower
+       row with filler cells (specification, section Fill).
+     - On the release 1.4 databases it finds this one gap in each
+       revision. Run r28 (revision A's closure rebuilt with it on the
+       release build's routed block): DRC has TM2.c alone. Open until a
+       release run carries it
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

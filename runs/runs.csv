@@ -55,3 +55,6 @@ r25,r25,global route (failed),,,,,,,,,removing 61 rebuffer cells in chains after
 r24,r24_closed,sign-off (timing; size; placement; routing; power),-0.382,-0.658,0.044,0,0,659308,,34256,Metal4 and Metal5 at 0.10 for the fresh routes; detailed routing clean after 3159 s; closure from -0.40 ns; setup fails only on 2 endpoints behind a 24-cell rebuffer chain (next +0.086); electrical passes with the new limits; make check-clock-tree passes: skew 0.203 ns slow and 0.091 ns fast; SRAM advance 1.081 to 1.274 slow and 0.454 to 0.531 fast; hold buffers 568 (release 1.3: 1493)
 r26,r26,global route (failed),-0.316,,,,,,,,the rebuffer chain removal with the global routes cleared first: the same signal 11 in grt::GlobalRouter::removeNet; not kept
 r27,r27_closed,sign-off (timing; electrical; size; placement; routing; power),0.150,0,0.044,0,0,658941,,,closure stage removes 41 chained rebuffer cells behind 6 heads before the incremental route (no crash); 266 nets rerouted clean; make check-clock-tree passes with r24's figures; recorded by signoff run --record
+base,base_closed (release 1.4),sign-off,0.150,0,0.044,0,0,658941,58.6,34365,clean make signoff of 587ae4c: register tree by region; SDC transition limits 0.75/0.30; layer RC from extraction; fresh global routes with Metal4/Metal5 at 0.10; rebuffer chains removed at closure; SIGNOFF FAIL (drc NW.b at (144.00; 544.32) from the filler trim; open: mutants; TM2.c); record 17 of 17; make check-clock-tree passes (skew 0.203 slow; 0.091 fast); fill bound 0.062 setup and 0.001 hold; with the bound setup +0.105 and hold +0.044
+base,base revision B (release 1.4),sign-off,0.142,0,0.043,0,0,659299,58.6,34385,make eco on the release 1.4 block: 15 added; 132 moved; 11 resized (0.43%); SIGNOFF FAIL (drc NW.b at the same place; open: mutants; TM2.c); record 18 of 18; make check-eco-clock-tree passes (skew 0.201 slow); fill bound 0.062 setup and 0.001 hold
+r28,r28_closed,sign-off (drc; lvs),,,,,0,,,,closure of the release 1.4 routed block rebuilt with mend_well_gaps (commit 0495c6c): one NWell gap of 0.48 um mended at (143.52; 544.32); DRC (862 rules with density) has TM2.c alone; NW.b gone; LVS passes; timing and revision B not run
