@@ -351,13 +351,19 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r21: -1.026 ns at global route against -1.040 ns from sign-off's
        parasitics before closure, on the same worst path (``make
        compare-parasitics``). The fresh routes brought detours of their own
-       at the feed-through band (runs r21 to r24). Open: on the release 1.4
-       run's block the worst path before closure is the rebuffer chain of
-       R6-4, 37 stages on short nets, where the estimate reads -0.822 ns
-       against -0.402 ns. The estimate gives each two-pin net under 2 fF of
-       extracted wire 2.39 fF on average against 0.99 fF (7,378 nets), about
-       10 ps a stage; over 710 endpoints it is 0.13 ns pessimistic at the
-       median. Its cause inside the estimator was not traced
+       at the feed-through band (runs r21 to r24). Open after three
+       attempts: on the release 1.4 run's block the worst path before
+       closure is the rebuffer chain of R6-4, 37 stages on short nets, where
+       the estimate reads -0.822 ns against -0.402 ns; over 710 endpoints it
+       is 0.13 ns pessimistic at the median. Run r29 (``make
+       estimate-stubs``) traces the cause: the estimator joins each pin to
+       the centre of its 7.2 um gcell, so a two-pin net under 2 fF of
+       extracted wire gets 2.39 fF against 0.99 fF (7,254 nets), about
+       10 ps a stage; the gcell is fixed by the tool. The third attempt,
+       repairs at global route on the Steiner estimate, was not kept: on
+       its block that estimate was 0.35 ns optimistic on the worst path (SRAM
+       enables over long wires round the macros), and sign-off setup fell to
+       +0.001 ns with two SRAM address pins over their transition limit
    * - R6-4
      - Rebuffer chains. Setup repair at global route strung 36
        ``sg13g2_buf_2`` and one ``sg13g2_buf_1`` in a chain within a 20 by

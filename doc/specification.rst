@@ -419,9 +419,16 @@ and Metal5 reserved at 10% rather than 15%, since those layers carry only
 nets that cross the band around it, the feed-through bits up to 12 times
 their span. With the extra tracks the global routes keep to the band, and
 detailed routing clears the Metal2 below them in about 53 minutes (run
-r24; at 5% it stalled, run r23). The wire RC of the flow comes from sign-off's extraction
-(0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, 0.18 to 0.21 fF/um), so the
-estimate at global route reads what sign-off reads on the same routes.
+r24; at 5% it stalled, run r23). The wire RC of the flow comes from
+sign-off's extraction (0.44 ohm/um on Metal2 to Metal5, 20 ohm a via, 0.18
+to 0.21 fF/um), so the estimate at global route reads what sign-off reads
+on each micron of the same routes. The estimate also joins each pin to the
+centre of its 7.2 um gcell, about 7 um of wire on every two-pin net however
+short (1.4 fF on a net under 2 fF of extracted wire, run r29), so it reads
+paths of many short nets pessimistic, about 10 ps a stage. The repairs of
+``flow/route.tcl`` read this estimate; ``LSC_GRT_PARASITICS=placement``
+makes them read the Steiner estimate instead, which run r29 tried and did
+not keep (0.35 ns optimistic on wires round the macros).
 
 Pins
 ~~~~

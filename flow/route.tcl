@@ -1,5 +1,21 @@
 # Repair on the final global routes
 
+# The parasitics that the repairs here read: global_routing (the default)
+# estimates them from the global routes, placement from Steiner trees with
+# the wire RC of flow/setup.tcl. The global-route estimate joins each pin to
+# the centre of its 7.2 um gcell on the layer above the pin, so that a
+# two-pin net under 2 fF of extracted wire gets 2.39 fF against 0.99 fF on
+# average (run r29, make estimate-stubs). Set LSC_GRT_PARASITICS to
+# placement on the make command line to repair on the Steiner estimate.
+set ::lsc_grt_parasitics global_routing
+if {[info exists ::env(LSC_GRT_PARASITICS)] && $::env(LSC_GRT_PARASITICS) ne ""} {
+  set ::lsc_grt_parasitics $::env(LSC_GRT_PARASITICS)
+}
+if {$::lsc_grt_parasitics ni {global_routing placement}} {
+  error "LSC_GRT_PARASITICS is $::lsc_grt_parasitics, not global_routing or placement"
+}
+utl::info FLW 989 "Repairs at global route read the $::lsc_grt_parasitics estimate"
+
 # Legalize and route every net afresh after each repair. An incremental
 # route of the 900 nets of the long-wire repair had not ended after 17
 # minutes (run r17), and incremental routes left detours (51 nets over 1.5
@@ -11,7 +27,7 @@ proc reroute {} {
   grt::clear_route_guides
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
-  estimate_parasitics -global_routing
+  estimate_parasitics -$::lsc_grt_parasitics
 }
 
 # Free more of Metal4 and Metal5 for the fresh routes. The vertical edges at
@@ -23,7 +39,7 @@ proc reroute {} {
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.10
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -$::lsc_grt_parasitics
 report_worst_slack -max
 report_worst_slack -min
 
@@ -37,7 +53,7 @@ reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute
 repair_antennas
-estimate_parasitics -global_routing
+estimate_parasitics -$::lsc_grt_parasitics
 
 # Optionally repair setup once more on the routes after the hold reroute,
 # which can leave a weak driver on a rerouted wire (release 1.1: an

@@ -23,3 +23,22 @@ COMPARE_OUTPUT ?= build/checks/parasitics/$(VARIANT)_global
 compare-parasitics:
 	COMPARE_ODB=$(COMPARE_ODB) COMPARE_PARASITICS=$(COMPARE_PARASITICS) COMPARE_OUTPUT=$(COMPARE_OUTPUT) \
 	  COMPARE_ENDPOINTS=200 openroad -no_init -exit -threads 4 scripts/compare_parasitics.tcl
+
+# Wire capacitance of the two-pin nets in the global-route estimate against
+# sign-off's extraction, beside their pin-to-pin length and their length
+# through the gcell centres (the estimate's stubs). STUBS_ESTIMATE and
+# STUBS_EXTRACTED are net tables of make compare-parasitics: one with the
+# global estimate on STUBS_ODB, one with sign-off's SPEF of the routed block.
+STUBS_ODB ?= $(RESULTS)/5_1_grt.odb
+STUBS_ESTIMATE ?= build/checks/parasitics/$(VARIANT)_global/nets.tsv
+STUBS_EXTRACTED ?= build/checks/parasitics/$(VARIANT)_spef/nets.tsv
+STUBS_OUT ?= build/checks/stubs/$(VARIANT)
+.PHONY: estimate-stubs
+estimate-stubs:
+	@mkdir -p $(STUBS_OUT)
+	STUBS_ODB=$(STUBS_ODB) STUBS_OUTPUT=$(STUBS_OUT)/pins.tsv \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/estimate_stubs.tcl > $(STUBS_OUT)/pins.log 2>&1 \
+	  || (tail -5 $(STUBS_OUT)/pins.log; exit 1)
+	python3 scripts/estimate_stubs.py $(STUBS_OUT)/pins.tsv $(STUBS_ESTIMATE) $(STUBS_EXTRACTED) \
+	  $(STUBS_OUT)/nets.tsv > $(STUBS_OUT)/summary.txt
+	cat $(STUBS_OUT)/summary.txt

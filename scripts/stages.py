@@ -30,6 +30,7 @@ OWN_STAGES = {
     "LSC_MAX_WIRE_LENGTH": "place",
     "LSC_TREE_ADVANCE_FLOOR": "cts",
     "LSC_FINAL_SETUP_REPAIR": "route",
+    "LSC_GRT_PARASITICS": "route",
     "CLOSURE_SETUP_MARGIN": "final",
     "CLOSURE_HOLD_MARGIN": "final",
     "CLOSURE_MACRO_WIRE": "final",
