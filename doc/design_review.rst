@@ -391,8 +391,9 @@ it. Bench runs are named by their ``+test`` argument.
        row with filler cells (specification, section Fill).
      - On the release 1.4 databases it finds this one gap in each
        revision. Run r28 (revision A's closure rebuilt with it on the
-       release build's routed block): DRC has TM2.c alone. Open until a
-       release run carries it
+       release build's routed block): DRC has TM2.c alone. Release 1.4.1
+       run (clean ``make signoff`` of 1c80a03): the gap is mended in both
+       revisions, and DRC has TM2.c alone in each
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

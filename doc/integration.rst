@@ -162,22 +162,23 @@ the same edges, and each model's port timing to within 10 ps of the routed
 block's own timing at each budget group and corner.
 
 The models leave out two things, which you must allow for at the top
-(figures of revision A of release 1.1, from ``make check-views``):
+(figures of revision A of release 1.4.1, from ``make check-views``):
 
 - ``write_timing_model`` drops the block's 5% derates. Inside the block,
-  input setup and hold are then short by up to 0.22 ns at the slow corner,
-  0.13 ns at the typical corner and 0.09 ns at the fast corner.
+  input setup and hold are then short by up to 0.23 ns at the slow corner,
+  0.14 ns at the typical corner and 0.09 ns at the fast corner
+  (``ft_in``).
 - Each output gets only its late clock-to-output arc, so the top's hold
   check at the block's outputs reads the late arc, which is optimistic by
-  up to 0.24 ns at the slow corner (``ft_out``).
+  up to 0.23 ns at the slow corner (``ft_out``).
 
 Clock latency
 -------------
 
 Port budgets count from the mean clock arrival at the block's registers, so
-the top's own clock must be balanced to it. From the same run, the
-``clk_core`` tree reaches its sinks between these limits, and the model
-carries them as its clock-tree arcs.
+the top's own clock must be balanced to it. From the same run, the trees
+reach their sinks between these limits, counted from the clock port with no
+driving cell, and the models carry them as their clock-tree arcs.
 
 .. list-table::
    :header-rows: 1
@@ -187,19 +188,20 @@ carries them as its clock-tree arcs.
      - Typical
      - Fast
    * - ``clk_core``, earliest to latest sink
-     - 0.91 to 2.54 ns
-     - 0.58 to 1.69 ns
-     - 0.39 to 1.20 ns
+     - 1.19 to 2.57 ns
+     - 0.74 to 1.60 ns
+     - 0.49 to 1.07 ns
    * - ``clk_core``, mean arrival
-     - 2.08 ns
-     - 1.30 ns
-     - 0.87 ns
+     - 2.46 ns
+     - 1.53 ns
+     - 1.02 ns
    * - ``pclk``
-     - 0.45 to 0.47 ns
+     - 0.45 to 0.48 ns
      - 0.29 to 0.30 ns
      - 0.20 to 0.21 ns
 
 The earliest ``clk_core`` sinks are the SRAM clock pins, which the block
-clocks 1.12 to 1.20 ns ahead of the mean register arrival at the slow corner
-and 0.43 to 0.49 ns ahead at the fast corner (own clock-tree check).
-Revision B keeps the same tree (0.909 to 2.537 ns at the slow corner).
+clocks 1.081 to 1.274 ns ahead of the mean register arrival at the slow
+corner and 0.454 to 0.530 ns ahead at the fast corner (own clock-tree
+check, on sign-off's parasitics with the SDC's driving cell). Revision B
+keeps the same tree (1.188 to 2.565 ns at the slow corner in its model).

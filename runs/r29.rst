@@ -1,5 +1,5 @@
 Run r29: the global-route estimate's pin stubs, and repairs on the Steiner estimate
-==================================================================================
+===================================================================================
 
 Review item R6-3 (finding 3 of release 1.4) holds the global-route
 estimate against sign-off's parasitics. On release 1.4's block the worst

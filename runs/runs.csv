@@ -59,3 +59,5 @@ base,base_closed (release 1.4),sign-off,0.150,0,0.044,0,0,658941,58.6,34365,clea
 base,base revision B (release 1.4),sign-off,0.142,0,0.043,0,0,659299,58.6,34385,make eco on the release 1.4 block: 15 added; 132 moved; 11 resized (0.43%); SIGNOFF FAIL (drc NW.b at the same place; open: mutants; TM2.c); record 18 of 18; make check-eco-clock-tree passes (skew 0.201 slow); fill bound 0.062 setup and 0.001 hold
 r28,r28_closed,sign-off (drc; lvs),,,,,0,,,,closure of the release 1.4 routed block rebuilt with mend_well_gaps (commit 0495c6c): one NWell gap of 0.48 um mended at (143.52; 544.32); DRC (862 rules with density) has TM2.c alone; NW.b gone; LVS passes; timing and revision B not run
 r29,r29_closed,sign-off (timing; electrical),0.001,0,0.047,0,,,57.9,33486,release 1.4 block rebuilt from its clock tree with LSC_GRT_PARASITICS=placement (repairs of flow/route.tcl on the Steiner estimate): no setup repair at global route; 542 long-wire buffers; closure from +0.01; electrical FAIL (2 SRAM A_ADDR pins over 0.595 ns); estimate at global route on the worst path: global -0.331; placement +0.355; sign-off +0.007; not kept
+base,base_closed (release 1.4.1),sign-off,0.150,0,0.044,0,0,658941,58.6,34365,clean make signoff of 1c80a03 (release 1.4 with mend_well_gaps in the filler trim): one NWell gap of 0.48 um mended; SIGNOFF OPEN (open: mutants; drc TM2.c); NW.b gone; release bars SIGNOFF FAIL (mutants; TM2.c); record 17 of 17; make check-clock-tree passes (skew 0.203 slow; 0.091 fast); fill bound 0.062 setup and 0.001 hold; densities equal release 1.4's
+base,base revision B (release 1.4.1),sign-off,0.142,0,0.043,0,0,659299,58.6,34385,make eco on the release 1.4.1 block: 15 added; 132 moved; 11 resized (0.43%); the same NWell gap mended; SIGNOFF OPEN (open: mutants; drc TM2.c); release bars SIGNOFF FAIL (mutants; TM2.c); record 18 of 18; make check-eco-clock-tree passes (skew 0.201 slow); fill bound 0.062 setup and 0.001 hold

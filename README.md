@@ -11,33 +11,33 @@ flat level, `lsc`, on IHP SG13G2 at 137 MHz, with 14 two-port SRAM macros
 and a 144-bit feed-through. It comes in two revisions: A, the base, and B,
 which moves the trace port to the east edge and takes tighter port budgets.
 
-![Routed layout of revision A, release 1.4](runs/release_1_4.png)
+![Routed layout of revision A, release 1.4.1 (the picture equals release 1.4's)](runs/release_1_4.png)
 
 ## Status
 
-Release 1.4 is the latest recorded release, and the design is **not signed
-off**. One `make signoff` from a clean checkout of commit 587ae4c built
-both revisions and ended in **SIGNOFF FAIL** for revision A and
-**SIGNOFF FAIL** for revision B. Beside the open mutant check (25 of 30 against the bar
-of 26, three attempts in `runs/mutants.rst`) and DRC rule TM2.c (a 'tool:'
-row), DRC found one marker that is not on the pending list: NW.b, two NWell
-corners 0.48 um apart where the filler trim cleared two stretches that meet
-across a shared NWell, at (144.00, 544.32) um, in both revisions. `make
-release` ended in **SIGNOFF FAIL** for both. The record is
-`runs/release_1_4.rst`, and the tables below give its figures.
+Release 1.4.1 is the latest recorded release, and the design is **not
+signed off**. One `make signoff` from a clean checkout of commit 1c80a03
+built both revisions and ended in **SIGNOFF OPEN** for revision A and
+**SIGNOFF OPEN** for revision B: what fails is on the pending list, the mutant
+check (25 of 30 against the bar of 26, three attempts in
+`runs/mutants.rst`) and DRC rule TM2.c (a 'tool:' row). `make release`
+ended in **SIGNOFF FAIL** (mutants, drc TM2.c) for both, since nothing may be open at the
+release bars. The record is `runs/release_1_4_1.rst`; the tables below
+give its figures, which equal release 1.4's apart from DRC. The commits
+after 1c80a03 add run r29 (`runs/r29.rst`) with its analysis and an
+option of the flow that is off by default; they change no layout.
 
-NW.b is fixed in the flow after the release: the filler trim now fills
-such a gap (`scripts/filler_trim.tcl`, since commit 0495c6c), and on
-the released databases it finds this one gap in each revision. Run r28
-rebuilt revision A's closure with the fix on a copy of the release build's
-routed block: DRC then has TM2.c alone (862 rules with the density deck),
-and LVS passes.
-A clean build with the fix has not been run.
+Release 1.4.1 is release 1.4 (commit 587ae4c, `runs/release_1_4.rst`)
+with one fix: the filler trim now fills an NWell gap where two cleared
+stretches meet across the NWell of two rows (`mend_well_gaps` in
+`scripts/filler_trim.tcl`, commit 0495c6c). Release 1.4 had one such gap,
+0.48 um wide at (144.00, 544.32) um, a DRC NW.b marker in both revisions;
+the clean run mended it in both, and DRC has TM2.c alone.
 
 TM2.c is listed in `signoff/pending` as a fault of the command ('tool:'):
 sign-off runs the kit's chip-level global TopMetal2 density rule on the
 block with no waiver, while TopMetal2 belongs to the top and the block may
-draw nothing on it. It was tried again in the release 1.4 run, with the
+draw nothing on it. It was tried again in the release 1.4.1 run, with the
 same result (0% against 25%). `make check-topmetal2` (no TopMetal2 shape
 outside the kit's cells) stands in for it, and passes.
 
@@ -46,7 +46,7 @@ outside the kit's cells) stands in for it, and passes.
 Release 1.4 rebuilt the register clock tree and the repair under tighter
 constraints, with the RTL, the outline, the macros' places and the grid
 unchanged. Figures of revision A from the release runs of commits 587ae4c
-and 9ad56af:
+and 9ad56af (the release 1.4.1 run of 1c80a03 gives the same figures):
 
 | Figure | Release 1.4 | Release 1.3 |
 |---|---|---|
@@ -85,31 +85,35 @@ Closed: specification, review tables of both revisions, reference model,
 RTL, bench with coverage and mutants in CI, constraints with transition
 limits, floorplan, scan, the register tree by region, routing, closure and
 fill, GDS, revision B, hand-off views, integration notes, releases 1.0 to
-1.4 as recorded. Open:
+1.4.1 as recorded, and the NW.b marker of release 1.4 (mended in release
+1.4.1). Open:
 
-- NW.b in release 1.4 (both revisions): fixed in the flow after the
-  release, not yet in a clean build and release.
 - The mutant bar (25 of 30 against 26).
 - TM2.c, a fault of the command for this block ('tool:' row).
 - The global-route estimate on paths of many short nets (review item
-  R6-3): within 0.014 ns of sign-off on run r21's worst path, but 0.42 ns
-  pessimistic on release 1.4's worst path before closure, a chain of 37
-  buffers on short nets; the estimate gives a two-pin net under 2 fF of
-  wire about 1.4 fF more than extraction. Two attempts were made (the layer
-  RC from extraction, fresh global routes); the cause inside the estimator
-  was not traced.
+  R6-3), after three attempts. Best figure: within 0.014 ns of sign-off on
+  run r21's worst path; on release 1.4's block 0.42 ns pessimistic on the
+  worst path before closure (-0.822 against -0.402 ns), a chain of 37
+  buffers on short nets. What limits it (run r29, `make
+  estimate-stubs`): the estimator joins each pin to the centre of its
+  7.2 um gcell, a size the tool fixes, so a two-pin net under 2 fF of
+  extracted wire reads 2.39 fF against 0.99 fF. The attempts: the layer RC
+  from extraction and fresh global routes after each repair (runs r21 to
+  r24, kept), and repairs at global route on the Steiner estimate (run r29,
+  not kept: 0.35 ns optimistic on wires round the macros, sign-off setup
+  +0.001 ns and two SRAM pins over their transition limit).
 
 ## Targets
 
-Revision A is `base_closed` of the clean `make signoff` of commit 587ae4c,
+Revision A is `base_closed` of the clean `make signoff` of commit 1c80a03,
 revision B the ECO of it. Each figure comes from that revision's whole
-sign-off run in release 1.4 (run record `runs/release_1_4.rst`) unless the
-run column says otherwise.
+sign-off run in release 1.4.1 (run record `runs/release_1_4_1.rst`) unless
+the run column says otherwise.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Verdict of the whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (drc: NW.b; open: mutants, TM2.c) | SIGNOFF FAIL (drc: NW.b; open: mutants, TM2.c) | `make signoff` |
-| Verdict at the release bars | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF FAIL | `make release` |
+| Verdict of the whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (open: mutants, TM2.c) | SIGNOFF OPEN (open: mutants, TM2.c) | `make signoff` |
+| Verdict at the release bars | SIGNOFF PASS | SIGNOFF FAIL (mutants, TM2.c) | SIGNOFF FAIL (mutants, TM2.c) | `make release` |
 | Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= 0, and not below release 1.3's +0.111 ns | +0.150 ns | +0.142 ns | sign-off |
 | Hold, every corner and mode | >= 0 | +0.044 ns (fast) | +0.043 ns (fast) | sign-off |
 | Setup and hold with the fill's bound (fill as grounded wires) | >= 0 | +0.105 ns setup, +0.044 ns hold (fast) | +0.098 ns setup, +0.043 ns hold (fast) | `make check-fill-timing` |
@@ -120,7 +124,7 @@ run column says otherwise.
 | Transition in both clock trees, slow corner | 0.30 ns | 0.175 ns | 0.175 ns | same |
 | SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 1.081 to 1.274 ns slow; 0.454 to 0.530 ns fast | 1.081 to 1.274 ns slow; 0.454 to 0.530 ns fast | same |
 | Clock slew, port skew | 150 ps; 2% of the period or 300 ps | 70 ps; 0.094 ns | 70 ps; 0.087 ns | sign-off |
-| DRC, main and extra rules, on the filled GDS | 0 | 1 marker, NW.b (open, fixed in the flow after the release) | 1 marker, NW.b (the same place) | sign-off |
+| DRC, main and extra rules, on the filled GDS | 0 | 0 (release 1.4's NW.b mended) | 0 (mended as in A) | sign-off |
 | Density, global (Activ, Metal1 to Metal5) and worst Metal2 800 um window | 35%; 25% | 36.19%, 46.05%, 36.76%, 42.18%, 43.31%, 39.25%; 26.13% | 36.16%, 45.80%, 36.49%, 41.55%, 42.60%, 39.06%; 26.10% | sign-off (window: `metal_fill.tsv`) |
 | DRC density rules, on the filled GDS | 0 | 1 marker, TM2.c (TopMetal2 0%, 'tool:' row) | 1 marker, TM2.c | sign-off |
 | LVS, on the filled GDS | clean | clean | clean | sign-off |
@@ -139,7 +143,7 @@ run column says otherwise.
 | Scan shift, 8 chains | every chain | pass (650 x 6, 648, 83) | pass | own check |
 | Four-state reset, TopMetal2, current density | pass | pass | four-state pass | own checks |
 | View check (pins, LEF obstructions, port timing within 10 ps) | pass | pass (largest gap 2.3 ps) | pass | `make check-views` |
-| Global route estimate against sign-off parasitics, worst path before closure | about 0.1 ns | missed: -0.822 ns at global route against -0.402 ns (a chain of 37 stages on short nets); run r21: -1.026 against -1.040 ns | | `make compare-parasitics` on the release build |
+| Global route estimate against sign-off parasitics, worst path before closure | about 0.1 ns | missed after three attempts: -0.822 ns at global route against -0.402 ns on release 1.4's block (a chain of 37 stages on short nets; each pin's stub to its 7.2 um gcell centre, run r29); best, run r21: -1.026 against -1.040 ns | | `make compare-parasitics` and `make estimate-stubs` on the release 1.4 build |
 
 ## Repository
 
@@ -151,7 +155,7 @@ run column says otherwise.
 | `tests/` | Generated cases, replay window proof, four-state reset check, scan shift simulation, bad inputs of the own checks |
 | `flow/` | Constraints, floorplan, pins, grid, placement, clock tree, routing and closure settings of revision A |
 | `eco/` | Revision B: the script on revision A's routed database, its constraints and pin order |
-| `mk/` | Make rules of the fill, of revision B, of the hand-off views and of the clock-tree map |
+| `mk/` | Make rules of the fill, of revision B, of the hand-off views, of the clock-tree map and of the parasitics comparisons |
 | `scripts/` | The project's own checks, reports and view writers |
 | `signoff/` | Sign-off configurations of both revisions, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
@@ -174,14 +178,15 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make final` | Clock tree, routing, filler cells, then the closure stage with sign-off's parasitics (which also clears long filler-only stretches for the Activ fill), the GDS of revision A, and its density fill (`make fill`) |
 | `make eco` | Revision B from revision A's closed database, its GDS and its density fill |
 | `make check-fill-timing`, `make check-eco-fill-timing` | The bound of the fill's effect on setup and hold of each revision, against the closure's fill margins |
-| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (release 1.4's clean run took 220 minutes, 77 of them in detailed routing; release 1.3's took 137 minutes on this project's 15-core machine, 1,631 s of it in revision A's DRC decks; release 1.2's took 173 minutes and release 1.1's 130 minutes; another run of release 1.1 from a fresh clone took about 5 hours, 9,234 s of it in revision A's extra DRC decks) |
-| `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (24 minutes in release 1.4's run, 17 in release 1.3's) |
+| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (release 1.4.1's clean run took 266 minutes beside another run, release 1.4's 220 minutes, 77 of them in detailed routing; release 1.3's took 137 minutes on this project's 15-core machine, 1,631 s of it in revision A's DRC decks; release 1.2's took 173 minutes and release 1.1's 130 minutes; another run of release 1.1 from a fresh clone took about 5 hours, 9,234 s of it in revision A's extra DRC decks) |
+| `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (25 minutes in release 1.4.1's run, 24 in release 1.4's, 17 in release 1.3's) |
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
 | `make check-clock-tree`, `make check-eco-clock-tree` | The own clock-tree check of each revision on its sign-off run's parasitics: register skew, transition at every tree pin, leaf sizes and the SRAM advance, at both corners in both modes |
 | `make clock-tree-map TREE_ODB=...` | The clock trees of a database by level: a table of every tree driver, a summary and a picture over the floorplan |
 | `make compare-parasitics VARIANT=... [COMPARE_ODB=... COMPARE_PARASITICS=SPEF]` | The worst setup paths of a database at the slow corner from its global routes or from a SPEF, to hold the estimate at global route against sign-off's parasitics |
+| `make estimate-stubs STUBS_ODB=... STUBS_ESTIMATE=... STUBS_EXTRACTED=...` | The wire capacitance of each two-pin net in the global-route estimate and in sign-off's SPEF (net tables of `make compare-parasitics`), beside its pin-to-pin length and its length through the gcell centres (run r29) |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
