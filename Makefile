@@ -130,7 +130,7 @@ PYTHON_EXE ?= python3
 
 check-clock-tree:
 	CLOCK_ODB=$(FINAL_RESULTS)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+	  CLOCK_POWER_TSV=$(SIGNOFF_OUT)/power/instances.tsv openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 check-current-density:
 	python3 scripts/check_current_density.py --odb $(FINAL_RESULTS)/6_final.odb $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv

@@ -80,24 +80,41 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
+# Buffer trees built for every net of 64 sinks or more (flow/wide.tcl), in
+# place of the placement repair's chains (scan_en 22 and the core reset 19
+# buffers in series in release 1.4.1)
+export LSC_WIDE_TCL = $(FLOW_DIR)/wide.tcl
+export LSC_WIDE_NET_SINKS = 64
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.2
 
-# Clock tree
+# Clock tree (specification, section Clock tree). Up to release 1.4.1:
+# CTS_BUF_DISTANCE 200, dummy loads, trunk of sg13g2_buf_8 every 500 um with
+# a repeater at every spine tap, no leaf merging, sg13g2_buf_8 leaves and an
+# advance floor of 0.95 ns
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_BUF_DISTANCE = 200
+export CTS_BUF_DISTANCE = 400
 export CTS_BUF_LIST = sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export LSC_CTS_DUMMY_LOADS = 0
+export LSC_TRUNK_CELL = sg13g2_buf_16
+export LSC_TRUNK_STEP = 800
+export LSC_SPINE_TAPS = shared
+export LSC_LEAF_MERGE_SPAN = 200
+export LSC_LEAF_CELL = sg13g2_buf_4
 # Delay the register tree at its root until the SRAM read clocks lead it by
-# 0.95 ns at placement (flow/cts.tcl); 0 rebuilds release 1.0 (run r15)
-export LSC_TREE_ADVANCE_FLOOR = 0.95
+# this much at placement (flow/cts.tcl), in the part that every register
+# shares; 0 rebuilds release 1.0 (run r15)
+export LSC_TREE_ADVANCE_FLOOR = 1.05
 
 # Global route, with a last repair on its routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-export LSC_MAX_WIRE_LENGTH = 400
+# The repeater spacing of the specification (section Timing budget): up to
+# release 1.4.1, 400 um
+export LSC_MAX_WIRE_LENGTH = 1000
 
 # Closure on the routed block, with sign-off's parasitics
 export CLOSURE_SETUP_MARGIN = 0.05

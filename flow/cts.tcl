@@ -22,6 +22,7 @@ proc new_clock_net {name} {
 # Split a clock net in two with a twin of its driver on the same parent,
 # the eastern half of the loads going to the twin, and split the parent in
 # turn if that takes it over the fanout limit
+set ::split_count 0
 proc split_clock_net {net} {
   set driver ""
   set loads {}
@@ -36,8 +37,9 @@ proc split_clock_net {net} {
   set parent [[$buffer findITerm A] getNet]
   set loads [lmap entry [lsort -real -index 1 $loads] { lindex $entry 0 }]
   set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set twin_net [new_clock_net "[$net getName]_split"]
-  set twin [new_buffer [$buffer getMaster] "[$buffer getName]_split" [centre_of $moved]]
+  set number [incr ::split_count]
+  set twin_net [new_clock_net "[$net getName]_split_$number"]
+  set twin [new_buffer [$buffer getMaster] "[$buffer getName]_split_$number" [centre_of $moved]]
   connect_pin $twin A $parent
   connect_pin $twin X $twin_net
   foreach iterm $moved {
@@ -92,6 +94,161 @@ foreach net [$block getNets] {
 }
 utl::info FLW 985 "Moved $stray flops off trunk nets onto leaves of their own"
 
+# Fill the leaves. The tree builder's clusters came out at 5.5 sinks on
+# average (820 leaves for 4,548 flops in release 1.4.1), since it halves
+# clusters by place. Two leaves at the same depth from the clock port merge
+# where their sinks fit under the fanout limit (6 in the south-east corner,
+# where the ECO taps them) and the merged cluster spans at most
+# LSC_LEAF_MERGE_SPAN microns (half perimeter); the closest pairs go first,
+# and the kept buffer moves to the centre of its sinks. Leaves at one depth
+# take about the same time to reach, so a merge moves a flop's clock by the
+# difference of two leaf wires. Unset or 0: no merging.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+# Depth from the clock port and the region root or clock gate above
+proc clock_depth {inst} {
+  set depth 0
+  set group ""
+  while {$depth < 100} {
+    if {$group eq "" && ([regexp {^clk_core_.*_root$} [$inst getName]] || [string match *gcp* [[$inst getMaster] getName]])} {
+      set group [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    incr depth
+  }
+  return [list $depth $group]
+}
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [centre_of [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set merge_span 0.0
+if {[info exists ::env(LSC_LEAF_MERGE_SPAN)] && $::env(LSC_LEAF_MERGE_SPAN) ne ""} {
+  set merge_span $::env(LSC_LEAF_MERGE_SPAN)
+}
+set merged 0
+if {$merge_span > 0} {
+  set eco_x [expr {[um [$die xMax]] * (1.0 - 0.333)}]
+  set eco_y [expr {[um [$die yMax]] * 0.333}]
+  # Leaves: tree builder buffers whose nets drive flops alone
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks [leaf_sinks $output]
+    if {[llength $sinks]} {
+      lassign [centre_of $sinks] x y
+      dict set leaves [$inst getName] [list $inst $output $sinks [clock_depth $inst] $x $y]
+    }
+  }
+  set before [dict size $leaves]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # Candidate pairs by the span of their merged sinks
+    set pairs {}
+    set names [dict keys $leaves]
+    foreach a $names {
+      lassign [dict get $leaves $a] - - sinks_a depth_a x_a y_a
+      foreach b $names {
+        if {[string compare $a $b] >= 0} {
+          continue
+        }
+        lassign [dict get $leaves $b] - - sinks_b depth_b x_b y_b
+        if {$depth_a ne $depth_b || abs($x_a - $x_b) + abs($y_a - $y_b) > $merge_span
+            || [llength $sinks_a] + [llength $sinks_b] > 8} {
+          continue
+        }
+        lappend pairs [list $a $b [sink_span [concat $sinks_a $sinks_b]]]
+      }
+    }
+    set count 0
+    foreach pair [lsort -real -index 2 $pairs] {
+      lassign $pair a b span
+      if {$span > $merge_span || ![dict exists $leaves $a] || ![dict exists $leaves $b]} {
+        continue
+      }
+      lassign [dict get $leaves $a] keep keep_net keep_sinks depth
+      lassign [dict get $leaves $b] drop drop_net drop_sinks
+      set sinks [concat $keep_sinks $drop_sinks]
+      lassign [centre_of $sinks] x y
+      set limit [expr {$x >= $eco_x && $y <= $eco_y ? 6 : 8}]
+      if {[llength $sinks] > $limit || [sink_span $sinks] > $merge_span} {
+        continue
+      }
+      foreach iterm $drop_sinks {
+        $iterm disconnect
+        $iterm connect $keep_net
+      }
+      odb::dbInst_destroy $drop
+      odb::dbNet_destroy $drop_net
+      $keep setLocation [dbu $x] [dbu $y]
+      dict set leaves $a [list $keep $keep_net $sinks $depth $x $y]
+      dict unset leaves $b
+      incr merged
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  utl::info FLW 993 "Leaves of the tree builder: $before before merging, [dict size $leaves] after"
+
+  # Take out tree builder buffers that merging left without loads
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr pruned
+        set again 1
+      }
+    }
+  }
+  utl::info FLW 994 "Removed $pruned tree builder buffers left without loads"
+}
+utl::info FLW 992 "Merged $merged pairs of leaves within $merge_span um"
+
 # Split leaves in the south-east corner to the ECO's fanout
 set eco_corner 0.333
 set eco_leaf 6
@@ -142,6 +299,36 @@ while {$wide} {
   }
 }
 utl::info FLW 984 "Split $split clock nets over 8 loads"
+
+# Leaf drivers: a leaf of 8 flops (about 45 fF with its wire) needs no
+# sg13g2_buf_8, whose input and internal power the tree builder's single
+# buffer cell gave every leaf. Each buffer that drives flops alone takes
+# LSC_LEAF_CELL (unset: left as built), before the regions are balanced.
+if {[info exists ::env(LSC_LEAF_CELL)] && $::env(LSC_LEAF_CELL) ne ""} {
+  set leaf_master [[ord::get_db] findMaster $::env(LSC_LEAF_CELL)]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match sram_clock* [$inst getName]]} {
+      continue
+    }
+    set flops 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        set flops 0
+        break
+      }
+    }
+    if {$flops && [[$inst getMaster] getName] ne [$leaf_master getName]} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  utl::info FLW 995 "Leaf drivers to [$leaf_master getName]: $resized"
+}
 
 # Port budgets now count from the tree's mean arrival, so read the constraints again
 set ::clock_tree_built 1

@@ -1,5 +1,10 @@
 # After global placement and repair
 
+# Buffer trees for the wide nets (flow/wide.tcl), when LSC_WIDE_NET_SINKS is set
+if {[info exists ::env(LSC_WIDE_NET_SINKS)] && $::env(LSC_WIDE_NET_SINKS) ne "" && $::env(LSC_WIDE_NET_SINKS) > 0} {
+  source $::env(LSC_WIDE_TCL)
+}
+
 # Buffer long wires, as the last repair at global route will
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(LSC_MAX_WIRE_LENGTH) -verbose

@@ -68,6 +68,18 @@ if {[info exists ::env(LSC_FINAL_SETUP_REPAIR)] && $::env(LSC_FINAL_SETUP_REPAIR
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   reroute
 }
+
+# Power recovery: downsize cells on paths with slack to spare, keeping the
+# setup margin into detailed routing. LSC_RECOVER_POWER is the percentage
+# of such paths that may be slowed (unset or 0: none, as up to release 1.4.1)
+if {[info exists ::env(LSC_RECOVER_POWER)] && $::env(LSC_RECOVER_POWER) ne "" && $::env(LSC_RECOVER_POWER) > 0} {
+  report_design_area
+  repair_timing -recover_power $::env(LSC_RECOVER_POWER) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  reroute
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  reroute
+  report_design_area
+}
 global_connect
 
 report_worst_slack -max

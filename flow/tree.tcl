@@ -29,8 +29,10 @@ utl::info FLW 971 "Moved $moved SRAM clock pins to sram_clock"
 # Hooks are sourced inside a proc, and the procs below share these
 global trunk_master trunk_step trunk_lead hub_x column_edges stack_bottom stack_top channels
 set block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_8]
-set trunk_step 500.0
+# Trunk repeaters: LSC_TRUNK_CELL every LSC_TRUNK_STEP microns at most
+# (sg13g2_buf_8 and 500 um up to release 1.4.1)
+set trunk_master [[ord::get_db] findMaster [expr {[info exists ::env(LSC_TRUNK_CELL)] && $::env(LSC_TRUNK_CELL) ne "" ? $::env(LSC_TRUNK_CELL) : "sg13g2_buf_8"}]]
+set trunk_step [expr {[info exists ::env(LSC_TRUNK_STEP)] && $::env(LSC_TRUNK_STEP) ne "" ? double($::env(LSC_TRUNK_STEP)) : 500.0}]
 set region_span 750.0
 set region_gap 100.0
 set trunk_lead 25.0
@@ -274,7 +276,12 @@ set hub_nets {}
 set hub_loads 8
 set spine_net ""
 set spine_y $hub_y
+set spine_loads 0
 set tap_count 0
+# LSC_SPINE_TAPS: buffered (up to release 1.4.1), a repeater at every tap,
+# so that a region near the top sat behind 8 of them; shared, branches hang
+# on the spine net between repeaters a trunk step apart
+set shared_taps [expr {[info exists ::env(LSC_SPINE_TAPS)] && $::env(LSC_SPINE_TAPS) eq "shared"}]
 set clock_nets {}
 proc feed_branch {net from_y branch} {
   lassign $branch name root_x root_y corridor
@@ -296,13 +303,30 @@ dict for {tap members} $taps {
     if {$spine_net eq ""} {
       set spine_net [trunk_buffer clk_core_hub_spine $hub_x $hub_y $hub_feed]
     }
-    for {set first 0} {$first < [llength $members]} {incr first 7} {
-      incr tap_count
-      set spine_net [trunk_path "clk_core_spine_trunk_$tap_count" $spine_net \
-        [list [list $hub_x $spine_y] [list $hub_x $tap]] "clk_core_tap_$tap_count" 0]
-      set spine_y $tap
-      foreach branch [lrange $members $first [expr {$first + 6}]] {
+    if {$shared_taps} {
+      # Branches hang on the spine net itself; the spine gets a repeater at
+      # a tap only where the wire from its driver would pass the trunk step
+      # or its net would pass 7 branches
+      foreach branch $members {
+        if {$spine_loads >= 7 || $tap - $spine_y > $trunk_step} {
+          incr tap_count
+          set spine_net [trunk_path "clk_core_spine_trunk_$tap_count" $spine_net \
+            [list [list $hub_x $spine_y] [list $hub_x $tap]] "clk_core_tap_$tap_count" 0]
+          set spine_y $tap
+          set spine_loads 0
+        }
         lappend feeds [list $branch [feed_branch $spine_net $tap $branch]]
+        incr spine_loads
+      }
+    } else {
+      for {set first 0} {$first < [llength $members]} {incr first 7} {
+        incr tap_count
+        set spine_net [trunk_path "clk_core_spine_trunk_$tap_count" $spine_net \
+          [list [list $hub_x $spine_y] [list $hub_x $tap]] "clk_core_tap_$tap_count" 0]
+        set spine_y $tap
+        foreach branch [lrange $members $first [expr {$first + 6}]] {
+          lappend feeds [list $branch [feed_branch $spine_net $tap $branch]]
+        }
       }
     }
   }
@@ -327,4 +351,7 @@ lappend clock_nets [[[$block findBTerm pclk] getNet] getName]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
+if {[info exists ::env(LSC_CTS_DUMMY_LOADS)] && $::env(LSC_CTS_DUMMY_LOADS) == 0} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}
 utl::info FLW 961 "Trunk to [dict size $groups] region roots from [llength $hub_nets] hub buffers and $tap_count spine taps; tree builder on [llength $clock_nets] nets"

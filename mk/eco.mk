@@ -59,6 +59,7 @@ check-eco-share:
 # south-east leaves may hold 8 sinks, since the ECO has used the 2 kept free
 check-eco-clock-tree:
 	CLOCK_ODB=$(ECO_ODB) CLOCK_SDC=$(ECO_SDC) CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CLOCK_CORNER_LIMIT=8 \
+	  CLOCK_POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
 	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
 
 check-eco-scan:

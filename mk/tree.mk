@@ -42,3 +42,26 @@ estimate-stubs:
 	python3 scripts/estimate_stubs.py $(STUBS_OUT)/pins.tsv $(STUBS_ESTIMATE) $(STUBS_EXTRACTED) \
 	  $(STUBS_OUT)/nets.tsv > $(STUBS_OUT)/summary.txt
 	cat $(STUBS_OUT)/summary.txt
+
+# Buffer census of a signed-off build: repair buffers by the step that
+# inserted them, by reason and by net class, the longest repeater chains, the
+# clock tree by level and role with the delay past the last cell that every
+# register shares, repeaters in series on the worst 100 setup paths of each
+# group against the repeater spacing of the specification (section Timing
+# budget, 1,000 um), and the workload's power by class from sign-off's
+# per-cell table. Every input must exist; a missing one fails the census.
+CENSUS_OUT ?= build/checks/census/$(VARIANT)
+CENSUS_SPACING ?= 1000
+CENSUS_STAGE_DBS = place_gp=$(RESULTS)/3_3_place_gp.odb place_resized=$(RESULTS)/3_4_place_resized.odb \
+  cts=$(RESULTS)/4_1_cts.odb groute=$(RESULTS)/5_1_grt.odb routed=$(RESULTS)/5_route.odb \
+  closed=$(FINAL_RESULTS)/6_final.odb
+.PHONY: census
+census:
+	@mkdir -p $(CENSUS_OUT)
+	CENSUS_OUT=$(CENSUS_OUT)/dumps CENSUS_STAGES="$(CENSUS_STAGE_DBS)" CENSUS_ODB=$(FINAL_RESULTS)/6_final.odb \
+	  CENSUS_SDC=$(FINAL_RESULTS)/6_final.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit -threads 4 scripts/census.tcl > $(CENSUS_OUT)/dump.log 2>&1 \
+	  || (tail -5 $(CENSUS_OUT)/dump.log; exit 1)
+	grep -q '^census: dumps in' $(CENSUS_OUT)/dump.log
+	python3 scripts/census.py $(CENSUS_OUT)/dumps --power $(SIGNOFF_OUT)/power/instances.tsv \
+	  --spacing $(CENSUS_SPACING) --out $(CENSUS_OUT)/census.txt

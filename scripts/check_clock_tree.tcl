@@ -24,6 +24,16 @@ set corner_cluster_limit [setting CLOCK_CORNER_LIMIT 6]
 set skew_limit 0.35
 # SRAM clock advance ahead of the mean flop arrival, by corner
 set advance_ranges {slow {0.7 1.3} fast {0.4 1.6}}
+# Budgets of the tree (specification, section Clock tree): clock cells on
+# both trees with the tree builder's dummy loads, every clock net within the
+# fanout limit, the mean register delay past the last cell that every
+# clk_core register shares (slow corner), and the clock network's power on
+# the workload from sign-off's per-cell table (CLOCK_POWER_TSV, when given)
+set clock_cell_limit 1200
+set fanout_limit 8
+set shared_delay_limit 1.8
+set clock_power_limit 12.0
+set power_table [setting CLOCK_POWER_TSV ""]
 
 # Run each corner and mode in a session of its own, so that one corner is loaded at a time
 if {$corner eq "" || $mode eq ""} {
@@ -38,7 +48,7 @@ if {$corner eq "" || $mode eq ""} {
     foreach mode {func shift} {
       puts "check_clock_tree: session $corner $mode"
       set command [list env CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_ODB=$odb_path CLOCK_SDC=$sdc_path \
-        CLOCK_SPEF_DIR=$spef_folder [info nameofexecutable] -no_init -exit -threads 4 [info script]]
+        CLOCK_SPEF_DIR=$spef_folder CLOCK_POWER_TSV=$power_table [info nameofexecutable] -no_init -exit -threads 4 [info script]]
       set channel [open "|$command 2>@1"]
       while {[gets $channel line] >= 0} {
         puts $line
@@ -230,12 +240,15 @@ proc walk_tree {port} {
     }
     dict set seen [get_full_name $net] 1
     set loads {}
+    set load_count 0
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] ne "input"} {
         continue
       }
+      incr load_count
       set name [get_full_name $pin]
       lappend tree_pins $pin
+      dict set ::tree_parent $name [get_full_name $source]
       if {[dict exists $::register_pins $name]} {
         lappend sinks $pin
         lappend loads $pin
@@ -247,7 +260,9 @@ proc walk_tree {port} {
         lappend outside "$name ($master)"
         continue
       }
+      dict set ::tree_cells [get_full_name $cell] $master
       foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        dict set ::tree_parent [get_full_name $output] $name
         lappend tree_pins $output
         lappend queue [list $output [get_nets -quiet -of_objects $output]]
       }
@@ -255,6 +270,7 @@ proc walk_tree {port} {
     if {[llength $loads]} {
       lappend drivers [list $source $loads]
     }
+    dict set ::tree_net_loads [get_full_name $net] $load_count
   }
   return [list $tree_pins $sinks $drivers $outside]
 }
@@ -286,6 +302,9 @@ proc in_corner {x y} {
                 $y - [$die yMin] / double($units) < $::die_height / 3}]
 }
 set flop_means {}
+set tree_cells {}
+set tree_parent {}
+set tree_net_loads {}
 
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -446,6 +465,116 @@ foreach clock [all_clocks] {
 foreach name {clk_core pclk} {
   if {![dict exists $flop_means $name]} {
     fail "no flops measured on $name"
+  }
+}
+
+# Clock cells of both trees, the tree builder's dummy loads with them, the clock gates apart
+set by_master {}
+set cell_count 0
+dict for {cell master} $tree_cells {
+  if {![string match *gcp* $master]} {
+    dict incr by_master $master
+    incr cell_count
+  }
+}
+puts "$tag clock cells $cell_count (limit $clock_cell_limit): [join [lmap {m c} $by_master { format "%s %d" $m $c }] {, }]"
+if {$cell_count > $clock_cell_limit} {
+  fail "$cell_count clock cells, over the budget of $clock_cell_limit"
+}
+
+# Fanout of every clock net
+set wide 0
+dict for {net count} $tree_net_loads {
+  if {$count > $fanout_limit} {
+    incr wide
+    if {$wide <= 5} {
+      fail "clock net $net has $count loads, over the fanout limit of $fanout_limit"
+    }
+  }
+}
+if {$wide > 5} {
+  fail "[expr {$wide - 5}] more clock nets over the fanout limit"
+}
+puts "$tag clock nets [dict size $tree_net_loads], over the fanout limit of $fanout_limit: $wide"
+
+# The last cell that every clk_core flop shares, and the mean flop delay past
+# it (arrivals midway between early and late, as for the skew)
+set chains {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $tree_parent $name]} {
+    continue
+  }
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    continue
+  }
+  set chain {}
+  set node $name
+  while {[dict exists $tree_parent $node]} {
+    set node [dict get $tree_parent $node]
+    lappend chain $node
+  }
+  if {[lindex $chain end] eq "clk_core"} {
+    lappend chains [list $pin $chain]
+  }
+}
+if {$corner eq "slow" && [llength $chains]} {
+  set common [lindex $chains 0 1]
+  foreach entry [lrange $chains 1 end] {
+    set members {}
+    foreach node [lindex $entry 1] {
+      dict set members $node 1
+    }
+    set common [lmap node $common { expr {[dict exists $members $node] ? $node : [continue]} }]
+  }
+  set shared [lindex $common 0]
+  set shared_pin [get_pins -quiet $shared]
+  if {$shared_pin eq ""} {
+    set shared_pin [get_ports $shared]
+  }
+  set shared_arrival [expr {([get_property $shared_pin arrival_min_rise] + [get_property $shared_pin arrival_max_rise]) / 2}]
+  set delays {}
+  foreach entry $chains {
+    set pin [lindex $entry 0]
+    lappend delays [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 - $shared_arrival}]
+  }
+  set delay_mean [mean $delays]
+  puts [format "%s clk_core flops %d share up to %s at %.3f ns; delay past it mean %.3f ns (budget %.1f), min %.3f, max %.3f ns" \
+    $tag [llength $chains] $shared $shared_arrival $delay_mean $shared_delay_limit \
+    [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  if {$delay_mean > $shared_delay_limit} {
+    fail [format "mean clk_core flop delay past the shared part %.3f ns, over the budget of %.1f ns" $delay_mean $shared_delay_limit]
+  }
+}
+
+# Clock network power on the workload, from sign-off's per-cell table
+if {$power_table ne "" && $corner eq "slow" && $mode eq "func"} {
+  if {![file readable $power_table]} {
+    fail "cannot read the power table $power_table"
+  } else {
+    set file [open $power_table]
+    gets $file header
+    if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] 5] ne "total_w"} {
+      fail "the power table $power_table has no instance and total_w columns"
+    }
+    set clock_power 0.0
+    set found 0
+    while {[gets $file line] >= 0} {
+      set fields [split $line \t]
+      if {[dict exists $tree_cells [lindex $fields 0]]} {
+        set clock_power [expr {$clock_power + [lindex $fields 5] * 1e3}]
+        incr found
+      }
+    }
+    close $file
+    puts [format "%s clock network power %.2f mW on the workload (budget %.1f), %d of %d cells and gates in the table" \
+      $tag $clock_power $clock_power_limit $found [dict size $tree_cells]]
+    if {$found != [dict size $tree_cells]} {
+      fail "[expr {[dict size $tree_cells] - $found}] clock cells are missing from the power table"
+    }
+    if {$clock_power > $clock_power_limit} {
+      fail [format "clock network power %.2f mW over the budget of %.1f mW" $clock_power $clock_power_limit]
+    }
   }
 }
 finish

@@ -1,0 +1,205 @@
+# Buffer trees for wide nets
+#
+# The repair at global placement buffers a net over the fanout limit of 8
+# with chains of small buffers that follow its Steiner tree, and the
+# long-wire repairs add to them. On scan_en (4,641 sinks) and the core reset
+# (4,348) that left 900 and 790 buffers, up to 22 in series (release 1.4.1,
+# make census). Here every net whose tree reaches LSC_WIDE_NET_SINKS sinks or
+# more loses its repair buffers and gets a tree built for it instead: sinks
+# are cut into groups of at most 8 by place, each group gets a buffer at its
+# centre, and the buffers are grouped again the same way until one root
+# remains, which stands beside the net's driver. A buffer is the smallest
+# whose drive resistance times its estimated load stays under 0.12 ns at the
+# slow corner, so edges stay well inside the 0.75 ns limit.
+#
+# Sourced from flow/place.tcl after the placement repair, before the
+# long-wire repair, which then buffers any wire of the tree longer than the
+# repeater spacing.
+
+proc wide_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Repair buffers that this stage may take out: those of the resizer's repairs
+proc wide_repair_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                [regexp {^(place|wire|max_length|fanout|load_slew|max_cap)[0-9]+$} [$inst getName]]}]
+}
+
+# Location of a pin in microns
+proc wide_location {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+  } else {
+    set box [[$term getInst] getBBox]
+  }
+  return [list [wide_um [expr {([$box xMin] + [$box xMax]) / 2}]] [wide_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Cut items {term x y} into count groups of near equal size by halving along
+# the longer side of their box, the halves sized in proportion to their share of count
+proc wide_partition {items count} {
+  if {$count <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set first [expr {$count / 2}]
+  set split [expr {int(round([llength $items] * double($first) / $count))}]
+  set split [expr {max(1, min([llength $items] - 1, $split))}]
+  return [concat [wide_partition [lrange $sorted 0 [expr {$split - 1}]] $first] \
+                 [wide_partition [lrange $sorted $split end] [expr {$count - $first}]]]
+}
+
+# Smallest buffer whose drive resistance (kOhm, slow corner) times its load stays under 0.12 ns
+proc wide_master {items x y} {
+  set xs [concat $x [lmap item $items { lindex $item 1 }]]
+  set ys [concat $y [lmap item $items { lindex $item 2 }]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  # Wire of a Steiner tree about 1.2 times the half perimeter at 0.21 fF/um, 4 fF a pin
+  set load [expr {(1.2 * $span * 0.21 + 4.0 * [llength $items]) / 1000.0}]
+  foreach {master resistance} {sg13g2_buf_2 2.18 sg13g2_buf_4 1.09 sg13g2_buf_8 0.547 sg13g2_buf_16 0.274} {
+    if {$resistance * $load <= 0.12} {
+      return $master
+    }
+  }
+  return sg13g2_buf_16
+}
+
+proc wide_connect {term net} {
+  if {[string match *dbBTerm* $term]} {
+    $term disconnect
+    $term connect $net
+  } else {
+    $term disconnect
+    $term connect $net
+  }
+}
+
+set block [ord::get_db_block]
+set wide_limit 64
+if {[info exists ::env(LSC_WIDE_NET_SINKS)] && $::env(LSC_WIDE_NET_SINKS) ne ""} {
+  set wide_limit $::env(LSC_WIDE_NET_SINKS)
+}
+
+# Find the trees: from each net whose driver is no repair buffer through the
+# repair buffers that it feeds
+set wide_trees {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [wide_repair_buffer [$driver getInst]]} {
+    continue
+  }
+  set buffers {}
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[wide_repair_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm X] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$current ne $net} {
+      foreach bterm [$current getBTerms] {
+        lappend sinks $bterm
+      }
+    }
+  }
+  # Clock nets are the tree builder's, even before it has marked them
+  set clock 0
+  foreach term $sinks {
+    if {![string match *dbBTerm* $term] && [string match *CLK [[$term getMTerm] getName]]} {
+      set clock 1
+      break
+    }
+  }
+  if {!$clock && [llength $sinks] >= $wide_limit} {
+    lappend wide_trees [list $net $buffers $sinks]
+  }
+}
+
+set wide_master_count {}
+set removed 0
+set inserted 0
+set number 0
+foreach tree $wide_trees {
+  lassign $tree net buffers sinks
+  incr number
+  set name [$net getName]
+
+  # Take the repair buffers out and hang every sink on the net itself
+  foreach term $sinks {
+    wide_connect $term $net
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+
+  # Group the sinks by eights, level by level, until one root remains
+  set items [lmap term $sinks { concat [list $term] [wide_location $term] }]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [wide_location $driver] driver_x driver_y
+  } else {
+    lassign [wide_location [lindex [$net getBTerms] 0]] driver_x driver_y
+  }
+  set level 0
+  set built 0
+  while {1} {
+    incr level
+    set root [expr {[llength $items] <= 8}]
+    set groups [expr {$root ? [list $items] : [wide_partition $items [expr {int(ceil([llength $items] / 8.0))}]]}]
+    set next {}
+    set index 0
+    foreach group $groups {
+      incr index
+      if {$root} {
+        lassign [list $driver_x $driver_y] x y
+      } else {
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      }
+      set master [wide_master $group $x $y]
+      dict incr wide_master_count $master
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "wide_${number}_${level}_$index"]
+      $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${name}_wide_${level}_$index"]
+      [$buffer findITerm X] connect $output
+      foreach item $group {
+        wide_connect [lindex $item 0] $output
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr built
+    }
+    set items $next
+    if {$root} {
+      [lindex $items 0 0] connect $net
+      break
+    }
+  }
+  incr inserted $built
+  utl::info FLW 990 [format "Wide net %s: %d sinks, %d repair buffers out, tree of %d buffers in %d levels" \
+    $name [llength $sinks] [llength $buffers] $built $level]
+}
+utl::info FLW 991 "Wide nets of $wide_limit sinks or more: [llength $wide_trees], $removed repair buffers out, $inserted tree buffers in ([join [lmap {m c} $wide_master_count { format "%s %d" $m $c }] {, }])"
