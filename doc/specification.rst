@@ -155,37 +155,102 @@ more than 100 um along its longer side, then into parts of at most 750 um,
 so the south band becomes three parts and the bands two or three. The ten
 log clock gates stand in two groups of their own.
 
-Each part gets a root buffer at the centre of its registers.
-``flow/tree.tcl`` feeds the roots from a hub in the spine beside the clock
-port. One trunk runs up the spine with a tap at each height where branches
-leave it, and each branch runs along its channel and into its region, with
-an ``sg13g2_buf_8`` repeater beside its tap and at least one every 500 um.
-The parts in the south band branch off at the hub. No trunk crosses an
-SRAM, and only one clock net crosses each stretch of the spine, which the
-feed-through stage already crowds. The tree builder then builds a
-tree inside each part only, with the nets of the roots, of the clock gates
-and of ``pclk`` named to it, so that every buffer stands among the sinks it
-drives. ``flow/cts.tcl`` balances the parts at their roots: from the
+Shared part. A buffer beside the clock port drives the trunk to a hub in
+the spine beside the port. Ahead of that buffer stand the register tree's
+delay cells (``sg13g2_buf_8``, up to six, ``LSC_TREE_ADVANCE_FLOOR``), which
+give the registers the lateness that the SRAM advance asks of them. Every
+register's clock passes this part, so its delay carries no skew, and the
+reconvergence removal takes back its derate on every register-to-register
+path. Everything past the last cell of the trunk into the hub is the part
+that registers do not all share; its mean delay to the register clock pins
+is held to 1.8 ns at the slow corner (below).
+
+Trunk and branches. Each part gets a root buffer at the centre of its
+registers. One trunk runs up the spine from the hub, and each branch leaves
+it at the height of its channel (a part in a band takes the nearest
+channel) and runs along the channel into its part. The branches of the
+south band leave at the hub. The trunk, the branches and the roots are
+``sg13g2_buf_16`` repeaters at most 800 um apart (``LSC_TRUNK_CELL``,
+``LSC_TRUNK_STEP``), each branch starting with one 25 um from the trunk.
+A branch hangs on the spine net itself: the spine gets a repeater only where
+the wire from its last one would pass 800 um or its net would pass 7
+branches. No trunk crosses an SRAM, and only one clock net crosses each
+stretch of the spine, which the feed-through stage already crowds.
+
+Up to release 1.4.1 every tap had a repeater of its own and the repeaters
+were ``sg13g2_buf_8`` cells every 500 um, so a part in the top channels sat
+behind 12 trunk cells and release 1.4.1's registers arrived 2.14 ns after
+the hub's feed (mean, slow corner; ``make check-clock-tree``). A 0.8 mm
+stretch of clock wire at 0.19 fF/um with seven branch inputs loads an
+``sg13g2_buf_16`` (0.27 kOhm at the slow corner) with about 0.2 pF, an edge
+of about 0.12 ns before the wire's own RC (under 0.05 ns at 0.5 Ohm/um),
+against the 0.30 ns clock limit.
+
+Inside a part. The tree builder builds a tree inside each part only, with
+the nets of the roots, of the clock gates and of ``pclk`` named to it, so
+that every buffer stands among the sinks it drives, with
+``sg13g2_buf_8`` buffers at most 400 um apart (``CTS_BUF_DISTANCE``; 200 um
+up to release 1.4.1) and no dummy loads (``LSC_CTS_DUMMY_LOADS`` = 0; 243
+of them in release 1.4.1). Its clusters of at most 8 sinks within 100 um
+came out at 5.5 sinks a leaf in release 1.4.1 (820 leaves for 4,548 flops),
+since it halves clusters by place. ``flow/cts.tcl`` therefore merges two
+leaves at the same depth under the same part where their sinks fit under the
+limit and the merged cluster spans at most 200 um (half perimeter,
+``LSC_LEAF_MERGE_SPAN``), closest pairs first, and takes out any tree buffer
+that merging leaves without loads.
+
+Leaf load. Leaf clusters hold at most 8 sinks, because the Liberty fanout
+limit of 8 also binds clock nets. A full leaf loads its driver with 8 flop
+clock pins and up to about 250 um of wire, about 70 fF. Every buffer that
+drives flops alone is an ``sg13g2_buf_4`` (``LSC_LEAF_CELL``; 1.09 kOhm at
+the slow corner, an edge of about 0.17 ns on 70 fF), where the tree builder
+gave every leaf an ``sg13g2_buf_8``: the smaller cell halves the leaf's
+internal power and its parent's input load. Every leaf whose driver or sink
+centre lies in the south-east corner (the eastern third of the die and its
+southern third) holds at most 6, so that the ECO revision can tap them for
+moved flops without adding a clock cell; in revision B they hold up to 8
+(``make check-eco-clock-tree``, which reads revision B's constraints with
+the files they source).
+
+Balance. ``flow/cts.tcl`` balances the parts at their roots: from the
 estimate after the tree, it pads every part whose mean register arrival lies
 more than 0.06 ns before the latest part's with ``sg13g2_buf_2`` cells ahead
 of its root, one a round. Buffers rather than delay cells keep the parts in
-step from the slow to the fast corner.
+step from the slow to the fast corner. The parts near the hub (the south
+band) need the most pads; with the shared taps the spread of the parts'
+arrivals before balance fell from 1.59 to 2.67 ns to 1.16 to 1.97 ns at
+the placement estimate, and the pads from 103 to 60 (trials of run r30).
+These arrivals count from the clock port, so they include the shared part
+(0.80 ns at placement in the trials); past it the registers arrive 1.47 ns
+later on average.
 
-Leaf clusters hold at most 8 sinks, because the Liberty fanout limit of 8
-also binds clock nets. Every leaf whose driver or sink centre lies in the
-south-east corner (the eastern third of the die and its southern third) holds
-at most 6, so that the ECO revision can tap them for moved flops without
-adding a clock cell; in revision B they hold up to 8 (``make
-check-eco-clock-tree``, which reads revision B's constraints with the
-files they source). The register skew must stay within 0.35 ns and every
-pin of both trees within 0.30 ns of transition at the slow corner. The 28
-SRAM clock pins have their own branch, which arrives 0.7 to 1.3 ns before
-the mean flop arrival at the slow corner and 0.4 to 1.6 ns before it at the
-fast corner.
+Budgets. The register skew must stay within 0.35 ns at the slow and fast
+corners, and every pin of both clock trees (``clk_core`` with its SRAM
+branch, and ``pclk``) within 0.30 ns of transition at the slow corner.
+Sign-off's clocks check also holds the register clock pins to 150 ps at the
+typical corner, which is about 0.23 ns at the slow corner, so a leaf's edge
+at the slow corner is kept near 0.2 ns. Both trees together
+hold at most 1,200 clock cells (buffers, inverters and delay cells; the
+clock gates apart), every clock net stays within the fanout limit of 8, the
+mean register delay past the shared part is at most 1.8 ns at the slow
+corner, and the clock network (its cells and gates, with the power of the
+nets they drive) takes at most 12.0 mW on the workload at the typical
+corner. Release 1.4.1 had 1,562 cells in up to 22 levels from the port,
+2.14 ns past the shared part and 13.8 mW: with the 5% derate acting on
+about 2.1 ns of each side's clock path, up to about 0.2 ns of pessimism
+stood on paths between parts that no reconvergence removal takes back.
+``make check-clock-tree`` checks each budget on sign-off's parasitics and
+sign-off's per-cell power table, and fails on release 1.4.1's block.
+
+The 28 SRAM clock pins have their own branch, which arrives 0.7 to 1.3 ns
+before the mean flop arrival at the slow corner and 0.4 to 1.6 ns before it
+at the fast corner.
 
 The branch leaves the clock port over a repeated trunk to a root buffer in
-the spine, halfway between the outer channels, and a short chain of delay
-cells ahead of the root sets the advance. The root drives one buffer at the
+the spine, halfway between the outer channels. Delay cells ahead of the
+root can only shorten the advance, and are added where it would pass the
+window's upper bound; the register tree's delay cells in the shared part
+lengthen it up to the floor. The root drives one buffer at the
 spine end of each channel (strip 1's channel and the three shared channels of
 each column, 8 in all), and each of these drives one leaf buffer for each
 macro in its channel, each over a repeated path of its own. A leaf stands
@@ -204,9 +269,11 @@ for the write port:
   0.39 ns at the fast corner, while a register gives 0.32, 0.21 and 0.14 ns
   of clock-to-Q. With 0.05 ns of hold uncertainty and about 0.2 ns of clock
   OCV between the two branches, the slow corner needs an advance of about
-  1.0 ns for the write bits with the shortest paths. The branch reaches
-  0.77 to 0.91 ns without delay cells, so the lower bound of the window is
-  0.7 ns and hold repair pads the write bits that need more. Delay cells slow down by 2.2 times from the fast corner to the slow
+  1.0 ns for the write bits with the shortest paths. In release 1.0 the
+  branch reached 0.77 to 0.91 ns without delay cells, so the lower bound of
+  the window is 0.7 ns and hold repair pads the write bits that need more.
+  Since the lead shrinks about 2.4 times to the fast corner, the fast
+  bound of 0.4 ns binds first, and the floor of 1.05 ns is set by it. Delay cells slow down by 2.2 times from the fast corner to the slow
   corner and ``sg13g2_buf_8`` by 1.96 times, so an advance of 1.0 ns at the
   slow corner keeps about 0.5 ns at the fast corner, against 0.31 ns of need
   there. On the flop tree instead, each of the 448 write bits would need
@@ -229,16 +296,23 @@ Release 1.0 (run r14) meets the slow window (0.895 to 1.050 ns) but not the
 fast one: 12 pins lead by 0.336 to 0.398 ns there, because the branch's
 lead shrinks by about 2.4 times from the slow to the fast corner, more than
 the 1.96 assumed above. Delay cells on the branch can only reduce the lead.
-The setting ``LSC_TREE_ADVANCE_FLOOR`` (0.95 ns in ``flow/config.mk``
-from release 1.1; unset in release 1.0) adds ``sg13g2_buf_8`` cells beside
-the clock port ahead of the register tree and the clock gates' branch, so
-that the port's wire feeds only the SRAM branch: the registers come later
-by the buffer's delay, and the SRAM branch earlier. With the floor of
-0.95 ns (estimate at placement), run r15 and release 1.1, which has the
-same layout, lead by 1.123 to 1.204 ns at the slow corner and 0.434 to
-0.488 ns at the fast corner. From release 1.4 the register tree's own trunk
-and balance bring the registers late enough, and the floor is met without
-these buffers (1.189 ns estimated in run r21). No flop may take its clock from a cell of the SRAM
+The setting ``LSC_TREE_ADVANCE_FLOOR`` (1.05 ns in ``flow/config.mk``;
+0.95 ns from release 1.1 to 1.4.1; unset in release 1.0) adds
+``sg13g2_buf_8`` cells beside the clock port ahead of the register tree and
+the clock gates' branch, so that the port's wire feeds only the SRAM
+branch: the registers come later by the buffer's delay, and the SRAM branch
+earlier. With the floor of 0.95 ns (estimate at placement), run r15 and
+release 1.1, which has the same layout, lead by 1.123 to 1.204 ns at the
+slow corner and 0.434 to 0.488 ns at the fast corner. In releases 1.4 and
+1.4.1 the register tree's own trunk, levels and pads brought the registers
+late enough, and the floor was met without these buffers (1.189 ns
+estimated in run r21), at the price of 2.14 ns of delay that the registers
+did not share. From release 1.5 the shorter tree leaves the advance at about
+0.65 ns at placement, and the delay cells make up the rest in the shared
+part (four in the trials of run r30). The floor is 1.05 ns, since the fast
+corner's lead is about 2.4 times smaller: at 0.95 ns the trials' lowest
+SRAM pin led by 1.004 ns at the slow corner and only 0.418 ns at the fast
+corner, against its 0.4 ns bound. No flop may take its clock from a cell of the SRAM
 branch, which matters for the ECO revision: the leaf of ring 1, strip 1 lies
 in the south-east corner but is not a tap for moved flops.
 
@@ -257,6 +331,8 @@ Timing budget
 -------------
 
 The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
+The port delays of ``flow/lsc.sdc`` count from the mean register clock
+arrival, so the tree's latency does not come out of these budgets.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +354,9 @@ The numbers are slow-corner estimates at 1.08 V and 125 C, with 5% OCV.
      - 0.7 mm to the spine, a compare, then a fan-out to 14 macros, about
        4 ns with the advance
    * - Retirement ports to ``ret_q``
-     - 2.92 ns outside, so 4.16 ns for the input buffer and wire to a flop
-       beside the pins. The ECO budget of 3.65 ns leaves 3.43 ns.
+     - 2.92 ns outside, so 7.30 - 2.92 - 0.22 uncertainty - 0.43 setup =
+       3.73 ns for the input buffer and wire to a flop beside the pins. The
+       ECO budget of 3.65 ns leaves 3.00 ns.
    * - ``fault_q``, trace skid buffer to their pins
      - 2.92 ns outside, flops beside the pins. The ECO budget of 3.29 ns
        leaves 3.79 ns for clock-to-Q and the output buffer.
@@ -389,10 +466,52 @@ and 2, 3 and 4, 5 and 6 stand about 10 um apart.
 channel runs up to 0.8 mm along the channel and 0.1 to 0.5 mm in the spine.
 Its budget is the 6.23 ns that the clock period leaves after uncertainty,
 clock-to-Q and setup, less 2.2 ns of XOR tree, so the wire and its buffers
-get 4.0 ns, four times what a buffered 1.3 mm wire needs. A wire of that
+get 4.0 ns, four times the 1.0 ns that a buffered 1.3 mm wire took in the
+first routed blocks. A wire of that
 length left on a small driver takes 1.5 to 2 ns at the slow corner and uses
-up the rest, so repair buffers every wire longer than 400 um, at placement
-and again on the final global routes.
+up the rest, so repair buffers every wire longer than the repeater spacing
+(below), at placement and again on the final global routes.
+
+Repeater spacing. On the signal wire of ``flow/setup.tcl`` (r = 0.5 Ohm/um,
+c = 0.21 fF/um) an ``sg13g2_buf_8`` at the slow corner (drive resistance
+0.547 kOhm, input 8 fF, intrinsic delay about 0.16 ns, from the Liberty's
+tables) driving a stage of length L um takes about t(L) = 160 + 0.547
+(0.21 L + 8) + 0.4 r c L^2 ps, with r c = 1.05e-4 ps/um^2: per mm of wire
+0.32 ns at L = 1 mm and 0.28 ns at the optimum of about 2 mm, where the edge
+at the stage's end (about 2.2 x 0.547 kOhm x 0.43 pF) reaches 0.5 ns. The repeater spacing is 1,000 um (``LSC_MAX_WIRE_LENGTH``):
+within 15% of the optimum delay per mm with edges near 0.3 ns, well inside
+the 0.75 ns limit. Up to release 1.4.1 it was 400 um, which put a buffer
+every 0.4 mm on every long net; on a net with many sinks along a column the
+long-wire repairs at placement and at global route then strung its sinks on
+one chain (16 buffers in series on the write enable of ring 0's banks, the
+worst path of release 1.4). Since a buffered wire costs about 0.32 ns a mm
+at this spacing, the 0.77 ns a mm of the feed-through paragraph stands for a
+wire with the small drivers and extra stages that repair leaves, and the
+feed-through estimate keeps it as a bound.
+
+Repair buffers. Four steps insert them: the repair inside timing-driven
+global placement, which keeps its buffers (slew, capacitance and the fanout
+limit of 8; release 1.4.1: 6,171 of its 11,064 repair buffers, besides 866
+port buffers and 16 scan port buffers); the repair after placement with the
+long-wire repair at the repeater spacing; the setup repair at the tree
+stage; and the repairs on the final global routes (long wires, transition,
+setup), then the closure stage's (SRAM outputs, setup). Nets of 64 sinks or
+more (``LSC_WIDE_NET_SINKS``; scan enable, the synchronized core reset, the
+replay and packer selects, about 30 nets) lose the placement repair's
+buffers and get a tree built for them (``flow/wide.tcl``): the sinks are
+cut into groups of at most 8 by place, in proportion so that the groups
+come out nearly full, each group gets a buffer at its centre, the buffers
+are grouped the same way until one root remains beside the driver, and each
+buffer is the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose drive
+resistance times its estimated load (1.2 times the half perimeter at
+0.21 fF/um and 4 fF a pin) stays under 0.12 ns. A tree of n sinks then has
+about n/7 buffers in log8(n) levels: scan enable's 4,641 sinks take 667
+buffers in 5 levels, where release 1.4.1 had 901 with 22 in series. The
+long-wire repair then buffers any wire of the tree longer than the
+repeater spacing. ``make census`` counts the repair buffers by step, reason
+and net class, lists the longest chains, and lists every path among the
+worst 100 setup paths of each group with more than 6 repeaters in series,
+with the repeaters that its length asks at the repeater spacing.
 
 The feed-through stage (144 flops) is placed in the spine at the height where
 its two budgets leave the same slack. A buffered wire costs about 0.77 ns

@@ -65,3 +65,21 @@ census:
 	grep -q '^census: dumps in' $(CENSUS_OUT)/dump.log
 	python3 scripts/census.py $(CENSUS_OUT)/dumps --power $(SIGNOFF_OUT)/power/instances.tsv \
 	  --spacing $(CENSUS_SPACING) --out $(CENSUS_OUT)/census.txt
+
+# Worst setup (slow corner) and hold (fast corner) path from the south band's
+# registers to the spine's, with their clock paths and the reconvergence
+# pessimism removed
+REGION_FROM ?= clk_core_south_*
+REGION_TO ?= clk_core_spine_*
+REGION_OUT ?= build/checks/regions/$(VARIANT)
+.PHONY: region-paths
+region-paths:
+	@mkdir -p $(REGION_OUT)
+	for corner in slow fast; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
+	  REGION_ODB=$(FINAL_RESULTS)/6_final.odb REGION_SDC=$(FINAL_RESULTS)/6_final.sdc REGION_SPEF=$$spef \
+	    REGION_CORNER=$$corner REGION_FROM='$(REGION_FROM)' REGION_TO='$(REGION_TO)' \
+	    openroad -no_init -exit -threads 4 scripts/region_paths.tcl > $(REGION_OUT)/$$corner.txt 2>&1 || exit 1; \
+	  grep -q 'clock reconvergence pessimism' $(REGION_OUT)/$$corner.txt || exit 1; \
+	  grep -E 'region_paths|Startpoint|Endpoint|reconvergence|slack' $(REGION_OUT)/$$corner.txt; \
+	done

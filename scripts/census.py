@@ -184,9 +184,21 @@ def main():
             tree_of[buffer] = tree
 
     # Net class of a tree, from its driver and its sinks
+    # Port buffers pass on the class of their port
+    port_of_buffer = {}
+    for name, (kind, driver, loads, cap) in nets.items():
+        if driver.startswith("PORT:"):
+            for load in loads:
+                inst = inst_of(load)
+                if inst and re.match(r"^input\d+$", inst):
+                    port_of_buffer[inst] = driver[5:]
+
     def net_class(tree):
         driver = tree["driver"] or ""
         source = driver[5:] if driver.startswith("PORT:") else driver.rsplit("/", 1)[0]
+        source = port_of_buffer.get(source, source)
+        if re.search(r"rst|reset", tree["net"]):
+            return "reset and scan enable"
         pin = driver.rsplit("/", 1)[-1]
         if re.match(r"ft_in", source) or source.startswith("u_ft."):
             return "feed-through"
@@ -196,8 +208,8 @@ def main():
             return "ring read data"
         if re.match(r"(rst_core_n|presetn|scan_en|test_mode)$", source) or "rst" in source or "reset" in source:
             return "reset and scan enable"
-        if len(tree["sinks"]) >= 32:
-            return "wide enables and selects (32 sinks or more)"
+        if len(tree["sinks"]) >= 32 or any(re.search(r"u_sram/[AB]_(ADDR|MEN|WEN|REN)", sink) for sink in tree["sinks"]):
+            return "wide enables"
         return "other"
 
     # Reason of a repair buffer: from its name, else from its tree
@@ -250,7 +262,8 @@ def main():
     for tree in trees:
         tree_counts[net_class(tree)] += 1
     rows = [[label, counts[label], f"{areas[label]:,.0f}", tree_counts.get(label, "")] for label, _ in counts.most_common()]
-    table("Repair buffers by net class (the class of the net that each buffer tree serves)",
+    table("Repair buffers by net class (the class of the net that each buffer tree serves; wide enables: "
+          "trees that reach SRAM address or enable pins or 32 sinks or more)",
           ["Net class", "Buffers", "Area, um2", "Nets"], rows, out)
 
     # Masters of the repair buffers
