@@ -1,20 +1,4 @@
 # Buffer trees for wide nets
-#
-# The repair at global placement buffers a net over the fanout limit of 8
-# with chains of small buffers that follow its Steiner tree, and the
-# long-wire repairs add to them. On scan_en (4,641 sinks) and the core reset
-# (4,348) that left 900 and 790 buffers, up to 22 in series (release 1.4.1,
-# make census). Here every net whose tree reaches LSC_WIDE_NET_SINKS sinks or
-# more loses its repair buffers and gets a tree built for it instead: sinks
-# are cut into groups of at most 8 by place, each group gets a buffer at its
-# centre, and the buffers are grouped again the same way until one root
-# remains, which stands beside the net's driver. A buffer is the smallest
-# whose drive resistance times its estimated load stays under 0.12 ns at the
-# slow corner, so edges stay well inside the 0.75 ns limit.
-#
-# Sourced from flow/place.tcl after the placement repair, before the
-# long-wire repair, which then buffers any wire of the tree longer than the
-# repeater spacing.
 
 proc wide_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -87,7 +71,9 @@ if {[info exists ::env(LSC_WIDE_NET_SINKS)] && $::env(LSC_WIDE_NET_SINKS) ne ""}
 }
 
 # Find the trees: from each net whose driver is no repair buffer through the
-# repair buffers that it feeds
+# repair buffers that it feeds. The placement repair strings a wide net's
+# sinks on chains along its Steiner tree (scan_en: 22 buffers in series in
+# release 1.4.1), so such nets get a tree built by place instead.
 set wide_trees {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {CLOCK POWER GROUND}} {
@@ -122,13 +108,21 @@ foreach net [$block getNets] {
   }
   # Clock nets are the tree builder's, even before it has marked them
   set clock 0
+  set sram_control 0
   foreach term $sinks {
-    if {![string match *dbBTerm* $term] && [string match *CLK [[$term getMTerm] getName]]} {
+    if {[string match *dbBTerm* $term]} {
+      continue
+    }
+    set pin [[$term getMTerm] getName]
+    if {[string match *CLK $pin]} {
       set clock 1
       break
     }
+    if {[[$term getInst] isBlock] && [regexp {^[AB]_(ADDR|MEN|WEN|REN)} $pin]} {
+      set sram_control 1
+    }
   }
-  if {!$clock && [llength $sinks] >= $wide_limit} {
+  if {!$clock && ([llength $sinks] >= $wide_limit || ($sram_control && [llength $sinks] > 8))} {
     lappend wide_trees [list $net $buffers $sinks]
   }
 }
@@ -202,4 +196,4 @@ foreach tree $wide_trees {
   utl::info FLW 990 [format "Wide net %s: %d sinks, %d repair buffers out, tree of %d buffers in %d levels" \
     $name [llength $sinks] [llength $buffers] $built $level]
 }
-utl::info FLW 991 "Wide nets of $wide_limit sinks or more: [llength $wide_trees], $removed repair buffers out, $inserted tree buffers in ([join [lmap {m c} $wide_master_count { format "%s %d" $m $c }] {, }])"
+utl::info FLW 991 "Wide nets ($wide_limit sinks or more, or SRAM address and enable nets over 8): [llength $wide_trees], $removed repair buffers out, $inserted tree buffers in ([join [lmap {m c} $wide_master_count { format "%s %d" $m $c }] {, }])"

@@ -49,7 +49,9 @@ estimate-stubs:
 # register shares, repeaters in series on the worst 100 setup paths of each
 # group against the repeater spacing of the specification (section Timing
 # budget, 1,000 um), and the workload's power by class from sign-off's
-# per-cell table. Every input must exist; a missing one fails the census.
+# per-cell table. Paths are timed in the functional mode with sign-off's
+# constraints, under which the test pins are held. Every input must exist;
+# a missing one fails the census.
 CENSUS_OUT ?= build/checks/census/$(VARIANT)
 CENSUS_SPACING ?= 1000
 CENSUS_STAGE_DBS = place_gp=$(RESULTS)/3_3_place_gp.odb place_resized=$(RESULTS)/3_4_place_resized.odb \
@@ -59,7 +61,7 @@ CENSUS_STAGE_DBS = place_gp=$(RESULTS)/3_3_place_gp.odb place_resized=$(RESULTS)
 census:
 	@mkdir -p $(CENSUS_OUT)
 	CENSUS_OUT=$(CENSUS_OUT)/dumps CENSUS_STAGES="$(CENSUS_STAGE_DBS)" CENSUS_ODB=$(FINAL_RESULTS)/6_final.odb \
-	  CENSUS_SDC=$(FINAL_RESULTS)/6_final.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CENSUS_SDC=flow/lsc.sdc CENSUS_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads 4 scripts/census.tcl > $(CENSUS_OUT)/dump.log 2>&1 \
 	  || (tail -5 $(CENSUS_OUT)/dump.log; exit 1)
 	grep -q '^census: dumps in' $(CENSUS_OUT)/dump.log

@@ -14,6 +14,7 @@ A missing or malformed input stops the census with an error.
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -405,6 +406,7 @@ def main():
 
     # Repeaters in series on the worst setup paths
     rows = []
+    over_count = collections.Counter()
     worst_runs = collections.Counter()
     paths = read_tsv(os.path.join(args.dumps, "paths.tsv"), 4)
     for group, endpoint, slack, points in paths:
@@ -430,15 +432,27 @@ def main():
             points = [cells[cells.index(best[0]) - 1]] + best if cells.index(best[0]) > 0 else best
             for a, b in zip(points, points[1:]):
                 length += abs(insts[a][1] - insts[b][1]) + abs(insts[a][2] - insts[b][2])
-            need = int(length // args.spacing) if args.spacing else ""
-            rows.append([group, endpoint[:50], slack, len(best), f"{length:.0f}", need, f"{best[0]} .. {best[-1]}"])
+            # Levels that the fanout limit asks of the buffer tree that the run belongs to
+            trees_of_run = [tree_of[name] for name in best if name in tree_of]
+            sinks_of_tree = max((len(tree["sinks"]) for tree in trees_of_run), default=1)
+            levels = math.ceil(math.log(sinks_of_tree, 8)) if sinks_of_tree > 8 else 0
+            by_length = int(length // args.spacing) if args.spacing else 0
+            verdict = "needed" if len(best) <= levels + by_length else "over"
+            over_count[verdict] += 1
+            rows.append([group, endpoint[:50], slack, len(best), f"{length:.0f}", by_length, sinks_of_tree, levels,
+                         verdict, f"{best[0]} .. {best[-1]}"])
     out.append("")
     out.append("Most repeaters in series on the worst 100 setup paths of each group: " +
                ", ".join(f"{group} {count}" for group, count in sorted(worst_runs.items())))
+    out.append(f"Paths with more than 6 repeaters in series: {len(rows)}, of which {over_count['over']} have more "
+               f"than their length and their tree's fanout levels ask")
     if rows:
+        rows.sort(key=lambda row: (row[8] != "over", float(row[2])))
         table("Worst setup paths with more than 6 repeaters in series (length: Manhattan distance through the "
-              "repeaters' centres; need: repeaters that the length asks at the specification's spacing)",
-              ["Group", "Endpoint", "Slack", "Repeaters", "Length, um", "Need", "Run"], rows[:40], out)
+              "repeaters' centres; by length: repeaters that the length asks at the specification's spacing; "
+              "levels: what the fanout limit of 8 asks of a tree of that many sinks)",
+              ["Group", "Endpoint", "Slack", "Repeaters", "Length, um", "By length", "Tree sinks", "Levels",
+               "Verdict", "Run"], rows[:40], out)
         if len(rows) > 40:
             out.append(f"... and {len(rows) - 40} more paths")
 

@@ -198,16 +198,19 @@ foreach group [sta::path_group_names] {
   if {$group eq "unconstrained"} {
     continue
   }
-  set paths [find_timing_paths -path_group $group -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
+  set counted 0
+  set paths [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
     set points {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       lappend points "[get_full_name $pin]@[format %.4f [get_property $point arrival]]"
     }
+    incr counted
     puts $file [join [list $group [get_full_name [get_property $path endpoint]] \
       [format %.4f [get_property $path slack]] [join $points " "]] \t]
   }
+  puts "census: group $group, $counted paths"
 }
 close $file
 puts "census: dumps in $out"

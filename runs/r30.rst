@@ -1,0 +1,215 @@
+Run r30: where release 1.4.1's buffers came from, and the trees rebuilt at their causes
+=======================================================================================
+
+Release 1.4.1 closed both revisions, but a third of its cells were buffers:
+11,064 repair buffers and 1,562 clock cells beside 15,875 logic cells and
+4,631 flops, and 13.8 mW of its 77.3 mW went to the clock network. This run
+first takes release 1.4.1's build apart with ``make census`` (added with
+this run: ``scripts/census.tcl`` dumps each stage's cells, the nets, the
+clock tree and the worst paths; ``scripts/census.py`` sorts them), then
+fixes each class of buffer at its cause in the flow, judges the fixes at the
+tree stage and at global route, and builds the whole block and revision B
+with them.
+
+Release 1.4.1 by cause
+----------------------
+
+The census ran on the clean release build of 1c80a03: the databases of
+global placement, placement repair, tree stage, global route, detailed
+route and closure, sign-off's slow SPEF of the closed block and sign-off's
+per-cell power table of the workload. A buffer's step is the first
+database that holds it, its reason comes from the name the resizer gave it,
+and for the 6,171 buffers of the repair inside timing-driven global
+placement, whose name tells no reason, from the tree they belong to (over
+8 sinks: fanout). Its net class is the class of the net that its buffer
+tree serves, by driver and sinks.
+
+.. code-block:: text
+
+   Reason                                                     global placement  placement repair  tree stage  global route  closure   All
+   wire length                                                                  2282                          1500                    3782
+   fanout (global placement, by its tree)                     3339                                                                    3339
+   transition or capacitance (global placement, by its tree)  2832                                                                    2832
+   port buffer                                                866                                                                     866
+   setup                                                                                          7           79                      86
+   SRAM output wire (closure)                                                                                               66        66
+   transition, fanout, capacitance, scan port buffers                           19                            57                 1    93
+   all                                                        7053              2301              7           1636              67        11064
+
+   Net class        Buffers  Area, um2  Nets
+   other            5550     74,336     2890
+   reset and scan   1714     18,674     8
+   wide enables     1348     17,974     65     (trees reaching SRAM address or enable pins, or 32 sinks or more)
+   feed-through     1143     20,332     288
+   retirement       1096     11,164     852
+   ring read data   213      3,173      125
+
+The repair inside global placement runs at 19% overflow and keeps its
+buffers (6,171 of them, with the 866 port buffers the step adds); the flow
+had counted only the repairs after it. The long-wire repair at 400 um then
+added 3,782 buffers, 1,500 of them on the final global routes, where it
+buffered again nets that placement had already buffered. On a net with many
+sinks along a column the two repairs strung the sinks on one chain. The
+longest chains:
+
+.. code-block:: text
+
+   Net                                     Sinks  Buffers  In series  Span, um
+   scan_en                                 4641   901      22         3693
+   read_address[0]                         32     37       21         3078
+   rst_core_sync_n                         4348   790      19         3554
+   read_enable                             28     29       18         3124
+   u_ring0.gen_bank[0].u_ram.write_enable  17     16       16         2832
+   _14330_                                 452    94       15         2227
+
+The write enable of ring 0 (finding 4) is the last of these: 16 buffers in
+series over 2.8 mm of Steiner tree, where the net's length asks for 4
+repeaters at the specification's spacing. Of the worst 100 setup paths of
+each group, 707 ran through more than 6 repeaters in series, up to 22 (the
+scan-enable paths into the packers' ``SCE`` pins). A tree built for
+scan enable takes 581 + 73 + 10 + 2 + 1 = 667 buffers in 5 levels, and one
+for the reset 624.
+
+The clock tree, by level from the port and role (``clk_core``; ``pclk``
+has 30 more cells):
+
+.. code-block:: text
+
+   Role                      Cells  Levels
+   hub and trunk             13     1 to 12
+   region branches, roots    48     5 to 19
+   balance pads              103    5 to 16
+   inner levels              271    14 to 20
+   leaves                    806    17 to 21 (5.57 sinks a leaf)
+   dummy loads               240    17 to 22
+   clock gates               10     14, 15
+   SRAM branch               52     1 to 9
+
+Every spine tap had a repeater of its own, so a part in the top channels
+sat behind 12 trunk cells, and the parts near the hub needed up to 10
+``sg13g2_buf_2`` pads to wait for it: the parts' mean arrivals spread from
+1.59 to 2.67 ns before balance at placement. All 4,548 flops shared the
+trunk only up to ``clk_core_trunk_spine_root`` (0.40 ns), and arrived
+2.14 ns after it on average (``make check-clock-tree``, slow corner, midway
+between early and late). The worst path from the south band to the spine
+(``make region-paths``) shows what that costs:
+
+.. code-block:: text
+
+   region_paths: slow, 712 registers under clk_core_south_*, 352 under clk_core_spine_*
+   Startpoint: u_ring1.read_data[27]$_DFF_PN0_
+   Endpoint: u_sig1.reg_crc[16]$_DFF_PN0_
+      0.116    0.540 ^ clk_core_hub_spine/X (sg13g2_buf_8)      launch, shared to here
+      0.001    2.604 ^ u_ring1.read_data[27]$_DFF_PN0_/CLK       launch insertion 2.604
+      0.003    9.714 ^ u_sig1.reg_crc[16]$_DFF_PN0_/CLK          capture insertion 2.414
+      0.078    9.571   clock reconvergence pessimism
+               1.303   slack (MET)
+
+The removal takes back 0.078 ns, the derate on the 0.78 ns that both sides
+share, while about 2 ns on each side carries 5% either way: about 0.2 ns
+of pessimism on every path between parts (finding 2).
+
+Power on the workload (sign-off's per-cell table, typical corner, mW):
+
+.. code-block:: text
+
+   Class                                   Internal  Switching  Leakage  Total
+   SRAMs                                   24.01     0.09       0.002    24.10
+   registers                               19.10     1.69       0.003    20.79
+   repair buffers                          4.70      9.07       0.004    13.78
+   clock network (buffers, dummies, gates) 7.75      6.01       0.001    13.76
+   combinational logic                     1.44      2.60       0.002    4.04
+   hold buffers                            0.70      0.16       0.000    0.86
+   all                                     57.69     19.64      0.012    77.34
+
+The repair buffers took more power than the logic they serve.
+
+Fixes
+-----
+
+* Wide nets (``flow/wide.tcl``, ``LSC_WIDE_NET_SINKS`` = 64): every net
+  whose tree reaches 64 sinks loses the placement repair's buffers and gets
+  a tree built for it, groups of at most 8 by place, filled in proportion,
+  a buffer at each group's centre sized for its load, a root beside the
+  driver.
+* Repeater spacing (``LSC_MAX_WIRE_LENGTH``): 1,000 um, derived in the
+  specification from ``sg13g2_buf_8`` and the signal wire RC, in place of
+  400 um.
+* Clock trunk (``flow/tree.tcl``): ``sg13g2_buf_16`` repeaters at most
+  800 um apart, branches hanging on the spine net between repeaters
+  (``LSC_SPINE_TAPS`` = shared) instead of a repeater at every tap.
+* Inside the parts: buffers 400 um apart instead of 200, no dummy loads,
+  leaves at one depth of one part merged within 200 um, and every leaf
+  driven by ``sg13g2_buf_4`` (``flow/cts.tcl``).
+* Shared delay: the advance floor rises to 1.05 ns, so the registers' extra
+  delay is made by the delay cells ahead of the whole register tree.
+
+Trials
+------
+
+Each change was judged at the tree stage on release 1.4.1's placement
+(trials c1 to c4, four threads) and, with the placement changes, at global
+route (placement trial p1, route trial t1). Clock figures are the placement
+estimate after the tree stage (``make census`` and ``make check-clock-tree``
+on ``4_cts.odb``); clock power is OpenSTA's clock group at the typical
+corner on that estimate, which read 15.4 mW on release 1.4.1's tree against
+13.76 mW from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Clock cells
+     - Leaves
+     - Pads
+     - Past the shared part (late)
+     - Clock power estimate
+   * - Release 1.4.1
+     - 
+     - 1,560
+     - 836
+     - 103
+     - 2.242 ns
+     - 15.4 mW
+   * - c1
+     - 400 um in parts, no dummy loads, clusters within 200 um
+     - 1,177
+     - 812
+     - 105
+     - 2.192 ns
+     - 
+   * - t1
+     - c1 with clusters within 100 um, the shared taps and ``sg13g2_buf_16`` trunk, sibling leaves merged; placement of p1
+     - 1,076
+     - 775
+     - 60
+     - 1.533 ns
+     - 14.5 mW
+   * - c3
+     - t1 with leaves at one depth merged across siblings
+     - 1,075
+     - 774
+     - 60
+     - 1.533 ns
+     - 14.5 mW
+   * - c4
+     - c3 with ``sg13g2_buf_4`` leaves
+     - 1,076
+     - 774
+     - 61
+     - 1.542 ns
+     - 11.8 mW
+
+Merging added little (53 pairs of 771 leaves): the tree builder's leaves
+are mostly 6 sinks, which no other leaf joins under 8. The leaf cell took
+the clock power estimate down by 2.7 mW. In c4 the lowest SRAM pin led by
+1.004 ns at the slow corner and 0.418 ns at the fast corner against its
+0.4 ns bound, so the floor went from 0.95 to 1.05 ns for run r30.
+
+At global route (trial t1, release 1.4.1's figures beside): 7,542 repair
+buffers against 10,997 in release 1.4.1's globally routed block;
+long-wire repair on the final routes 312 buffers in 285 nets against 1,400
+in 889; no overflow; worst setup slack at the global-route estimate
++0.25 ns against -0.82 ns; at most 6 repeaters in series on the worst 100
+paths of each group, at the tree stage.
