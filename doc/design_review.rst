@@ -13,7 +13,12 @@ sign-off runs found. R5 items are findings on release 1.2's fill, read
 against its run record, its layout and the kit's layout rules. R6 items
 are findings on release 1.3's routed block (its register tree, its
 constraints and the global-route estimate), read against its run records;
-R6-4 was found in the release 1.4 trials and R6-5 in its release run. The table
+R6-4 was found in the release 1.4 trials and R6-5 in its release run. R7
+items are findings on release 1.4.1's buffers and clock tree (R7-1 to R7-4,
+read against its reports), and on the clock and repair sections of the
+specification as rewritten for release 1.5 (R7-5 to R7-14, a review of
+those sections alone against the requirements by a reviewer who had no
+part in them). The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -394,6 +399,125 @@ it. Bench runs are named by their ``+test`` argument.
        release build's routed block): DRC has TM2.c alone. Release 1.4.1
        run (clean ``make signoff`` of 1c80a03): the gap is mended in both
        revisions, and DRC has TM2.c alone in each
+   * - R7-1
+     - Clock tree built below its limits: 820 leaves for 4,548 flops (5.5
+       sinks a leaf), 0.112 ns at the worst register or SRAM clock pin
+       against 0.30 ns, 1,562 clock cells (243 of them dummy loads, 103
+       balance pads) in up to 22 levels.
+     - medium
+     - Trunk repeaters shared between taps, tree buffers 400 um apart, no
+       dummy loads, leaves merged within 200 um and driven by
+       ``sg13g2_buf_4`` (specification, section Clock tree); a budget of
+       1,200 clock cells in ``make check-clock-tree``.
+     - R7-1-COVER
+   * - R7-2
+     - Clock delay outside the shared part: registers 2.14 ns past the
+       hub's feed on average, so the 5% derate stood on about 2 ns of each
+       side of a path between parts; south band to spine, the removal took
+       back 0.078 ns.
+     - medium
+     - The registers' lateness for the SRAM advance is made by delay cells
+       ahead of the whole register tree, and the tree past the hub is
+       shorter; a budget of 1.8 ns past the shared part.
+     - R7-2-COVER
+   * - R7-3
+     - Repair buffers unexplained: 11,064 (22% of the cell area), of which
+       6,171 came from the repair inside global placement, which the flow
+       did not count, and 3,782 from the 400 um long-wire rule at placement
+       and again at global route.
+     - medium
+     - ``make census`` counts them by step, reason and net class; built
+       trees for nets of 64 sinks and for SRAM address and enable nets,
+       repeater spacing of 1,000 um derived in the specification.
+     - R7-3-COVER
+   * - R7-4
+     - Repeater chain on the worst path: 16 buffers in series on ring 0's
+       write enable (17 sinks over 2.8 mm of Steiner tree), where the
+       length asks for 4; 198 of the worst 100 paths of each group ran
+       through more than 6.
+     - medium
+     - As R7-3: the enable gets a tree of 4 buffers in 2 levels.
+     - R7-4-COVER
+   * - R7-5
+     - ECO taps on the south-east leaves have no distance limit: a
+       6-sink ``sg13g2_buf_4`` leaf tapped for a flop 0.43 mm away would
+       carry about 150 fF and a 0.36 ns edge, and the frozen tree cannot
+       be repaired in revision B.
+     - high
+     - None in the tree; revision B's clock check reads every tree pin at
+       both corners against 0.30 ns, and sign-off's clocks check holds the
+       register clock pins to 150 ps at the typical corner.
+     - R7-5-COVER
+   * - R7-6
+     - Sign-off's 150 ps at the typical corner binds before the 0.30 ns
+       slow-corner limit (about 0.23 ns slow), and a merged leaf of 8 sinks
+       over 400 um of wire would reach about 0.24 ns slow.
+     - high
+     - The specification states the typical-corner bound beside the
+       0.30 ns limit.
+     - R7-6-COVER
+   * - R7-7
+     - The SRAM lead can pass 1.3 ns at the slow corner: the floor of
+       1.05 ns leaves 0.25 ns for a delay cell's overshoot and the pins'
+       spread.
+     - high
+     - None beyond the window's check; the delay cells are about 0.1 ns
+       each, so the mean lands within 0.1 ns above the floor.
+     - R7-7-COVER
+   * - R7-8
+     - SRAM write hold at the fast corner: with about 0.1 ns of clock OCV
+       the need is about 0.40 ns, which the 0.4 ns bound only equals.
+     - medium
+     - Hold repair pads the write bits that need it; sign-off's hold check
+       at the fast corner judges.
+     - R7-8-COVER
+   * - R7-9
+     - Edges on the trunk and inside a part were not derived against
+       0.30 ns: an 800 um trunk stretch with 7 branch heads carries about
+       0.31 pF, and an ``sg13g2_buf_8`` inside a part 400 um from 8 leaves
+       could reach 0.36 ns.
+     - medium
+     - Measured instead of derived: ``make check-clock-tree`` reads every
+       tree pin at both corners.
+     - R7-9-COVER
+   * - R7-10
+     - The balance figures (parts from 1.16 to 1.97 ns) did not say that
+       they count from the port, so they seemed to break the 1.8 ns budget
+       past the shared part.
+     - low
+     - The specification says that they include the shared part (0.80 ns
+       at placement).
+     - Text
+   * - R7-11
+     - Hold between parts had no budget and skew no fast-corner limit in
+       the text; pads and trunk scale differently to the fast corner.
+     - medium
+     - The skew limit of 0.35 ns holds at both corners, as the check
+       already applied it.
+     - R7-11-COVER
+   * - R7-12
+     - The retirement budget row subtracted no setup (4.16 ns), and the
+       port rows did not say how clock latency counts.
+     - low
+     - Row corrected to 3.73 ns (ECO 3.00 ns); the port delays count from
+       the mean register clock arrival (``flow/lsc.sdc``).
+     - Sign-off's port budgets in both revisions
+   * - R7-13
+     - The SRAM branch text said that delay cells set the advance and that
+       they can only reduce it, and quoted release 1.0's 0.77 to 0.91 ns as
+       current.
+     - low
+     - Text: the branch's delay cells only shorten the lead, the shared
+       part's lengthen it to the floor.
+     - Text
+   * - R7-14
+     - "The 0.77 ns a mm below" pointed at nothing below, and "four times
+       a buffered 1.3 mm wire" did not match 0.32 ns a mm; the log flops
+       seemed to bypass the shared part.
+     - low
+     - Text corrected. The log flops do share it: all 4,548 flops share the
+       trunk up to its last cell into the hub (``make check-clock-tree``).
+     - Text; ``make check-clock-tree``
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

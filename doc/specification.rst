@@ -173,18 +173,23 @@ south band leave at the hub. The trunk, the branches and the roots are
 ``sg13g2_buf_16`` repeaters at most 800 um apart (``LSC_TRUNK_CELL``,
 ``LSC_TRUNK_STEP``), each branch starting with one 25 um from the trunk.
 A branch hangs on the spine net itself: the spine gets a repeater only where
-the wire from its last one would pass 800 um or its net would pass 7
-branches. No trunk crosses an SRAM, and only one clock net crosses each
+the wire from its last one would pass 800 um or its net would pass 6
+branches, and a hub buffer drives at most 7 branches. Each trunk net keeps
+one load free for an antenna diode, which counts against the fanout limit
+(run r31 had 7 branches, the next repeater and a diode on one spine net). No trunk crosses an SRAM, and only one clock net crosses each
 stretch of the spine, which the feed-through stage already crowds.
 
 Up to release 1.4.1 every tap had a repeater of its own and the repeaters
 were ``sg13g2_buf_8`` cells every 500 um, so a part in the top channels sat
 behind 12 trunk cells and release 1.4.1's registers arrived 2.14 ns after
 the hub's feed (mean, slow corner; ``make check-clock-tree``). A 0.8 mm
-stretch of clock wire at 0.19 fF/um with seven branch inputs loads an
-``sg13g2_buf_16`` (0.27 kOhm at the slow corner) with about 0.2 pF, an edge
-of about 0.12 ns before the wire's own RC (under 0.05 ns at 0.5 Ohm/um),
-against the 0.30 ns clock limit.
+stretch of clock wire at 0.19 fF/um (152 fF) with six branch heads and the
+next repeater (``sg13g2_buf_16`` inputs of about 16 fF, with their stubs
+about 150 fF) loads an ``sg13g2_buf_16`` (0.27 kOhm at the slow corner)
+with about 0.3 pF, an edge of about 0.18 ns at the driver and up to
+0.28 ns at the far end with the wire's own RC (0.5 Ohm/um), inside the
+0.30 ns clock limit but not by much. Run r31 measured 0.194 ns at the worst
+tree pin, the input of a spine repeater.
 
 Inside a part. The tree builder builds a tree inside each part only, with
 the nets of the roots, of the clock gates and of ``pclk`` named to it, so
@@ -273,7 +278,7 @@ for the write port:
   branch reached 0.77 to 0.91 ns without delay cells, so the lower bound of
   the window is 0.7 ns and hold repair pads the write bits that need more.
   Since the lead shrinks about 2.4 times to the fast corner, the fast
-  bound of 0.4 ns binds first, and the floor of 1.05 ns is set by it. Delay cells slow down by 2.2 times from the fast corner to the slow
+  bound of 0.4 ns binds first, and the floor of 1.20 ns is set by it. Delay cells slow down by 2.2 times from the fast corner to the slow
   corner and ``sg13g2_buf_8`` by 1.96 times, so an advance of 1.0 ns at the
   slow corner keeps about 0.5 ns at the fast corner, against 0.31 ns of need
   there. On the flop tree instead, each of the 448 write bits would need
@@ -296,7 +301,7 @@ Release 1.0 (run r14) meets the slow window (0.895 to 1.050 ns) but not the
 fast one: 12 pins lead by 0.336 to 0.398 ns there, because the branch's
 lead shrinks by about 2.4 times from the slow to the fast corner, more than
 the 1.96 assumed above. Delay cells on the branch can only reduce the lead.
-The setting ``LSC_TREE_ADVANCE_FLOOR`` (1.05 ns in ``flow/config.mk``;
+The setting ``LSC_TREE_ADVANCE_FLOOR`` (1.20 ns in ``flow/config.mk``;
 0.95 ns from release 1.1 to 1.4.1; unset in release 1.0) adds
 ``sg13g2_buf_8`` cells beside the clock port ahead of the register tree and
 the clock gates' branch, so that the port's wire feeds only the SRAM
@@ -309,10 +314,14 @@ late enough, and the floor was met without these buffers (1.189 ns
 estimated in run r21), at the price of 2.14 ns of delay that the registers
 did not share. From release 1.5 the shorter tree leaves the advance at about
 0.65 ns at placement, and the delay cells make up the rest in the shared
-part (four in the trials of run r30). The floor is 1.05 ns, since the fast
-corner's lead is about 2.4 times smaller: at 0.95 ns the trials' lowest
-SRAM pin led by 1.004 ns at the slow corner and only 0.418 ns at the fast
-corner, against its 0.4 ns bound. No flop may take its clock from a cell of the SRAM
+part, each about 0.1 ns at the slow corner and 0.045 ns at the fast corner.
+The floor is set by the fast corner, whose lead is about 2.4 times
+smaller. At 0.95 ns (four cells) the trials' lowest SRAM pin led by
+1.004 ns at the slow corner and 0.418 ns at the fast corner, and at 1.05 ns
+(five cells) run r31's routed block led by 1.019 to 1.112 ns and 0.406 to
+0.465 ns. The floor of 1.20 ns asks for a sixth cell, about 1.12 to 1.21 ns
+and 0.45 to 0.51 ns, which keeps about 0.05 ns from the fast bound and
+0.09 ns from the slow one. No flop may take its clock from a cell of the SRAM
 branch, which matters for the ECO revision: the leaf of ring 1, strip 1 lies
 in the south-east corner but is not a tap for moved flops.
 

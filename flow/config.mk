@@ -108,7 +108,7 @@ export LSC_LEAF_CELL = sg13g2_buf_4
 # Delay the register tree at its root until the SRAM read clocks lead it by
 # this much at placement (flow/cts.tcl), in the part that every register
 # shares; 0 rebuilds release 1.0 (run r15)
-export LSC_TREE_ADVANCE_FLOOR = 1.05
+export LSC_TREE_ADVANCE_FLOOR = 1.20
 
 # Global route, with a last repair on its routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl

@@ -505,14 +505,11 @@ proc sram_arrival {} {
   # Late arrivals carry the 5% derate, which the mean flop arrival leaves out
   return [expr {$total / [llength $pins] / 1.05}]
 }
-# Optionally delay the register tree at its root until the SRAM branch leads
-# it by LSC_TREE_ADVANCE_FLOOR (ns, as estimated at placement; unset or 0:
-# no delay, as in release 1.0), with up to six buffers beside the port ahead
-# of the register trunk. The routed advance came out 0.13 to 0.28 ns above
-# this estimate at the slow corner (run r14), and the fast corner sees about
-# half of a cell delay, so a floor of 0.95 ns keeps the routed advance inside
-# 0.7 to 1.3 ns at the slow corner and above 0.4 ns at the fast corner (run
-# r15). The register trunk of release 1.4 meets the floor without them.
+# Delay the whole register tree until the SRAM branch leads it by
+# LSC_TREE_ADVANCE_FLOOR (ns, as estimated at placement; unset or 0: no
+# delay, as in release 1.0), with up to six buffers beside the port that
+# every register shares. A buffer adds about 0.1 ns at the slow corner and
+# half of that at the fast corner, whose 0.4 ns bound sets the floor.
 set advance_floor 0.0
 if {[info exists ::env(LSC_TREE_ADVANCE_FLOOR)] && $::env(LSC_TREE_ADVANCE_FLOOR) ne ""} {
   set advance_floor $::env(LSC_TREE_ADVANCE_FLOOR)

@@ -282,6 +282,11 @@ set tap_count 0
 # so that a region near the top sat behind 8 of them; shared, branches hang
 # on the spine net between repeaters a trunk step apart
 set shared_taps [expr {[info exists ::env(LSC_SPINE_TAPS)] && $::env(LSC_SPINE_TAPS) eq "shared"}]
+
+# Leave one load free on each shared trunk net for an antenna diode, which
+# counts against the fanout limit of 8 (run r31: 7 branches, the next
+# repeater and a diode on the hub's spine net)
+set hub_limit [expr {$shared_taps ? 7 : 8}]
 set clock_nets {}
 proc feed_branch {net from_y branch} {
   lassign $branch name root_x root_y corridor
@@ -292,7 +297,7 @@ dict for {tap members} $taps {
   set feeds {}
   if {$tap eq "hub"} {
     foreach branch $members {
-      if {[llength $hub_nets] == 0 || $hub_loads >= 8} {
+      if {[llength $hub_nets] == 0 || $hub_loads >= $hub_limit} {
         lappend hub_nets [trunk_buffer "clk_core_hub_[expr {[llength $hub_nets] + 1}]" $hub_x $hub_y $hub_feed]
         set hub_loads 0
       }
@@ -306,9 +311,9 @@ dict for {tap members} $taps {
     if {$shared_taps} {
       # Branches hang on the spine net itself; the spine gets a repeater at
       # a tap only where the wire from its driver would pass the trunk step
-      # or its net would pass 7 branches
+      # or its net would pass 6 branches
       foreach branch $members {
-        if {$spine_loads >= 7 || $tap - $spine_y > $trunk_step} {
+        if {$spine_loads >= 6 || $tap - $spine_y > $trunk_step} {
           incr tap_count
           set spine_net [trunk_path "clk_core_spine_trunk_$tap_count" $spine_net \
             [list [list $hub_x $spine_y] [list $hub_x $tap]] "clk_core_tap_$tap_count" 0]
