@@ -506,17 +506,24 @@ long-wire repair at the repeater spacing; the setup repair at the tree
 stage; and the repairs on the final global routes (long wires, transition,
 setup), then the closure stage's (SRAM outputs, setup). Nets of 64 sinks or
 more (``LSC_WIDE_NET_SINKS``; scan enable, the synchronized core reset, the
-replay and packer selects, about 30 nets) lose the placement repair's
-buffers and get a tree built for them (``flow/wide.tcl``): the sinks are
-cut into groups of at most 8 by place, in proportion so that the groups
-come out nearly full, each group gets a buffer at its centre, the buffers
-are grouped the same way until one root remains beside the driver, and each
-buffer is the smallest of ``sg13g2_buf_2`` to ``sg13g2_buf_16`` whose drive
-resistance times its estimated load (1.2 times the half perimeter at
-0.21 fF/um and 4 fF a pin) stays under 0.12 ns. A tree of n sinks then has
-about n/7 buffers in log8(n) levels: scan enable's 4,641 sinks take 667
-buffers in 5 levels, where release 1.4.1 had 901 with 22 in series. The
-long-wire repair then buffers any wire of the tree longer than the
+replay and packer selects, the SRAM read and write addresses and enables,
+50 nets) lose the placement repair's buffers and get a tree built for them
+(``flow/wide.tcl``). The sinks are cut into groups of at most 7 by place,
+at the widest gaps (a cut may add a group where the gap is 100 um or more,
+so that no group spans both SRAM columns), each group gets a buffer at its
+centre, the buffers are grouped the same way until one root remains beside
+the driver, and each buffer is the smallest of ``sg13g2_buf_2`` to
+``sg13g2_buf_16`` whose drive resistance times its estimated load (1.2
+times the half perimeter at 0.21 fF/um and 4 fF a pin) stays under
+0.12 ns. Groups hold 7, not 8, because the antenna repair after routing
+hangs diodes on long nets, and each diode counts against the fanout limit:
+in run r31, whose groups held 8 and were cut by count alone, a read-address
+group spanned both columns, diodes took two of its nets to 10 and 12 loads,
+and the closure stage's fanout repair left an ``sg13g2_buf_1`` on 552 fF
+with a 4.7 ns edge. A tree of n sinks has about n/6 buffers in
+ceil(log7 n) levels: scan enable's 4,641 sinks take 806 buffers in 5
+levels, where release 1.4.1 had 901 with 22 in series. The long-wire repair
+then buffers any wire of the tree longer than the
 repeater spacing. ``make census`` counts the repair buffers by step, reason
 and net class, lists the longest chains, and lists every path among the
 worst 100 setup paths of each group with more than 6 repeaters in series,

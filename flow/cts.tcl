@@ -547,6 +547,10 @@ if {$advance_floor > 0} {
   }
 }
 
+# Measure the flops again after the last register tree delay cell
+estimate_parasitics -placement
+set flop_arrival [mean_clock_arrival clk_core slow]
+
 set advance_min 0.7
 set advance_target 1.05
 set advance_max 1.3

@@ -20,10 +20,14 @@ proc wide_location {term} {
   return [list [wide_um [expr {([$box xMin] + [$box xMax]) / 2}]] [wide_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Cut items {term x y} into count groups of near equal size by halving along
-# the longer side of their box, the halves sized in proportion to their share of count
+# Cut items {term x y} into about count groups of at most 7 by halving
+# along the longer side of their box, at the widest gap among the cuts that
+# keep the number of groups, or that add one group for a gap of 100 um or
+# more. A cut by count alone put SRAM pins of both columns in one group
+# (run r31: a read address leaf over 2.3 mm of wire, 4.7 ns edges).
 proc wide_partition {items count} {
-  if {$count <= 1 || [llength $items] <= 1} {
+  set size [llength $items]
+  if {$count <= 1 || $size <= 1} {
     return [list $items]
   }
   set xs [lmap item $items { lindex $item 1 }]
@@ -31,11 +35,37 @@ proc wide_partition {items count} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -real -index $axis $items]
-  set first [expr {$count / 2}]
-  set split [expr {int(round([llength $items] * double($first) / $count))}]
-  set split [expr {max(1, min([llength $items] - 1, $split))}]
-  return [concat [wide_partition [lrange $sorted 0 [expr {$split - 1}]] $first] \
-                 [wide_partition [lrange $sorted $split end] [expr {$count - $first}]]]
+  set target [expr {$size * double($count / 2) / $count}]
+  set best ""
+  foreach extra {0 1} {
+    set best_gap -1.0
+    for {set split 1} {$split < $size} {incr split} {
+      set first [expr {int(ceil($split / double($::wide_group)))}]
+      set second [expr {int(ceil(($size - $split) / double($::wide_group)))}]
+      if {$first + $second > $count + $extra} {
+        continue
+      }
+      set gap [expr {[lindex $sorted $split $axis] - [lindex $sorted [expr {$split - 1}] $axis]}]
+      if {$gap > $best_gap + 1e-6 || (abs($gap - $best_gap) <= 1e-6 && abs($split - $target) < abs($best - $target))} {
+        set best $split
+        set best_gap $gap
+      }
+    }
+    if {$best ne "" && ($extra || $best_gap >= 100.0)} {
+      break
+    }
+    set kept $best
+  }
+  if {$best_gap < 100.0 && [info exists kept] && $kept ne ""} {
+    set best $kept
+  }
+  if {$best eq ""} {
+    set best [expr {max(1, min($size - 1, int(round($target))))}]
+  }
+  set first [expr {int(ceil($best / double($::wide_group)))}]
+  set second [expr {int(ceil(($size - $best) / double($::wide_group)))}]
+  return [concat [wide_partition [lrange $sorted 0 [expr {$best - 1}]] $first] \
+                 [wide_partition [lrange $sorted $best end] $second]]
 }
 
 # Smallest buffer whose drive resistance (kOhm, slow corner) times its load stays under 0.12 ns
@@ -65,6 +95,11 @@ proc wide_connect {term net} {
 }
 
 set block [ord::get_db_block]
+
+# Groups of 7, so that each net keeps one load free for an antenna diode,
+# which counts against the fanout limit of 8 (run r31: diodes took two
+# nets to 10 and 12 loads)
+set ::wide_group 7
 set wide_limit 64
 if {[info exists ::env(LSC_WIDE_NET_SINKS)] && $::env(LSC_WIDE_NET_SINKS) ne ""} {
   set wide_limit $::env(LSC_WIDE_NET_SINKS)
@@ -149,7 +184,7 @@ foreach tree $wide_trees {
     incr removed
   }
 
-  # Group the sinks by eights, level by level, until one root remains
+  # Group the sinks by sevens, level by level, until one root remains
   set items [lmap term $sinks { concat [list $term] [wide_location $term] }]
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -161,8 +196,8 @@ foreach tree $wide_trees {
   set built 0
   while {1} {
     incr level
-    set root [expr {[llength $items] <= 8}]
-    set groups [expr {$root ? [list $items] : [wide_partition $items [expr {int(ceil([llength $items] / 8.0))}]]}]
+    set root [expr {[llength $items] <= $::wide_group}]
+    set groups [expr {$root ? [list $items] : [wide_partition $items [expr {int(ceil([llength $items] / double($::wide_group)))}]]}]
     set next {}
     set index 0
     foreach group $groups {

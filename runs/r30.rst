@@ -213,3 +213,79 @@ long-wire repair on the final routes 312 buffers in 285 nets against 1,400
 in 889; no overflow; worst setup slack at the global-route estimate
 +0.25 ns against -0.82 ns; at most 6 repeaters in series on the worst 100
 paths of each group, at the tree stage.
+
+Full run r31
+------------
+
+Variant r31 built the whole block from release 1.4.1's global placement
+with these changes and the SRAM address and enable nets in the built trees
+(a first full run, r30, was stopped at global route to add them), then
+revision B and both sign-off runs (``make signoff``, 8 threads; detailed
+route 24 minutes against 77 in release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1
+     - Run r31
+   * - Repair buffers (``make census``)
+     - 11,064
+     - 7,609 (4,657 global placement, 2,404 placement repair with the
+       built trees, 4 tree stage, 460 global route, 84 closure)
+   * - Clock cells, levels from the port
+     - 1,562, up to 22
+     - 1,078, up to 20
+   * - Hold buffers
+     - 568
+     - 618
+   * - Cells as placed, cell area
+     - 34,379, 658,941 um2
+     - 30,524, 589,224 um2
+   * - Power on the workload: all, clock network, repair buffers
+     - 77.34, 13.76, 13.78 mW
+     - 70.58, 10.45, 10.38 mW
+   * - Mean flop delay past the shared part (slow, midway)
+     - 2.140 ns
+     - 1.470 ns
+   * - Register skew, slow / fast
+     - 0.203 / 0.091 ns
+     - 0.304 / 0.199 ns
+   * - SRAM advance, slow / fast
+     - 1.081 to 1.274 / 0.454 to 0.530 ns
+     - 1.019 to 1.113 / 0.406 to 0.465 ns
+   * - Worst tree pin, slow
+     - 0.175 ns
+     - 0.194 ns
+   * - Sign-off setup (slow), hold (fast)
+     - +0.150, +0.044 ns
+     - -2.550 ns on 6 endpoints (+0.572 ns without them), +0.055 ns
+   * - Electrical check
+     - pass
+     - FAIL: 3 nets over the fanout limit, 6 SRAM ``B_ADDR[2]`` pins at
+       4.7 ns of transition
+
+What failed, and why. The built tree of ``read_address[2]`` cut its 14
+SRAM pins into two groups by count, and one group took pins of both SRAM
+columns, a net that the router took round the macros. The antenna repair
+hung up to 8 diodes on its long nets, each a load against the fanout limit,
+and the closure stage's fanout repair then split one of them with an
+``sg13g2_buf_1`` driving 6 ``B_ADDR[2]`` pins and 6 diodes on 552 fF:
+
+.. code-block:: text
+
+   max fanout                 Limit Fanout  Slack
+   fanout20247/X                  8     12     -4 (VIOLATED)
+   wire19918/X                    8     10     -2 (VIOLATED)
+   clk_core_hub_spine/X           8      9        (VIOLATED)
+   max slew
+   u_ring1.gen_bank[4].u_ram.u_sram/B_ADDR[2]    0.595200    4.687397   -4.092197 (VIOLATED)
+   12  551.7305    3.4645    2.5674    7.0277 ^ fanout20247/X (sg13g2_buf_1)
+                                     -2.5500   slack (VIOLATED)
+
+The third net is the clock trunk's hub net: 7 branches, the next repeater
+and a diode. Fixes for the next run: the built trees cut their groups at
+the widest gap and hold 7 loads, the trunk nets 6 branches and the hub
+buffers 7, each keeping one load free for a diode; and the advance floor
+rises to 1.20 ns, since the lowest SRAM pin led by only 0.406 ns at the
+fast corner.

@@ -432,10 +432,11 @@ def main():
             points = [cells[cells.index(best[0]) - 1]] + best if cells.index(best[0]) > 0 else best
             for a, b in zip(points, points[1:]):
                 length += abs(insts[a][1] - insts[b][1]) + abs(insts[a][2] - insts[b][2])
-            # Levels that the fanout limit asks of the buffer tree that the run belongs to
+            # Levels that the fanout limit asks of the buffer tree that the run belongs to,
+            # with one load of each net kept free for an antenna diode
             trees_of_run = [tree_of[name] for name in best if name in tree_of]
             sinks_of_tree = max((len(tree["sinks"]) for tree in trees_of_run), default=1)
-            levels = math.ceil(math.log(sinks_of_tree, 8)) if sinks_of_tree > 8 else 0
+            levels = math.ceil(math.log(sinks_of_tree, 7)) if sinks_of_tree > 7 else 0
             by_length = int(length // args.spacing) if args.spacing else 0
             verdict = "needed" if len(best) <= levels + by_length else "over"
             over_count[verdict] += 1
@@ -450,7 +451,7 @@ def main():
         rows.sort(key=lambda row: (row[8] != "over", float(row[2])))
         table("Worst setup paths with more than 6 repeaters in series (length: Manhattan distance through the "
               "repeaters' centres; by length: repeaters that the length asks at the specification's spacing; "
-              "levels: what the fanout limit of 8 asks of a tree of that many sinks)",
+              "levels: what the fanout limit of 8, less one load for an antenna diode, asks of a tree of that many sinks)",
               ["Group", "Endpoint", "Slack", "Repeaters", "Length, um", "By length", "Tree sinks", "Levels",
                "Verdict", "Run"], rows[:40], out)
         if len(rows) > 40:

@@ -15,8 +15,13 @@ which moves the trace port to the east edge and takes tighter port budgets.
 
 ## Status
 
-Release 1.4.1 is the latest recorded release, and the design is **not
-signed off**. One `make signoff` from a clean checkout of commit 1c80a03
+Release 1.5, the area and power recovery, is in progress and not yet
+recorded: the flow of this checkout differs from release 1.4.1's in its
+repair buffers and its clock tree (specification, sections Clock tree and
+Timing budget), and its results so far come from trial runs, not from a
+clean `make signoff`. See "Release 1.5 in progress" below and
+`runs/r30.rst`. Release 1.4.1 is the latest recorded release, and the
+design is **not signed off**. One `make signoff` from a clean checkout of commit 1c80a03
 built both revisions and ended in **SIGNOFF OPEN** for revision A and
 **SIGNOFF OPEN** for revision B: what fails is on the pending list, the mutant
 check (25 of 30 against the bar of 26, three attempts in
@@ -40,6 +45,26 @@ block with no waiver, while TopMetal2 belongs to the top and the block may
 draw nothing on it. It was tried again in the release 1.4.1 run, with the
 same result (0% against 25%). `make check-topmetal2` (no TopMetal2 shape
 outside the kit's cells) stands in for it, and passes.
+
+### Release 1.5 in progress
+
+`make census` (added for this release) took release 1.4.1's build apart:
+6,171 of its 11,064 repair buffers came from the repair inside
+timing-driven global placement, 3,782 from the 400 um long-wire rule at
+placement and again at global route, and scan enable, the core reset and
+the SRAM enables ran through chains of up to 22 buffers; the clock tree had
+1,562 cells in up to 22 levels, 2.14 ns of clock delay past the part every
+register shares, and 13.8 mW. The fixes, each a stage of the flow: built
+buffer trees for wide nets and the SRAM address and enable nets, a
+repeater spacing of 1,000 um derived from the buffer and wire RC, a clock
+trunk that shares its repeaters between taps, tree buffers 400 um apart,
+no dummy loads, merged leaves driven by `sg13g2_buf_4`, and the registers'
+lateness for the SRAM advance made in the shared part. `make
+check-clock-tree` now also checks the clock cell count (1,200), the fanout
+of clock nets, the delay past the shared part (1.8 ns) and the clock
+power (12.0 mW), and fails on release 1.4.1's block.
+
+RELEASE15_STATUS
 
 ### Release 1.4 against release 1.3
 
@@ -183,10 +208,12 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
 | `make views`, `make check-views` | The hand-off views of both revisions, and their own check |
-| `make check-clock-tree`, `make check-eco-clock-tree` | The own clock-tree check of each revision on its sign-off run's parasitics: register skew, transition at every tree pin, leaf sizes and the SRAM advance, at both corners in both modes |
+| `make check-clock-tree`, `make check-eco-clock-tree` | The own clock-tree check of each revision on its sign-off run's parasitics: register skew, transition at every tree pin, leaf sizes, the SRAM advance, the clock cell count, the fanout of clock nets, the delay past the shared part and the clock network's power, at both corners in both modes |
 | `make clock-tree-map TREE_ODB=...` | The clock trees of a database by level: a table of every tree driver, a summary and a picture over the floorplan |
 | `make compare-parasitics VARIANT=... [COMPARE_ODB=... COMPARE_PARASITICS=SPEF]` | The worst setup paths of a database at the slow corner from its global routes or from a SPEF, to hold the estimate at global route against sign-off's parasitics |
 | `make estimate-stubs STUBS_ODB=... STUBS_ESTIMATE=... STUBS_EXTRACTED=...` | The wire capacitance of each two-pin net in the global-route estimate and in sign-off's SPEF (net tables of `make compare-parasitics`), beside its pin-to-pin length and its length through the gcell centres (run r29) |
+| `make census` | Repair and clock buffers of a signed-off build by step, reason, net class and level, the longest repeater chains, repeaters in series on the worst paths, and the workload's power by class (run r30) |
+| `make region-paths` | The worst setup and hold paths from the south band's registers to the spine's, with their clock paths and the reconvergence pessimism removed |
 | `make check-bad-inputs` | Each own check on a bad input, which must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 
