@@ -409,7 +409,10 @@ it. Bench runs are named by their ``+test`` argument.
        dummy loads, leaves merged within 200 um and driven by
        ``sg13g2_buf_4`` (specification, section Clock tree); a budget of
        1,200 clock cells in ``make check-clock-tree``.
-     - R7-1-COVER
+     - Run r33 (``make check-clock-tree``, ``make census``): 1,071 clock
+       cells, 768 leaves at 6.07 sinks, no dummy loads, 55 pads, up to 21
+       levels; run r31: 1,078. Leaves stay near 6 sinks: merging joined only
+       53 pairs (runs r30 and r31)
    * - R7-2
      - Clock delay outside the shared part: registers 2.14 ns past the
        hub's feed on average, so the 5% derate stood on about 2 ns of each
@@ -419,7 +422,9 @@ it. Bench runs are named by their ``+test`` argument.
      - The registers' lateness for the SRAM advance is made by delay cells
        ahead of the whole register tree, and the tree past the hub is
        shorter; a budget of 1.8 ns past the shared part.
-     - R7-2-COVER
+     - Run r33: 1.437 ns past the shared part (slow, midway), the shared
+       part ending at 1.00 ns; the removal on the same south-band to spine
+       path grew from 0.078 to 0.114 ns (``make region-paths``)
    * - R7-3
      - Repair buffers unexplained: 11,064 (22% of the cell area), of which
        6,171 came from the repair inside global placement, which the flow
@@ -429,7 +434,8 @@ it. Bench runs are named by their ``+test`` argument.
      - ``make census`` counts them by step, reason and net class; built
        trees for nets of 64 sinks and for SRAM address and enable nets,
        repeater spacing of 1,000 um derived in the specification.
-     - R7-3-COVER
+     - ``make census`` on release 1.4.1 and run r33: 8,090 repair buffers
+       (2,514 in built trees, 756 for wire length), 89,605 um2
    * - R7-4
      - Repeater chain on the worst path: 16 buffers in series on ring 0's
        write enable (17 sinks over 2.8 mm of Steiner tree), where the
@@ -437,7 +443,9 @@ it. Bench runs are named by their ``+test`` argument.
        through more than 6.
      - medium
      - As R7-3: the enable gets a tree of 4 buffers in 2 levels.
-     - R7-4-COVER
+     - Open after the first attempt: run r33 has up to 9 repeaters in series
+       on clk_core paths and 129 paths beyond their length and tree levels,
+       the upper nets of the built trees taking long-wire repeaters
    * - R7-5
      - ECO taps on the south-east leaves have no distance limit: a
        6-sink ``sg13g2_buf_4`` leaf tapped for a flop 0.43 mm away would
@@ -447,7 +455,11 @@ it. Bench runs are named by their ``+test`` argument.
      - None in the tree; revision B's clock check reads every tree pin at
        both corners against 0.30 ns, and sign-off's clocks check holds the
        register clock pins to 150 ps at the typical corner.
-     - R7-5-COVER
+     - Run r31's revision B (``make check-eco-clock-tree``): worst tree pin
+       0.194 ns slow, 0.177 ns at a register clock pin, so the taps stayed
+       inside the limit; its only failure was the hub net inherited from
+       revision A (R7-1's fix). Not yet read on a revision B of a passing
+       revision A
    * - R7-6
      - Sign-off's 150 ps at the typical corner binds before the 0.30 ns
        slow-corner limit (about 0.23 ns slow), and a merged leaf of 8 sinks
@@ -455,7 +467,9 @@ it. Bench runs are named by their ``+test`` argument.
      - high
      - The specification states the typical-corner bound beside the
        0.30 ns limit.
-     - R7-6-COVER
+     - Runs r31, r33 and r34: sign-off's clocks check passes (16 of 16;
+       r34 clock slew 124 ps at the typical corner); worst register clock
+       pin 0.207 ns at the slow corner in run r33
    * - R7-7
      - The SRAM lead can pass 1.3 ns at the slow corner: the floor of
        1.05 ns leaves 0.25 ns for a delay cell's overshoot and the pins'
@@ -463,14 +477,16 @@ it. Bench runs are named by their ``+test`` argument.
      - high
      - None beyond the window's check; the delay cells are about 0.1 ns
        each, so the mean lands within 0.1 ns above the floor.
-     - R7-7-COVER
+     - Run r33: 1.103 to 1.196 ns at the slow corner with six delay cells,
+       0.104 ns from the bound
    * - R7-8
      - SRAM write hold at the fast corner: with about 0.1 ns of clock OCV
        the need is about 0.40 ns, which the 0.4 ns bound only equals.
      - medium
      - Hold repair pads the write bits that need it; sign-off's hold check
        at the fast corner judges.
-     - R7-8-COVER
+     - Runs r33 and r34: hold +0.054 ns at the fast corner, SRAM lead
+       0.444 to 0.495 ns there
    * - R7-9
      - Edges on the trunk and inside a part were not derived against
        0.30 ns: an 800 um trunk stretch with 7 branch heads carries about
@@ -479,7 +495,8 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - Measured instead of derived: ``make check-clock-tree`` reads every
        tree pin at both corners.
-     - R7-9-COVER
+     - Run r33: worst tree pin 0.207 ns slow (a register clock pin),
+       0.126 ns fast; run r31: 0.194 ns at a spine repeater's input
    * - R7-10
      - The balance figures (parts from 1.16 to 1.97 ns) did not say that
        they count from the port, so they seemed to break the 1.8 ns budget
@@ -494,7 +511,9 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - The skew limit of 0.35 ns holds at both corners, as the check
        already applied it.
-     - R7-11-COVER
+     - Run r33: skew 0.259 ns slow and 0.190 ns fast; hold +0.054 ns
+       (fast) in every mode (run r34); south band to spine at the fast
+       corner +0.143 ns hold on the worst pair (``make region-paths``)
    * - R7-12
      - The retirement budget row subtracted no setup (4.16 ns), and the
        port rows did not say how clock latency counts.

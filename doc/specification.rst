@@ -385,7 +385,13 @@ worst path of the release 1.4 trials 36 such cells stood within a 20 by
 from -0.382 to +0.150 ns on the same routed block (run r27). The removal
 runs before the stage's incremental global route starts, since removing
 buffers while the global router holds its routes stops it (runs r25 and
-r26).
+r26). Every buffer that the stage's own repairs insert is then sized for
+its estimated wire (1.2 times its net's half perimeter at 0.21 fF/um and
+4 fF a pin, drive resistance times load under 0.12 ns), because its new
+nets have no extracted parasitics until they are routed and the timer sees
+them unloaded: in run r33 a fanout repair left an ``sg13g2_buf_1`` on
+207 fF (setup -0.825 ns), and with the sizing the same routed block closed
+at +0.303 ns (run r34).
 
 Transition limits
 ~~~~~~~~~~~~~~~~~
@@ -509,8 +515,9 @@ more (``LSC_WIDE_NET_SINKS``; scan enable, the synchronized core reset, the
 replay and packer selects, the SRAM read and write addresses and enables,
 50 nets) lose the placement repair's buffers and get a tree built for them
 (``flow/wide.tcl``). The sinks are cut into groups of at most 7 by place,
-at the widest gaps (a cut may add a group where the gap is 100 um or more,
-so that no group spans both SRAM columns), each group gets a buffer at its
+at the widest gap along either axis (a cut may add a group where the gap is
+100 um or more, so that no group spans both SRAM columns, whose pins face
+each other across the spine), each group gets a buffer at its
 centre, the buffers are grouped the same way until one root remains beside
 the driver, and each buffer is the smallest of ``sg13g2_buf_2`` to
 ``sg13g2_buf_16`` whose drive resistance times its estimated load (1.2

@@ -130,6 +130,49 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 991 "Buffered $buffered SRAM outputs beside their pins"
+
+# Size the buffers inserted here for their estimated wire. Their nets have
+# no extracted parasitics until they are routed, so the timer sees no wire
+# on them and repairs nothing there (run r33: a fanout repair buffer
+# sg13g2_buf_1 on 207 fF after routing, 1.3 ns edge, setup -0.82 ns). Each
+# takes the smallest buffer whose drive resistance (kOhm, slow corner)
+# times 1.2 times its net's half perimeter at 0.21 fF/um and 4 fF a pin
+# stays under 0.12 ns, as the built trees of flow/wide.tcl do.
+set sized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set load [expr {(1.2 * $span * 0.21 + 4.0 * ([llength $xs] - 1)) / 1000.0}]
+  set choice sg13g2_buf_16
+  foreach {master resistance} {sg13g2_buf_1 4.36 sg13g2_buf_2 2.18 sg13g2_buf_4 1.09 sg13g2_buf_8 0.547 sg13g2_buf_16 0.274} {
+    if {$resistance * $load <= 0.12} {
+      set choice $master
+      break
+    }
+  }
+  set sizes {sg13g2_buf_1 1 sg13g2_buf_2 2 sg13g2_buf_4 4 sg13g2_buf_8 8 sg13g2_buf_16 16}
+  if {[dict get $sizes $choice] > [dict get $sizes [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $choice]
+    incr sized
+  }
+}
+utl::info FLW 993 "Sized up $sized buffers of this stage for their estimated wire"
 # Sign-off's parasitics leave out the fill, which lives in the GDS alone: the
 # bound of its effect (make check-fill-timing) is kept on top of each margin
 set setup_margin [expr {$::env(CLOSURE_SETUP_MARGIN) + $::env(CLOSURE_FILL_SETUP_MARGIN)}]

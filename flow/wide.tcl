@@ -20,11 +20,12 @@ proc wide_location {term} {
   return [list [wide_um [expr {([$box xMin] + [$box xMax]) / 2}]] [wide_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Cut items {term x y} into about count groups of at most 7 by halving
-# along the longer side of their box, at the widest gap among the cuts that
-# keep the number of groups, or that add one group for a gap of 100 um or
-# more. A cut by count alone put SRAM pins of both columns in one group
-# (run r31: a read address leaf over 2.3 mm of wire, 4.7 ns edges).
+# Cut items {term x y} into about count groups of at most 7, at the widest
+# gap along either axis among the cuts that keep the number of groups, or
+# that add one group for a gap of 100 um or more. A cut by count alone put
+# SRAM pins of both columns in one group (run r31: a read address leaf over
+# 2.3 mm of wire, 4.7 ns edges), and so did a cut along the longer side
+# only, where the columns' pins face each other across the spine (run r34).
 proc wide_partition {items count} {
   set size [llength $items]
   if {$count <= 1 || $size <= 1} {
@@ -32,40 +33,47 @@ proc wide_partition {items count} {
   }
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $items]
+  set longer [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set target [expr {$size * double($count / 2) / $count}]
+
+  # Best cut: widest gap, then the longer side, then nearest the even split
   set best ""
   foreach extra {0 1} {
     set best_gap -1.0
-    for {set split 1} {$split < $size} {incr split} {
-      set first [expr {int(ceil($split / double($::wide_group)))}]
-      set second [expr {int(ceil(($size - $split) / double($::wide_group)))}]
-      if {$first + $second > $count + $extra} {
-        continue
-      }
-      set gap [expr {[lindex $sorted $split $axis] - [lindex $sorted [expr {$split - 1}] $axis]}]
-      if {$gap > $best_gap + 1e-6 || (abs($gap - $best_gap) <= 1e-6 && abs($split - $target) < abs($best - $target))} {
-        set best $split
-        set best_gap $gap
+    foreach axis [list $longer [expr {3 - $longer}]] {
+      set sorted [lsort -real -index $axis $items]
+      for {set split 1} {$split < $size} {incr split} {
+        set first [expr {int(ceil($split / double($::wide_group)))}]
+        set second [expr {int(ceil(($size - $split) / double($::wide_group)))}]
+        if {$first + $second > $count + $extra} {
+          continue
+        }
+        set gap [expr {[lindex $sorted $split $axis] - [lindex $sorted [expr {$split - 1}] $axis]}]
+        if {$gap > $best_gap + 1e-6 || (abs($gap - $best_gap) <= 1e-6 && $axis == [lindex $best 1]
+            && abs($split - $target) < abs([lindex $best 0] - $target))} {
+          set best [list $split $axis $sorted]
+          set best_gap $gap
+        }
       }
     }
     if {$best ne "" && ($extra || $best_gap >= 100.0)} {
       break
     }
     set kept $best
+    set kept_gap $best_gap
   }
   if {$best_gap < 100.0 && [info exists kept] && $kept ne ""} {
     set best $kept
   }
   if {$best eq ""} {
-    set best [expr {max(1, min($size - 1, int(round($target))))}]
+    set best [list [expr {max(1, min($size - 1, int(round($target))))}] $longer [lsort -real -index $longer $items]]
   }
-  set first [expr {int(ceil($best / double($::wide_group)))}]
-  set second [expr {int(ceil(($size - $best) / double($::wide_group)))}]
-  return [concat [wide_partition [lrange $sorted 0 [expr {$best - 1}]] $first] \
-                 [wide_partition [lrange $sorted $best end] $second]]
+  lassign $best split axis sorted
+  set first [expr {int(ceil($split / double($::wide_group)))}]
+  set second [expr {int(ceil(($size - $split) / double($::wide_group)))}]
+  return [concat [wide_partition [lrange $sorted 0 [expr {$split - 1}]] $first] \
+                 [wide_partition [lrange $sorted $split end] $second]]
 }
 
 # Smallest buffer whose drive resistance (kOhm, slow corner) times its load stays under 0.12 ns

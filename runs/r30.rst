@@ -289,3 +289,134 @@ the widest gap and hold 7 loads, the trunk nets 6 branches and the hub
 buffers 7, each keeping one load free for a diode; and the advance floor
 rises to 1.20 ns, since the lowest SRAM pin led by only 0.406 ns at the
 fast corner.
+
+Full run r33
+------------
+
+Variant r33 rebuilt the whole block with the fixes above (groups of 7 cut at
+the widest gap, 6 branches a spine net and 7 a hub buffer, advance floor
+1.20 ns) and its sign-off runs. The clock tree and the totals now meet the
+release's budgets (``make check-clock-tree`` passes at both corners in both
+modes, ``make census``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Release 1.4.1
+     - Run r33
+   * - Clock cells, clock nets over the fanout limit
+     - 1,200, 0
+     - 1,562, 0
+     - 1,071, 0
+   * - Mean flop delay past the shared part (slow, midway)
+     - 1.8 ns
+     - 2.140 ns
+     - 1.437 ns
+   * - Register skew, slow / fast
+     - 0.35 ns
+     - 0.203 / 0.091 ns
+     - 0.259 / 0.190 ns
+   * - Worst tree pin, slow
+     - 0.30 ns
+     - 0.175 ns
+     - 0.207 ns (a register clock pin); sign-off's clocks check at the
+       typical corner passes
+   * - SRAM advance, slow / fast
+     - 0.7 to 1.3 / 0.4 to 1.6 ns
+     - 1.081 to 1.274 / 0.454 to 0.530 ns
+     - 1.103 to 1.196 / 0.444 to 0.495 ns
+   * - Clock network power on the workload
+     - 12.0 mW
+     - 13.76 mW
+     - 10.47 mW
+   * - Repair buffers
+     - 9,400
+     - 11,064
+     - 8,090
+   * - Cell area
+     - 635,000 um2
+     - 658,941 um2
+     - 592,035 um2
+   * - Power on the workload
+     - 74.5 mW
+     - 77.34 mW
+     - 70.55 mW
+   * - Cells as placed (estimate 31,000)
+     - 
+     - 34,379
+     - 31,033
+   * - Hold buffers
+     - 
+     - 568
+     - 607
+
+The removal of reconvergence pessimism on the worst south-band to spine
+path (``make region-paths``, the same pair as above) grew from 0.078 to
+0.114 ns, since the part every register shares now ends at 1.05 ns
+instead of 0.54 ns.
+
+What still failed. Sign-off setup -0.825 ns at the slow corner on 7
+endpoints of ``u_packer1.pair_slot``, and 21 pins over their transition
+limit (``A_WEN`` and ``A_MEN`` of ring 0's banks 0 and 1 at 1.53 ns).
+Before its repairs the closure stage found 29 transition violations on the
+routed block (the feed-through flops' long wires, up to 0.95 ns against
+0.75 ns) and 6 fanout violations from antenna diodes. The repairs it then
+inserted had no extracted wire until they were routed, so the timer saw
+them unloaded: a fanout repair buffer ``sg13g2_buf_1`` ended on 207 fF with
+a 1.3 ns edge.
+
+.. code-block:: text
+
+   6  265.1993    0.1273    0.2726    6.7044 ^ wide_16_3_2/X (sg13g2_buf_16)
+   8  206.9418    1.3020    1.0021    8.0426 ^ fanout20256/X (sg13g2_buf_1)
+                                     -0.8245   slack (VIOLATED)
+
+Without the closure's new buffers the worst clk_core path has +0.30 ns
+(``u_packer1.pair[2]``). The fix, in ``flow/closure.tcl``: every buffer that
+the closure stage inserts is sized for its estimated wire, as the built
+trees are. Run r34 rebuilt the closure on run r33's routed block with it.
+
+The repeater target is not met. Of the worst 100 setup paths of each
+group, 129 run through more than 6 repeaters in series and more than their
+length (at 1,000 um) and their tree's levels ask, up to 9 on clk_core paths
+(release 1.4.1: 16) and 10 on the reset's recovery paths: the repairs at
+placement and on the final routes add long-wire repeaters to the built
+trees' upper nets, which span the die. This is the first attempt on it.
+
+Run r34: the closure stage again, with its buffers sized
+--------------------------------------------------------
+
+Variant r34 took run r33's routed block and ran the closure stage again
+with the sizing of its inserted buffers (28 of them sized up), then the
+sign-off checks that it touches (``signoff run --only
+parasitics,slack,electrical,clocks,power,routing,antenna``). The fill, DRC,
+LVS, IR drop, revision B and the own checks were not run on it.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  electrical   13 of 19 items passed
+   setup_slack_ns 0.303404      (slow corner, functional mode; shift +0.926)
+   hold_slack_ns 0.053627       (fast corner)
+   power_mw 70.56; clock_power_mw 10.47; clock_slew_ps 124.3 (typical corner, limit 150)
+   u_ring1.gen_bank[4].u_ram.u_sram/B_ADDR[5]    0.595200    0.687821   -0.092621 (VIOLATED)
+   u_ring0.gen_bank[4].u_ram.u_sram/B_ADDR[5]    0.595200    0.669439   -0.074239 (VIOLATED)
+
+Setup is +0.303 ns, above release 1.3's +0.111 ns and release 1.4.1's
++0.150 ns. The two SRAM pins are the last miss: a leaf of
+``read_address[5]``'s built tree (an ``sg13g2_buf_16``) drives the
+``B_ADDR[5]`` pins of banks 4 to 6 of both rings, 996 um apart across the
+spine, on 0.69 pF of wire. The tree cut its 14 pins along the longer side
+of their box, the column height, so each group took the same banks of both
+columns. ``flow/wide.tcl`` now takes the widest gap along either axis; on
+the same global placement (run r35, through placement repair) no tree net
+with SRAM pins spans both columns (0 of 44 nets, against 8 of 52 in run
+r33, counted on ``3_4_place_resized.odb``), and each read address tree
+has one group of 7 a column and a root.
+
+Not run in this record: a whole ``make signoff`` with every fix, revision B
+on a passing revision A, the fill's timing bound and the views of these
+trees, and the release itself.

@@ -61,3 +61,6 @@ r28,r28_closed,sign-off (drc; lvs),,,,,0,,,,closure of the release 1.4 routed bl
 r29,r29_closed,sign-off (timing; electrical),0.001,0,0.047,0,,,57.9,33486,release 1.4 block rebuilt from its clock tree with LSC_GRT_PARASITICS=placement (repairs of flow/route.tcl on the Steiner estimate): no setup repair at global route; 542 long-wire buffers; closure from +0.01; electrical FAIL (2 SRAM A_ADDR pins over 0.595 ns); estimate at global route on the worst path: global -0.331; placement +0.355; sign-off +0.007; not kept
 base,base_closed (release 1.4.1),sign-off,0.150,0,0.044,0,0,658941,58.6,34365,clean make signoff of 1c80a03 (release 1.4 with mend_well_gaps in the filler trim): one NWell gap of 0.48 um mended; SIGNOFF OPEN (open: mutants; drc TM2.c); NW.b gone; release bars SIGNOFF FAIL (mutants; TM2.c); record 17 of 17; make check-clock-tree passes (skew 0.203 slow; 0.091 fast); fill bound 0.062 setup and 0.001 hold; densities equal release 1.4's
 base,base revision B (release 1.4.1),sign-off,0.142,0,0.043,0,0,659299,58.6,34385,make eco on the release 1.4.1 block: 15 added; 132 moved; 11 resized (0.43%); the same NWell gap mended; SIGNOFF OPEN (open: mutants; drc TM2.c); release bars SIGNOFF FAIL (mutants; TM2.c); record 18 of 18; make check-eco-clock-tree passes (skew 0.201 slow); fill bound 0.062 setup and 0.001 hold
+r31,r31_closed,sign-off (timing; electrical),-2.550,,0.055,0,,589224,,30524,release 1.5 flow from release 1.4.1's global placement: built trees for wide nets and SRAM address and enable nets; repeater spacing 1000 um; shared spine taps; no dummy loads; merged sg13g2_buf_4 leaves; advance floor 1.05; SIGNOFF FAIL (slack; electrical; record): read_address[2] tree group across both SRAM columns; diodes took 2 nets to 10 and 12 loads; closure fanout repair left an sg13g2_buf_1 on 552 fF; +0.572 ns without those 6 endpoints; 7609 repair buffers; 1078 clock cells; 70.58 mW (clock 10.45); not kept
+r33,r33_closed,sign-off (timing; electrical),-0.825,,0.054,0,,592035,,31033,r31's flow with built-tree groups of 7 cut at the widest gap; 6 branches a spine net; advance floor 1.20: make check-clock-tree passes (1071 clock cells; 1.437 ns past the shared part; skew 0.259 slow; SRAM advance 1.103 to 1.196 slow and 0.444 to 0.495 fast; 10.47 mW); 8090 repair buffers; 70.55 mW; SIGNOFF FAIL (slack; electrical): the closure's fanout repair buffer sg13g2_buf_1 on 207 fF; A_WEN and A_MEN of ring 0 banks 0 and 1 at 1.53 ns; not kept
+r34,r34_closed,sign-off --only (timing; electrical; clocks; power),0.303,,0.054,0,,,,,closure stage again on r33's routed block with its inserted buffers sized for their estimated wire (28 sized up): slack and clocks pass; electrical FAIL on 2 SRAM B_ADDR[5] pins (0.688 and 0.669 ns against 0.595) from a built-tree leaf across both columns; 70.56 mW; fill; DRC; LVS; IR; revision B not run

@@ -64,7 +64,42 @@ check-clock-tree` now also checks the clock cell count (1,200), the fanout
 of clock nets, the delay past the shared part (1.8 ns) and the clock
 power (12.0 mW), and fails on release 1.4.1's block.
 
-RELEASE15_STATUS
+Trial runs of the whole block (record `runs/r30.rst`):
+
+| Figure | Budget of release 1.5 | Release 1.4.1 | Run r33 (revision A) |
+|---|---|---|---|
+| Clock cells; clock nets over the fanout limit | 1,200; 0 | 1,562; 0 | 1,071; 0 |
+| Mean register delay past the shared part, slow corner | 1.8 ns | 2.140 ns | 1.437 ns |
+| Register skew, slow / fast | 0.35 ns | 0.203 / 0.091 ns | 0.259 / 0.190 ns |
+| Worst clock tree pin, slow | 0.30 ns | 0.175 ns | 0.207 ns |
+| SRAM advance, slow / fast | 0.7 to 1.3 / 0.4 to 1.6 ns | 1.081 to 1.274 / 0.454 to 0.530 ns | 1.103 to 1.196 / 0.444 to 0.495 ns |
+| Clock network power on the workload | 12.0 mW | 13.76 mW | 10.47 mW |
+| Repair buffers | 9,400 | 11,064 | 8,090 |
+| Cell area | 635,000 um2 | 658,941 um2 | 592,035 um2 |
+| Power on the workload | 74.5 mW | 77.3 mW | 70.55 mW |
+| Setup, slow corner | +0.111 ns | +0.150 ns | -0.825 ns (closure's unsized repair buffers; +0.30 ns without them) |
+| Worst paths with more than 6 repeaters in series beyond their length and tree levels | 0 | 198 | 129 (up to 9 on clk_core paths) |
+
+Run r33 meets every clock, area and power budget, and fails sign-off on
+setup and transition: the closure stage's repair buffers had no extracted
+wire until routed, so the timer saw them unloaded, and a fanout repair
+buffer `sg13g2_buf_1` ended on 207 fF. Every buffer that the closure stage
+inserts is now sized for its estimated wire (run r34 on run r33's routed
+block, below). The repeater-chain target is missed after its first
+attempt. Release 1.5 itself, from one clean `make signoff` with the record
+check against an adopted run, has not been run.
+
+Run r34 took run r33's routed block through the closure stage again with
+the sizing: setup +0.303 ns (slow corner), hold +0.054 ns (fast corner),
+sign-off's slack and clocks checks pass, power 70.56 mW. Its electrical
+check still fails on two SRAM `B_ADDR[5]` pins (0.688 and 0.669 ns against
+their 0.595 ns limit), driven by a built-tree leaf across both SRAM
+columns; the trees now cut their groups at the widest gap along either
+axis, and on the same placement no tree net with SRAM pins spans both
+columns (run r35). The fill, DRC, LVS, IR drop, revision B and the own
+checks were not run on run r34's block. The next step is one whole `make
+signoff` of this flow, `signoff run --record` on it, and then the clean
+release run.
 
 ### Release 1.4 against release 1.3
 
