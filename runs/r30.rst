@@ -417,6 +417,23 @@ with SRAM pins spans both columns (0 of 44 nets, against 8 of 52 in run
 r33, counted on ``3_4_place_resized.odb``), and each read address tree
 has one group of 7 a column and a root.
 
+.. figure:: r34_final.png
+
+   Run r34's closed block (run r33's routed block after the closure stage
+   with sized buffers), from the report script of ``make final-report``.
+
+.. figure:: r33_tree.png
+
+   Run r33's register tree by level over the floorplan (``make
+   clock-tree-map``): the shared part up the spine, branches hanging on it,
+   trees inside each part. Release 1.4's is ``release_1_4_tree.png``.
+
+Run r33's closed database of revision A was deleted at 12:51 while its
+sign-off was still running: a ``make final-report`` on that build started
+the closure stage again, since its script had changed, and the stage
+clears its results first. The census, the clock-tree check and the region
+paths above were read before that; run r34 holds the same routed block.
+
 Not run in this record: a whole ``make signoff`` with every fix, revision B
 on a passing revision A, the fill's timing bound and the views of these
 trees, and the release itself.

@@ -64,7 +64,9 @@ check-clock-tree` now also checks the clock cell count (1,200), the fanout
 of clock nets, the delay past the shared part (1.8 ns) and the clock
 power (12.0 mW), and fails on release 1.4.1's block.
 
-Trial runs of the whole block (record `runs/r30.rst`):
+Trial runs of the whole block (record `runs/r30.rst`; run r33 was built
+from the flow of commit 679f242, run r34 is its routed block through the
+closure stage of commit bed8f2d):
 
 | Figure | Budget of release 1.5 | Release 1.4.1 | Run r33 (revision A) |
 |---|---|---|---|
@@ -77,6 +79,7 @@ Trial runs of the whole block (record `runs/r30.rst`):
 | Repair buffers | 9,400 | 11,064 | 8,090 |
 | Cell area | 635,000 um2 | 658,941 um2 | 592,035 um2 |
 | Power on the workload | 74.5 mW | 77.3 mW | 70.55 mW |
+| Cells as placed (plan's estimate 31,000) | | 34,365 | 31,031 (run r34's report) |
 | Setup, slow corner | +0.111 ns | +0.150 ns | -0.825 ns (closure's unsized repair buffers; +0.30 ns without them) |
 | Worst paths with more than 6 repeaters in series beyond their length and tree levels | 0 | 198 | 129 (up to 9 on clk_core paths) |
 
