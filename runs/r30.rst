@@ -373,6 +373,13 @@ a 1.3 ns edge.
    8  206.9418    1.3020    1.0021    8.0426 ^ fanout20256/X (sg13g2_buf_1)
                                      -0.8245   slack (VIOLATED)
 
+Revision A's whole sign-off run ended in SIGNOFF FAIL (slack,
+electrical; open: mutants, DRC TM2.c alone). LVS, antennas, routing and
+IR drop (0.12%) pass, and sign-off's figures agree with the census:
+31,019 cells as placed, 592,035 um2, 70.55 mW, clock 10.47 mW, clock skew
+0.259 ns. Its record check passed only because ``runs/signoff.csv`` in
+that build held run r34's figures by then; it is no comparison.
+
 Without the closure's new buffers the worst clk_core path has +0.30 ns
 (``u_packer1.pair[2]``). The fix, in ``flow/closure.tcl``: every buffer that
 the closure stage inserts is sized for its estimated wire, as the built

@@ -79,7 +79,7 @@ closure stage of commit bed8f2d):
 | Repair buffers | 9,400 | 11,064 | 8,090 |
 | Cell area | 635,000 um2 | 658,941 um2 | 592,035 um2 |
 | Power on the workload | 74.5 mW | 77.3 mW | 70.55 mW |
-| Cells as placed (plan's estimate 31,000) | | 34,365 | 31,031 (run r34's report) |
+| Cells as placed (plan's estimate 31,000) | | 34,365 | 31,019 |
 | Setup, slow corner | +0.111 ns | +0.150 ns | -0.825 ns (closure's unsized repair buffers; +0.30 ns without them) |
 | Worst paths with more than 6 repeaters in series beyond their length and tree levels | 0 | 198 | 129 (up to 9 on clk_core paths) |
 
@@ -99,10 +99,16 @@ check still fails on two SRAM `B_ADDR[5]` pins (0.688 and 0.669 ns against
 their 0.595 ns limit), driven by a built-tree leaf across both SRAM
 columns; the trees now cut their groups at the widest gap along either
 axis, and on the same placement no tree net with SRAM pins spans both
-columns (run r35). The fill, DRC, LVS, IR drop, revision B and the own
-checks were not run on run r34's block. The next step is one whole `make
-signoff` of this flow, `signoff run --record` on it, and then the clean
-release run.
+columns (run r35). The fill, DRC, LVS, IR drop and the own checks were
+not run on run r34's block, and its revision B was built only for the
+record below. Run r33's revision A otherwise passed DRC but for
+TM2.c, LVS, antennas and IR drop (0.12%) in its whole sign-off run.
+`runs/signoff.csv` holds run r34's figures for the record check (`signoff
+run --record --only design,size,placement,routing,power,timing`, and with
+`frozen` for revision B built by `make eco` on run r34's block), the nearest
+measured figures of this flow; release 1.4.1's are in its record. The next
+step is one whole `make signoff` of this flow, `signoff run --record` on
+it, and then the clean release run.
 
 ### Release 1.4 against release 1.3
 
