@@ -435,6 +435,16 @@ has one group of 7 a column and a root.
    clock-tree-map``): the shared part up the spine, branches hanging on it,
    trees inside each part. Release 1.4's is ``release_1_4_tree.png``.
 
+Revision B was built on run r34's block by ``make eco`` for the record:
+its sign-off run with ``--only design,size,placement,routing,power,timing,
+frozen --record`` passed the frozen check (no change to the frozen items)
+and the slack check (setup +0.301 ns, hold +0.053 ns), and failed the
+electrical check on the same two SRAM pins; ``make check-eco-share``:
+31 added, 135 moved and 10 resized of 33,818 cells, 0.49% (at most 3%).
+Both records (``signoff run --record`` with those selections) are in
+``runs/signoff.csv``. The selection does not measure the ECO share, so that
+row keeps release 1.4.1's 0.43%.
+
 Run r33's closed database of revision A was deleted at 12:51 while its
 sign-off was still running: a ``make final-report`` on that build started
 the closure stage again, since its script had changed, and the stage

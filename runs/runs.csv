@@ -64,3 +64,4 @@ base,base revision B (release 1.4.1),sign-off,0.142,0,0.043,0,0,659299,58.6,3438
 r31,r31_closed,sign-off (timing; electrical),-2.550,,0.055,0,,589224,,30524,release 1.5 flow from release 1.4.1's global placement: built trees for wide nets and SRAM address and enable nets; repeater spacing 1000 um; shared spine taps; no dummy loads; merged sg13g2_buf_4 leaves; advance floor 1.05; SIGNOFF FAIL (slack; electrical; record): read_address[2] tree group across both SRAM columns; diodes took 2 nets to 10 and 12 loads; closure fanout repair left an sg13g2_buf_1 on 552 fF; +0.572 ns without those 6 endpoints; 7609 repair buffers; 1078 clock cells; 70.58 mW (clock 10.45); not kept
 r33,r33_closed,sign-off (timing; electrical),-0.825,,0.054,0,,592035,,31033,r31's flow with built-tree groups of 7 cut at the widest gap; 6 branches a spine net; advance floor 1.20: make check-clock-tree passes (1071 clock cells; 1.437 ns past the shared part; skew 0.259 slow; SRAM advance 1.103 to 1.196 slow and 0.444 to 0.495 fast; 10.47 mW); 8090 repair buffers; 70.55 mW; SIGNOFF FAIL (slack; electrical): the closure's fanout repair buffer sg13g2_buf_1 on 207 fF; A_WEN and A_MEN of ring 0 banks 0 and 1 at 1.53 ns; not kept
 r34,r34_closed,sign-off --only (timing; electrical; clocks; power),0.303,,0.054,0,,,,,closure stage again on r33's routed block with its inserted buffers sized for their estimated wire (28 sized up): slack and clocks pass; electrical FAIL on 2 SRAM B_ADDR[5] pins (0.688 and 0.669 ns against 0.595) from a built-tree leaf across both columns; 70.56 mW; fill; DRC; LVS; IR; revision B not run
+r34,r34 revision B,sign-off --only (timing; electrical; frozen; power),0.301,,0.053,0,,592483,,31038,make eco on r34's block for the record: frozen passes; ECO share 0.49% (31 added; 135 moved; 10 resized); electrical FAIL on the same 2 SRAM B_ADDR[5] pins; 70.73 mW; figures recorded in runs/signoff.csv

@@ -106,7 +106,9 @@ TM2.c, LVS, antennas and IR drop (0.12%) in its whole sign-off run.
 `runs/signoff.csv` holds run r34's figures for the record check (`signoff
 run --record --only design,size,placement,routing,power,timing`, and with
 `frozen` for revision B built by `make eco` on run r34's block), the nearest
-measured figures of this flow; release 1.4.1's are in its record. The next
+measured figures of this flow; release 1.4.1's are in its record. The
+selection does not measure the ECO share, whose row keeps release 1.4.1's
+0.43% (run r34's revision B: 0.49%, `make check-eco-share`). The next
 step is one whole `make signoff` of this flow, `signoff run --record` on
 it, and then the clean release run.
 
