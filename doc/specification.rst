@@ -529,9 +529,36 @@ group spanned both columns, diodes took two of its nets to 10 and 12 loads,
 and the closure stage's fanout repair left an ``sg13g2_buf_1`` on 552 fF
 with a 4.7 ns edge. A tree of n sinks has about n/6 buffers in
 ceil(log7 n) levels: scan enable's 4,641 sinks take 806 buffers in 5
-levels, where release 1.4.1 had 901 with 22 in series. The long-wire repair
-then buffers any wire of the tree longer than the
-repeater spacing. ``make census`` counts the repair buffers by step, reason
+levels, where release 1.4.1 had 901 with 22 in series.
+
+A tree is built to the repeater spacing itself, and the repairs leave it
+alone. A leaf group whose sinks span more than 900 um (x plus y) is cut in
+two at its widest gap until none does, since an SRAM column's 7 address
+pins span about 2,800 um and a leaf at their centre left 1.4 mm of wire
+each way for the long-wire repair. Built bottom-up, every buffer would
+stand at the centre of its group, and the root's net would run from the
+driver to the centres of the largest groups; top-down, a buffer of level k
+(the leaves are level 1) is set 1/k of the way from its parent to the
+centre of its group, so that the path from the root to a sink is shared
+out among the levels. Each edge between two of the tree's buffers that is
+still longer than 950 um is cut into equal parts by repeaters of the
+tree's own (ceil(L / 950) - 1 of them on an edge of L um; 950 um leaves 5%
+of the spacing for legalization), each sized by the rule above for the
+part that it drives, and every buffer of the tree is then sized again for
+its net as it now stands. The tree's nets are kept from the
+repairs at placement, at the tree stage and on the final global routes,
+and given back before the antenna repair on the global routes, since a
+net that is kept takes no diode; for that reason the stage script's own
+repairs and antenna repair on the global routes are off
+(``SKIP_INCREMENTAL_REPAIR``, ``MAX_REPAIR_ANTENNAS_ITER_GRT``) and
+``flow/route.tcl`` runs them, the antenna repair with the same 5
+iterations. Before this, the repairs strung repeaters along the trees'
+star nets, whose Steiner branches run past 1,000 um even where the
+distance does not: in run r37 (the split leaves and spread levels without
+the keeping) the reset tree still had 7 repeaters in series on paths of
+2.0 mm and read enable 7 on 3.3 mm, where their length and levels ask 6
+and 5. The closure stage's repairs run on sign-off's parasitics and may
+still buffer a tree's net. ``make census`` counts the repair buffers by step, reason
 and net class, lists the longest chains, and lists every path among the
 worst 100 setup paths of each group with more than 6 repeaters in series,
 with the repeaters that its length asks at the repeater spacing.

@@ -111,6 +111,13 @@ export LSC_LEAF_CELL = sg13g2_buf_4
 export LSC_TREE_ADVANCE_FLOOR = 1.20
 
 # Global route, with a last repair on its routes
+# The repairs and the antenna repair on the global routes run in
+# flow/route.tcl alone: the ones of the stage script would add repeaters to
+# the built trees' nets (flow/wide.tcl), which are kept from the repairs
+# until flow/route.tcl gives them back before its antenna repair, and its
+# antenna repair cannot hang diodes on them while they are kept (run r38)
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # The repeater spacing of the specification (section Timing budget): up to
 # release 1.4.1, 400 um

@@ -65,3 +65,7 @@ r31,r31_closed,sign-off (timing; electrical),-2.550,,0.055,0,,589224,,30524,rele
 r33,r33_closed,sign-off (timing; electrical),-0.825,,0.054,0,,592035,,31033,r31's flow with built-tree groups of 7 cut at the widest gap; 6 branches a spine net; advance floor 1.20: make check-clock-tree passes (1071 clock cells; 1.437 ns past the shared part; skew 0.259 slow; SRAM advance 1.103 to 1.196 slow and 0.444 to 0.495 fast; 10.47 mW); 8090 repair buffers; 70.55 mW; SIGNOFF FAIL (slack; electrical): the closure's fanout repair buffer sg13g2_buf_1 on 207 fF; A_WEN and A_MEN of ring 0 banks 0 and 1 at 1.53 ns; not kept
 r34,r34_closed,sign-off --only (timing; electrical; clocks; power),0.303,,0.054,0,,,,,closure stage again on r33's routed block with its inserted buffers sized for their estimated wire (28 sized up): slack and clocks pass; electrical FAIL on 2 SRAM B_ADDR[5] pins (0.688 and 0.669 ns against 0.595) from a built-tree leaf across both columns; 70.56 mW; fill; DRC; LVS; IR; revision B not run
 r34,r34 revision B,sign-off --only (timing; electrical; frozen; power),0.301,,0.053,0,,592483,,31038,make eco on r34's block for the record: frozen passes; ECO share 0.49% (31 added; 135 moved; 10 resized); electrical FAIL on the same 2 SRAM B_ADDR[5] pins; 70.73 mW; figures recorded in runs/signoff.csv
+r35,r35,global route,0.14,0.00,0.01,0,,589661,,30749,flow of c658c96 at global route (census with the placement estimate): 274 of the worst 100 paths per group over 6 repeaters in series; 8026 repair buffers; 483 hold buffers
+r36,r36,global route,-0.04,-0.04,0.03,0,,591220,,30817,built trees with spread levels and their own repeaters on edges over 950 um: 65 paths over 6 repeaters (58 beyond length and levels); worst path a 28-cell rebuffer chain of the setup repair; 6 threads from r35's global placement; not kept
+r37,r37,global route,0.20,0.00,0.00,0,,592655,,30890,r36 with leaf groups over 900 um cut: 73 paths over 6 repeaters (17 beyond length and levels: reset tree 7 for 6 and read enable 7 for 5); 577 hold buffers; not kept
+r38,r38,global route,0.10,0.00,0.04,0,,587098,,30597,r37 with the trees' nets kept from the repairs up to the antenna repair on the global routes; stage script's repairs off: 0 paths over 6 repeaters (most 5 asynchronous and 6 clk_core); 7863 repair buffers; 560 hold buffers

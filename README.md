@@ -108,9 +108,19 @@ run --record --only design,size,placement,routing,power,timing`, and with
 `frozen` for revision B built by `make eco` on run r34's block), the nearest
 measured figures of this flow; release 1.4.1's are in its record. The
 selection does not measure the ECO share, whose row keeps release 1.4.1's
-0.43% (run r34's revision B: 0.49%, `make check-eco-share`). The next
-step is one whole `make signoff` of this flow, `signoff run --record` on
-it, and then the clean release run.
+0.43% (run r34's revision B: 0.49%, `make check-eco-share`). One clean
+`make signoff` of commit c658c96 (whose `runs/signoff.csv` holds run r34's
+figures and its revision B's ECO share of 0.46%) is running; its figures
+are not in yet.
+
+Since commit c658c96 the flow builds the wide nets' trees to the repeater
+spacing and keeps them from the repairs up to the final global routes
+(specification, section Timing budget; record `runs/r36.rst`). At global
+route (runs r36 to r38, from run r35's global placement) no path of the
+worst 100 of any group then has more than 6 repeaters in series (run r35,
+the flow of c658c96: 274), with worst setup +0.10 ns against +0.14 ns and
+163 fewer repair buffers. Run r39, the whole block with this flow, is
+running.
 
 ### Release 1.4 against release 1.3
 
