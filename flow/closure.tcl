@@ -137,10 +137,16 @@ utl::info FLW 991 "Buffered $buffered SRAM outputs beside their pins"
 # sg13g2_buf_1 on 207 fF after routing, 1.3 ns edge, setup -0.82 ns). Each
 # takes the smallest buffer whose drive resistance (kOhm, slow corner)
 # times 1.2 times its net's half perimeter at 0.21 fF/um and 4 fF a pin
-# stays under 0.12 ns, as the built trees of flow/wide.tcl do.
+# stays under 0.12 ns, as the built trees of flow/wide.tcl do. The heads of
+# the removed rebuffer chains are sized the same way: each now drives its
+# chain's loads, while sign-off's parasitics still give its net the short
+# wire to the next chain cell (run r40, the clean run of c658c96: an
+# sg13g2_buf_1 head left on four scan-enable tree buffers and a rebuffer
+# cell up to 343 um away, 1.24 ns edges against 0.75 ns).
 set sized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  if {([dict exists $before [$inst getName]] && ![dict exists $heads [$inst getName]])
+      || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
