@@ -529,36 +529,9 @@ group spanned both columns, diodes took two of its nets to 10 and 12 loads,
 and the closure stage's fanout repair left an ``sg13g2_buf_1`` on 552 fF
 with a 4.7 ns edge. A tree of n sinks has about n/6 buffers in
 ceil(log7 n) levels: scan enable's 4,641 sinks take 806 buffers in 5
-levels, where release 1.4.1 had 901 with 22 in series.
-
-A tree is built to the repeater spacing itself, and the repairs leave it
-alone. A leaf group whose sinks span more than 900 um (x plus y) is cut in
-two at its widest gap until none does, since an SRAM column's 7 address
-pins span about 2,800 um and a leaf at their centre left 1.4 mm of wire
-each way for the long-wire repair. Built bottom-up, every buffer would
-stand at the centre of its group, and the root's net would run from the
-driver to the centres of the largest groups; top-down, a buffer of level k
-(the leaves are level 1) is set 1/k of the way from its parent to the
-centre of its group, so that the path from the root to a sink is shared
-out among the levels. Each edge between two of the tree's buffers that is
-still longer than 950 um is cut into equal parts by repeaters of the
-tree's own (ceil(L / 950) - 1 of them on an edge of L um; 950 um leaves 5%
-of the spacing for legalization), each sized by the rule above for the
-part that it drives, and every buffer of the tree is then sized again for
-its net as it now stands. The tree's nets are kept from the
-repairs at placement, at the tree stage and on the final global routes,
-and given back before the antenna repair on the global routes, since a
-net that is kept takes no diode; for that reason the stage script's own
-repairs and antenna repair on the global routes are off
-(``SKIP_INCREMENTAL_REPAIR``, ``MAX_REPAIR_ANTENNAS_ITER_GRT``) and
-``flow/route.tcl`` runs them, the antenna repair with the same 5
-iterations. Before this, the repairs strung repeaters along the trees'
-star nets, whose Steiner branches run past 1,000 um even where the
-distance does not: in run r37 (the split leaves and spread levels without
-the keeping) the reset tree still had 7 repeaters in series on paths of
-2.0 mm and read enable 7 on 3.3 mm, where their length and levels ask 6
-and 5. The closure stage's repairs run on sign-off's parasitics and may
-still buffer a tree's net. ``make census`` counts the repair buffers by step, reason
+levels, where release 1.4.1 had 901 with 22 in series. The long-wire repair
+then buffers any wire of the tree longer than the
+repeater spacing. ``make census`` counts the repair buffers by step, reason
 and net class, lists the longest chains, and lists every path among the
 worst 100 setup paths of each group with more than 6 repeaters in series,
 with the repeaters that its length asks at the repeater spacing.
@@ -818,15 +791,19 @@ of a grounded net. A grounded shape takes more charge from a wire beside it
 than a floating one, so this bounds the fill from above. The worst 100
 paths of each path group are timed under both at the slow and fast corners
 in both modes, and the largest loss of slack of any of their endpoints is
-the bound. The closure stage repairs setup to 0.14 ns and hold to 0.02 ns
+the bound. The closure stage repairs setup to 0.21 ns and hold to 0.02 ns
 more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
 ``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
 a bound exceeds these margins or any endpoint's slack with the fill is
 negative. The margins were set in release 1.2 from that release's fill
 (bounds 0.138 and 0.019 ns). The timing-aware fill brings the bounds to
-about 0.11 and 0.01 ns, and the margins stay, so that the closed layout is
-release 1.2's and revision B's fill has room too. The figures of each
-release are in its run record.
+about 0.11 and 0.01 ns, and the margins stayed, so that the closed layout
+was release 1.2's and revision B's fill had room too. With the repeater
+spacing of 1,000 um (section Timing budget) the wires between repeaters
+are longer, and the setup bound rose to 0.196 ns in revision A and
+0.187 ns in revision B (run r40, on ``u_compare.fault_pair[2]``, whose
+slack is +1.29 ns), so the setup margin is 0.21 ns from release 1.5 on.
+The figures of each release are in its run record.
 
 Density. With this fill every density rule of the kit passes on both
 revisions except TopMetal2's global minimum (TM2.c), which is the top's and

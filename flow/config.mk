@@ -111,13 +111,6 @@ export LSC_LEAF_CELL = sg13g2_buf_4
 export LSC_TREE_ADVANCE_FLOOR = 1.20
 
 # Global route, with a last repair on its routes
-# The repairs and the antenna repair on the global routes run in
-# flow/route.tcl alone: the ones of the stage script would add repeaters to
-# the built trees' nets (flow/wide.tcl), which are kept from the repairs
-# until flow/route.tcl gives them back before its antenna repair, and its
-# antenna repair cannot hang diodes on them while they are kept (run r38)
-export SKIP_INCREMENTAL_REPAIR = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # The repeater spacing of the specification (section Timing budget): up to
 # release 1.4.1, 400 um
@@ -131,8 +124,11 @@ export CLOSURE_MACRO_WIRE = 150
 export CLOSURE_CHAIN_SPAN = 40
 # The fill lives in the GDS alone, so sign-off's parasitics leave it out. The
 # closure keeps the bound of its effect on top of each margin; make
-# check-fill-timing measures the bound and fails if it exceeds these
-export CLOSURE_FILL_SETUP_MARGIN = 0.14
+# check-fill-timing measures the bound and fails if it exceeds these. The
+# setup bound was 0.138 ns on release 1.1's layout and 0.062 ns in release
+# 1.4.1; with the 1,000 um repeater spacing its wires between repeaters are
+# longer, and run r40 measured 0.196 ns (revision A) and 0.187 ns (B)
+export CLOSURE_FILL_SETUP_MARGIN = 0.21
 export CLOSURE_FILL_HOLD_MARGIN = 0.02
 
 # Fill without decap

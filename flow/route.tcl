@@ -52,18 +52,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 reroute
-# The built trees' nets (flow/wide.tcl) join the repairs from here on:
-# the antenna repair here, with the iterations of the stage script's own,
-# and every later repair
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [string match *wide_* [$net getName]]} {
-    $net setDoNotTouch 0
-    incr cleared
-  }
-}
-utl::info FLW 997 "Tree nets given back to the repairs: $cleared"
-repair_antennas -iterations 5
+repair_antennas
 estimate_parasitics -$::lsc_grt_parasitics
 
 # Optionally repair setup once more on the routes after the hold reroute,

@@ -76,26 +76,6 @@ proc wide_partition {items count} {
                  [wide_partition [lrange $sorted $split end] $second]]
 }
 
-# Leaf groups that span more than limit um (x plus y) cut in two at their
-# widest gap until none does, so that no leaf net from its group's centroid
-# runs past the repeater spacing (an SRAM column's 7 address pins span
-# about 2,800 um)
-proc wide_split_span {groups limit} {
-  set result {}
-  foreach group $groups {
-    set xs [lmap item $group { lindex $item 1 }]
-    set ys [lmap item $group { lindex $item 2 }]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > $limit && [llength $group] > 1} {
-      set result [concat $result [wide_split_span [wide_partition $group 2] $limit]]
-    } else {
-      lappend result $group
-    }
-  }
-  return $result
-}
-
 # Smallest buffer whose drive resistance (kOhm, slow corner) times its load stays under 0.12 ns
 proc wide_master {items x y} {
   set xs [concat $x [lmap item $items { lindex $item 1 }]]
@@ -120,90 +100,6 @@ proc wide_connect {term net} {
     $term disconnect
     $term connect $net
   }
-}
-
-# Spread a built tree's levels between its root and its sinks, and cut
-# each edge between two of its buffers that is still longer than 950 um
-# by repeaters of its own, so that no net of the tree has a branch over
-# the repeater spacing (1,000 um) for the repairs to chain up. Bottom-up,
-# every buffer stands at the centroid of its group, so the root's net ran
-# from the driver to the centroids of the largest groups (run r33:
-# read_enable's root net crossed 2.4 mm, and the repairs put 6 buffers
-# on it in series where its length asks 2). Top-down, a buffer of level k
-# now stands 1/k of the way from its parent to its centroid; the leaves
-# (k = 1) stay at theirs. Each buffer is then sized for its new net.
-# Returns the number of repeaters added.
-proc wide_spread {nodes node_level driver_x driver_y number} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set spacing 950.0
-  set position [dict create]
-  set added 0
-  foreach node [lsort -integer -decreasing -index 1 $nodes] {
-    lassign $node buffer level group
-    if {[dict exists $position [$buffer getName]]} {
-      lassign [dict get $position [$buffer getName]] px py
-    } else {
-      # the root, beside the driver
-      lassign [list $driver_x $driver_y] px py
-    }
-    set output [[$buffer findITerm X] getNet]
-    set placed {}
-    foreach item $group {
-      lassign $item term cx cy
-      if {![string match *dbBTerm* $term] && [dict exists $node_level [[$term getInst] getName]]} {
-        set child [$term getInst]
-        set k [dict get $node_level [$child getName]]
-        set cx [expr {$px + ($cx - $px) / double($k)}]
-        set cy [expr {$py + ($cy - $py) / double($k)}]
-        dict set position [$child getName] [list $cx $cy]
-        $child setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
-        # Repeaters along the L from the parent to the child, horizontal first
-        set dx [expr {$cx - $px}]
-        set dy [expr {$cy - $py}]
-        set length [expr {abs($dx) + abs($dy)}]
-        set count [expr {max(0, int(ceil($length / $spacing)) - 1)}]
-        if {$count > 0} {
-          set step [expr {$length / ($count + 1)}]
-          set from $output
-          for {set r 1} {$r <= $count} {incr r} {
-            set along [expr {$step * $r}]
-            if {$along <= abs($dx)} {
-              set rx [expr {$px + ($dx < 0 ? -$along : $along)}]
-              set ry $py
-            } else {
-              set rx $cx
-              set ry [expr {$py + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
-            }
-            set master [wide_master [list [list {} [expr {$rx + ($dx < 0 ? -$step : $step)}] $ry]] $rx $ry]
-            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
-              "wide_${number}_r[$child getName]_$r"]
-            $repeater setLocation [expr {int($rx * $dbu)}] [expr {int($ry * $dbu)}]
-            $repeater setPlacementStatus PLACED
-            set to [odb::dbNet_create $block "[$child getName]_rnet_$r"]
-            if {$r == 1} {
-              lappend placed [list [$repeater findITerm A] $rx $ry]
-              [$repeater findITerm A] connect $output
-            } else {
-              [$repeater findITerm A] connect $from
-            }
-            [$repeater findITerm X] connect $to
-            set from $to
-            incr added
-          }
-          $term disconnect
-          $term connect $from
-          continue
-        }
-      }
-      lappend placed [list $term $cx $cy]
-    }
-    set master [wide_master $placed $px $py]
-    if {[[$buffer getMaster] getName] ne $master} {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-    }
-  }
-  return $added
 }
 
 set block [ord::get_db_block]
@@ -275,8 +171,6 @@ foreach net [$block getNets] {
 }
 
 set wide_master_count {}
-set nodes {}
-set node_level {}
 set removed 0
 set inserted 0
 set number 0
@@ -312,9 +206,6 @@ foreach tree $wide_trees {
     incr level
     set root [expr {[llength $items] <= $::wide_group}]
     set groups [expr {$root ? [list $items] : [wide_partition $items [expr {int(ceil([llength $items] / double($::wide_group)))}]]}]
-    if {$level == 1 && !$root} {
-      set groups [wide_split_span $groups 900.0]
-    }
     set next {}
     set index 0
     foreach group $groups {
@@ -336,8 +227,6 @@ foreach tree $wide_trees {
         wide_connect [lindex $item 0] $output
       }
       lappend next [list [$buffer findITerm A] $x $y]
-      lappend nodes [list $buffer $level $group]
-      dict set node_level [$buffer getName] $level
       incr built
     }
     set items $next
@@ -346,28 +235,8 @@ foreach tree $wide_trees {
       break
     }
   }
-  incr built [wide_spread $nodes $node_level $driver_x $driver_y $number]
-  set nodes {}
-  set node_level {}
   incr inserted $built
-  utl::info FLW 990 [format "Wide net %s: %d sinks, %d repair buffers out, tree of %d buffers and repeaters in %d levels" \
+  utl::info FLW 990 [format "Wide net %s: %d sinks, %d repair buffers out, tree of %d buffers in %d levels" \
     $name [llength $sinks] [llength $buffers] $built $level]
 }
-# The trees' nets are built to the repeater spacing and sized for their
-# wire, so the repairs up to the final global routes leave them alone
-# (run r37: the repairs at global route still added 1 to 5 repeaters in
-# series on the reset tree's and the SRAM enables' star nets, whose
-# Steiner branches ran past 1,000 um); flow/route.tcl clears the mark
-# before its antenna repair
-set marked 0
-foreach inst [$block getInsts] {
-  if {[string match wide_* [$inst getName]]} {
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL"} {
-      $output setDoNotTouch 1
-      incr marked
-    }
-  }
-}
-utl::info FLW 996 "Tree nets kept from the repairs: $marked"
 utl::info FLW 991 "Wide nets ($wide_limit sinks or more, or SRAM address and enable nets over 8): [llength $wide_trees], $removed repair buffers out, $inserted tree buffers in ([join [lmap {m c} $wide_master_count { format "%s %d" $m $c }] {, }])"

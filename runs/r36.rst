@@ -1,4 +1,4 @@
-Runs r36 to r38: the built trees to the repeater spacing (repeater target, attempts 2 and 3)
+Runs r36 to r39: the built trees to the repeater spacing (repeater target, attempts 2 to 4)
 ===========================================================================================
 
 Release 1.5's repeater target: no path of the worst 100 setup paths of
@@ -148,5 +148,45 @@ Weaknesses found
   repeater spacing with a 5% and 10% margin, not from a measured
   legalization shift.
 
-Next: run r39, the whole block with this flow (commit of this record), 8
-threads, through closure, fill, sign-off and revision B.
+Run r39: the whole block with run r38's flow
+--------------------------------------------
+
+Run r39 took the flow of commit f575353 (run r38's) from run r35's global
+placement with 8 threads through detailed routing, the closure stage, the
+fill and revision A's sign-off run (started 16:19). At global route it
+equals run r38 (same placement, worst setup +0.10 ns, 4,147,416 um). Its
+sign-off run was stopped after these checks had ended, before DRC and
+before revision B's run:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed   (setup +0.698 ns slow, hold +0.019 ns fast)
+   PASS  clocks, parasitics, routing, power, lvs, ir, equiv, gatesim, bench, ...
+   FAIL  antenna      net15192 on Metal2 at _27971_/A1 (ratio 263.80, at most 200.00)
+   FAIL  electrical   slow corner: 82 pins over; worst u_ring1.gen_bank[4].u_ram.u_sram/B_ADDR[7]
+                      0.7623 ns (at most 0.5952); typical corner 13 pins, fast corner 2
+
+The SRAM address trees fail. Their leaves drive 3 or 4 SRAM pins of one
+column: ``wide_37_1_4`` (``sg13g2_buf_4``) stands at (1,622, 1,342) um
+and drives ``B_ADDR[7]`` of banks 4 to 6 of ring 1, whose macros start at
+x = 1,255 um. The tree builder places and sizes a leaf from the centres
+of the macros that its pins belong to, not from the pins, and counts 4 fF
+a pin; kept from the repairs up to the global routes, such a leaf had no
+repair on the global routes' parasitics, where run r35's flow repaired
+it. The closure stage found 91 transition faults on sign-off's
+parasitics and resized 23 cells and added 10 buffers, but the nets that
+it buffers have no extracted wire until routed (specification, section
+Timing budget), and 82 pins stayed over. The antenna fault is a net that
+the detailed route's antenna repair left in 5 iterations (the stage
+script's antenna repair on the global routes, with its 5 iterations, was
+replaced by ``flow/route.tcl``'s).
+
+So the fourth try met the repeater target at global route and broke the
+electrical check at sign-off. The flow of commit f575353 was taken back
+out of the default flow (the flow is again that of c658c96, with the
+closure stage's chain-head sizing and the fill margin of run r40); the
+code stays in the history at commit f575353 and this record. What a
+further attempt needs: the built trees placed and sized from the pins'
+own places and capacitance (the SRAM address pins' limit is 0.595 ns, not
+0.75 ns), or the SRAM control trees left to the repairs while the wide
+trees of flops are kept.

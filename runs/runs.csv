@@ -69,3 +69,6 @@ r35,r35,global route,0.14,0.00,0.01,0,,589661,,30749,flow of c658c96 at global r
 r36,r36,global route,-0.04,-0.04,0.03,0,,591220,,30817,built trees with spread levels and their own repeaters on edges over 950 um: 65 paths over 6 repeaters (58 beyond length and levels); worst path a 28-cell rebuffer chain of the setup repair; 6 threads from r35's global placement; not kept
 r37,r37,global route,0.20,0.00,0.00,0,,592655,,30890,r36 with leaf groups over 900 um cut: 73 paths over 6 repeaters (17 beyond length and levels: reset tree 7 for 6 and read enable 7 for 5); 577 hold buffers; not kept
 r38,r38,global route,0.10,0.00,0.04,0,,587098,,30597,r37 with the trees' nets kept from the repairs up to the antenna repair on the global routes; stage script's repairs off: 0 paths over 6 repeaters (most 5 asynchronous and 6 clk_core); 7863 repair buffers; 560 hold buffers
+r39,r39_closed,sign-off (stopped before DRC and revision B),0.698,,0.019,0,,,,,flow of f575353 (run r38's) whole: slack; clocks; LVS; IR pass; electrical FAIL (82 SRAM address pins over their 0.595 ns limit; worst 0.762 ns; leaves placed from the macros' centres and kept from the repairs); antenna FAIL (1 net); flow taken back out
+r40,base_closed,clean make signoff of c658c96,0.292,,0.051,0,1,592759,56.6,30996,SIGNOFF FAIL both revisions on electrical (sg13g2_buf_1 chain head on scan enable's tree; 9 pins at 1.24 ns) and record (excepted_endpoints 9682 against 9690); fill bound 0.196 ns over the 0.14 ns margin; clock 1068 cells; 1.426 ns past the shared part; 10.45 mW; 8116 repair buffers; 70.54 mW; revision B +0.223 ns; ECO share 0.46%
+r41,r41_closed,sign-off --only (parasitics; electrical; slack; clocks),0.292,,0.051,0,,,,,closure stage of 9058393 (chain heads sized) on r40's routed block: electrical 19 of 19

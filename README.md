@@ -18,9 +18,10 @@ which moves the trace port to the east edge and takes tighter port budgets.
 Release 1.5, the area and power recovery, is in progress and not yet
 recorded: the flow of this checkout differs from release 1.4.1's in its
 repair buffers and its clock tree (specification, sections Clock tree and
-Timing budget), and its results so far come from trial runs, not from a
-clean `make signoff`. See "Release 1.5 in progress" below and
-`runs/r30.rst`. Release 1.4.1 is the latest recorded release, and the
+Timing budget), and its results so far come from trial runs and from run
+r40, a clean `make signoff` of commit c658c96 that failed sign-off on two
+faults since mended in the flow. See "Release 1.5 in progress" below and
+`runs/r30.rst`, `runs/r36.rst` and `runs/r40.rst`. Release 1.4.1 is the latest recorded release, and the
 design is **not signed off**. One `make signoff` from a clean checkout of commit 1c80a03
 built both revisions and ended in **SIGNOFF OPEN** for revision A and
 **SIGNOFF OPEN** for revision B: what fails is on the pending list, the mutant
@@ -64,63 +65,65 @@ check-clock-tree` now also checks the clock cell count (1,200), the fanout
 of clock nets, the delay past the shared part (1.8 ns) and the clock
 power (12.0 mW), and fails on release 1.4.1's block.
 
-Trial runs of the whole block (record `runs/r30.rst`; run r33 was built
-from the flow of commit 679f242, run r34 is its routed block through the
-closure stage of commit bed8f2d):
+Run r40, a clean `make signoff` of commit c658c96 meant as release 1.5's
+run (record `runs/r40.rst`), met every clock, area and power budget but
+ended **SIGNOFF FAIL** in both revisions, on two faults:
 
-| Figure | Budget of release 1.5 | Release 1.4.1 | Run r33 (revision A) |
+- Electrical: a chain head of the setup repair at global route
+  (`sg13g2_buf_1`) took the loads of the two rebuffer cells that the
+  closure stage removed behind it, while the closure stage still timed
+  its net with the removed chain's short wire: 9 pins of scan enable's
+  tree at 1.24 ns against 0.75 ns. The closure stage now sizes chain
+  heads for their estimated wire (commit 9058393); run r41, its closure
+  stage again on run r40's routed block, passes the electrical check
+  (setup +0.292 ns, hold +0.051 ns).
+- Record: `excepted_endpoints` 9,682 against the 9,690 of run r34, which
+  `runs/signoff.csv` held; the record must come from a run of the
+  released flow.
+
+`make check-fill-timing` also failed in run r40: the fill's setup bound
+is now 0.196 ns (revision A) and 0.187 ns (B), over the closure's fill
+margin of 0.14 ns, since the 1,000 um spacing leaves longer wires between
+repeaters; setup with the fill as grounded wires is still +0.238 ns. The
+margin is now 0.21 ns (`CLOSURE_FILL_SETUP_MARGIN`).
+
+| Figure | Budget of release 1.5 | Release 1.4.1 | Run r40 (c658c96), revision A / B |
 |---|---|---|---|
-| Clock cells; clock nets over the fanout limit | 1,200; 0 | 1,562; 0 | 1,071; 0 |
-| Mean register delay past the shared part, slow corner | 1.8 ns | 2.140 ns | 1.437 ns |
-| Register skew, slow / fast | 0.35 ns | 0.203 / 0.091 ns | 0.259 / 0.190 ns |
-| Worst clock tree pin, slow | 0.30 ns | 0.175 ns | 0.207 ns |
-| SRAM advance, slow / fast | 0.7 to 1.3 / 0.4 to 1.6 ns | 1.081 to 1.274 / 0.454 to 0.530 ns | 1.103 to 1.196 / 0.444 to 0.495 ns |
-| Clock network power on the workload | 12.0 mW | 13.76 mW | 10.47 mW |
-| Repair buffers | 9,400 | 11,064 | 8,090 |
-| Cell area | 635,000 um2 | 658,941 um2 | 592,035 um2 |
-| Power on the workload | 74.5 mW | 77.3 mW | 70.55 mW |
-| Cells as placed (plan's estimate 31,000) | | 34,365 | 31,019 |
-| Setup, slow corner | +0.111 ns | +0.150 ns | -0.825 ns (closure's unsized repair buffers; +0.30 ns without them) |
-| Worst paths with more than 6 repeaters in series beyond their length and tree levels | 0 | 198 | 129 (up to 9 on clk_core paths) |
+| Clock cells; clock nets over the fanout limit | 1,200; 0 | 1,562; 0 | 1,068; 0 |
+| Mean register delay past the shared part, slow corner | 1.8 ns | 2.140 ns | 1.426 / 1.427 ns |
+| Register skew, slow / fast | 0.35 ns | 0.203 / 0.091 ns | 0.253 / 0.174 ns (A) |
+| Worst clock tree pin, slow | 0.30 ns | 0.175 ns | 0.195 ns |
+| SRAM advance, slow / fast | 0.7 to 1.3 / 0.4 to 1.6 ns | 1.081 to 1.274 / 0.454 to 0.530 ns | 1.080 to 1.194 / 0.441 to 0.498 ns |
+| Clock network power on the workload | 12.0 mW | 13.76 mW | 10.45 / 10.59 mW |
+| Repair buffers | 9,400 | 11,064 | 8,116 |
+| Cell area | 635,000 um2 | 658,941 um2 | 592,759 / 593,013 um2 |
+| Power on the workload | 74.5 mW | 77.3 mW | 70.54 / 70.70 mW |
+| Cells as placed (plan's estimate 31,000) | | 34,365 | 30,996 / 31,012 |
+| Setup, slow corner | +0.111 ns | +0.150 / +0.142 ns | +0.292 / +0.223 ns |
+| Hold, fast corner | 0 | +0.044 / +0.043 ns | +0.051 / +0.052 ns |
+| Hold buffers | | 568 | 589 |
+| ECO share | 3% | 0.43% | 0.46% |
+| Worst paths with more than 6 repeaters in series beyond their length and tree levels | 0 | 198 | 163 (most 11, asynchronous; 8 on clk_core) |
+| Global-route estimate against sign-off, worst path before closure | | -0.822 against -0.402 ns | +0.187 against +0.290 ns |
 
-Run r33 meets every clock, area and power budget, and fails sign-off on
-setup and transition: the closure stage's repair buffers had no extracted
-wire until routed, so the timer saw them unloaded, and a fanout repair
-buffer `sg13g2_buf_1` ended on 207 fF. Every buffer that the closure stage
-inserts is now sized for its estimated wire (run r34 on run r33's routed
-block, below). The repeater-chain target is missed after its first
-attempt. Release 1.5 itself, from one clean `make signoff` with the record
-check against an adopted run, has not been run.
+The repeater-chain target is missed after four attempts (record
+`runs/r36.rst`): the built trees at the 1,000 um spacing (runs r33 and
+r40: 129 and 163 paths over), with spread levels and their own repeaters
+(run r36: 58 at global route), with leaves cut to 900 um (run r37: 17 at
+global route), and kept from the repairs up to the global routes (runs
+r38 and r39: none at global route, worst setup +0.698 ns at sign-off, but
+82 SRAM address pins over their 0.595 ns transition limit and one antenna
+fault, since the trees are placed and sized from the macros' centres and
+no longer repaired on the global routes). The fourth attempt was taken
+out of the default flow again (commit f575353 holds it). What limits the
+target: the repairs string repeaters along the trees' star nets, and a
+tree kept from them must be built from its pins' own places and loads.
 
-Run r34 took run r33's routed block through the closure stage again with
-the sizing: setup +0.303 ns (slow corner), hold +0.054 ns (fast corner),
-sign-off's slack and clocks checks pass, power 70.56 mW. Its electrical
-check still fails on two SRAM `B_ADDR[5]` pins (0.688 and 0.669 ns against
-their 0.595 ns limit), driven by a built-tree leaf across both SRAM
-columns; the trees now cut their groups at the widest gap along either
-axis, and on the same placement no tree net with SRAM pins spans both
-columns (run r35). The fill, DRC, LVS, IR drop and the own checks were
-not run on run r34's block, and its revision B was built only for the
-record below. Run r33's revision A otherwise passed DRC but for
-TM2.c, LVS, antennas and IR drop (0.12%) in its whole sign-off run.
-`runs/signoff.csv` holds run r34's figures for the record check (`signoff
-run --record --only design,size,placement,routing,power,timing`, and with
-`frozen` for revision B built by `make eco` on run r34's block), the nearest
-measured figures of this flow; release 1.4.1's are in its record. The
-selection does not measure the ECO share, whose row keeps release 1.4.1's
-0.43% (run r34's revision B: 0.49%, `make check-eco-share`). One clean
-`make signoff` of commit c658c96 (whose `runs/signoff.csv` holds run r34's
-figures and its revision B's ECO share of 0.46%) is running; its figures
-are not in yet.
-
-Since commit c658c96 the flow builds the wide nets' trees to the repeater
-spacing and keeps them from the repairs up to the final global routes
-(specification, section Timing budget; record `runs/r36.rst`). At global
-route (runs r36 to r38, from run r35's global placement) no path of the
-worst 100 of any group then has more than 6 repeaters in series (run r35,
-the flow of c658c96: 274), with worst setup +0.10 ns against +0.14 ns and
-163 fewer repair buffers. Run r39, the whole block with this flow, is
-running.
+The flow of this checkout is that of c658c96 with the chain-head sizing
+and the fill margin of 0.21 ns. Run r42, that flow on run r40's routed
+block through closure, fill, both revisions' whole sign-off runs and
+`signoff run --record`, is running; release 1.5 then needs one clean
+`make signoff` of the commit that holds its record.
 
 ### Release 1.4 against release 1.3
 
