@@ -181,8 +181,14 @@ the detailed route's antenna repair left in 5 iterations (the stage
 script's antenna repair on the global routes, with its 5 iterations, was
 replaced by ``flow/route.tcl``'s).
 
-So the fourth try met the repeater target at global route and broke the
-electrical check at sign-off. The flow of commit f575353 was taken back
+``make census`` on run r39's closed block with its sign-off parasitics
+(main's census scripts on the trial build): no path of the worst 100 of
+any group has more than 6 repeaters in series (most: asynchronous 5,
+``clk_core`` 6, path delay 4, pclk 3); 7,940 repair buffers, 1,072 clock
+buffers, 599 hold buffers, 30,767 cells as placed, 588,870 um2.
+
+So the fourth try met the repeater target on the closed block and broke
+the electrical check at sign-off. The flow of commit f575353 was taken back
 out of the default flow (the flow is again that of c658c96, with the
 closure stage's chain-head sizing and the fill margin of run r40); the
 code stays in the history at commit f575353 and this record. What a

@@ -111,7 +111,8 @@ The repeater-chain target is missed after four attempts (record
 r40: 129 and 163 paths over), with spread levels and their own repeaters
 (run r36: 58 at global route), with leaves cut to 900 um (run r37: 17 at
 global route), and kept from the repairs up to the global routes (runs
-r38 and r39: none at global route, worst setup +0.698 ns at sign-off, but
+r38 and r39: none at global route and none on run r39's closed block,
+worst setup +0.698 ns at sign-off, but
 82 SRAM address pins over their 0.595 ns transition limit and one antenna
 fault, since the trees are placed and sized from the macros' centres and
 no longer repaired on the global routes). The fourth attempt was taken
