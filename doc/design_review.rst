@@ -18,7 +18,8 @@ items are findings on release 1.4.1's buffers and clock tree (R7-1 to R7-4,
 read against its reports), and on the clock and repair sections of the
 specification as rewritten for release 1.5 (R7-5 to R7-14, a review of
 those sections alone against the requirements by a reviewer who had no
-part in them). The table
+part in them), and faults that the release 1.5 runs found (R7-15 to
+R7-17). The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -443,9 +444,13 @@ it. Bench runs are named by their ``+test`` argument.
        through more than 6.
      - medium
      - As R7-3: the enable gets a tree of 4 buffers in 2 levels.
-     - Open after the first attempt: run r33 has up to 9 repeaters in series
-       on clk_core paths and 129 paths beyond their length and tree levels,
-       the upper nets of the built trees taking long-wire repeaters
+     - Open after four attempts (records r30 and r36): run r33 129 paths
+       beyond their length and tree levels, run r40 (clean run of c658c96)
+       163; spread levels with the trees' own repeaters (run r36) 58 and
+       leaves cut to 900 um (run r37) 17 at global route; trees kept from
+       the repairs (runs r38, r39) none at global route or on the closed
+       block, but 82 SRAM address pins over their transition limit
+       (R7-17), so not kept
    * - R7-5
      - ECO taps on the south-east leaves have no distance limit: a
        6-sink ``sg13g2_buf_4`` leaf tapped for a flop 0.43 mm away would
@@ -537,6 +542,41 @@ it. Bench runs are named by their ``+test`` argument.
      - Text corrected. The log flops do share it: all 4,548 flops share the
        trunk up to its last cell into the hub (``make check-clock-tree``).
      - Text; ``make check-clock-tree``
+   * - R7-15
+     - The closure stage removes rebuffer chains and leaves each chain's
+       head driving the chain's loads, while it times the head's net with
+       sign-off's parasitics of the short wire to the removed cell: an
+       ``sg13g2_buf_1`` head on four scan-enable tree buffers up to 343 um
+       away, 1.24 ns against 0.75 ns.
+     - high
+     - The closure stage sizes each chain head for its estimated wire, as
+       its own buffers (``flow/closure.tcl``, commit 9058393).
+     - Run r40 (clean ``make signoff`` of c658c96): electrical fails on 9
+       pins in both revisions; run r41 (the closure stage again on run
+       r40's routed block): electrical 19 of 19
+   * - R7-16
+     - The fill's setup bound grows with the wire between repeaters: at the
+       1,000 um spacing it is 0.196 ns (revision A) and 0.187 ns (B)
+       against the closure's fill margin of 0.14 ns (release 1.4.1:
+       0.062 ns).
+     - medium
+     - Fill setup margin 0.21 ns (``CLOSURE_FILL_SETUP_MARGIN``,
+       specification, section Fill).
+     - Run r40 (``make check-fill-timing`` fails, setup with the fill
+       +0.238 ns); run r42 (record r40) with the new
+       margin
+   * - R7-17
+     - Built trees kept from the repairs are placed and sized from the
+       centres of the macros whose pins they drive and at 4 fF a pin, so
+       an SRAM address leaf stands hundreds of um from its pins at the
+       macro's edge; the SRAM address pins' transition limit is 0.595 ns,
+       not 0.75 ns.
+     - high
+     - The kept trees were taken out of the default flow; the built trees
+       of the default flow stay open to the repairs on the global routes.
+     - Run r39: 82 SRAM address pins over their limit at the slow corner
+       (worst 0.762 ns); runs r40 and r41 (trees open to the repairs):
+       none
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the
