@@ -563,8 +563,8 @@ it. Bench runs are named by their ``+test`` argument.
      - Fill setup margin 0.21 ns (``CLOSURE_FILL_SETUP_MARGIN``,
        specification, section Fill).
      - Run r40 (``make check-fill-timing`` fails, setup with the fill
-       +0.238 ns); run r42 (record r40) with the new
-       margin
+       +0.238 ns); run r42 (record r40): passes with the new margin,
+       setup bound 0.1955 ns (A) and 0.1821 ns (B)
    * - R7-17
      - Built trees kept from the repairs are placed and sized from the
        centres of the macros whose pins they drive and at 4 fF a pin, so

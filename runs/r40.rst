@@ -1,5 +1,5 @@
-Runs r40 and r41: the clean make signoff of c658c96, and its closure stage again
-================================================================================
+Runs r40 to r42: the clean make signoff of c658c96, its closure stage again, and the candidate flow
+=================================================================================================
 
 Run r40 is one ``make signoff THREADS=8`` of commit c658c96, cloned into an
 empty folder with an empty ``build/`` (VARIANT ``base``), started at
@@ -111,3 +111,62 @@ What the run shows for the release: the clock, area and power budgets
 hold in a clean build of the flow, the closure's chain heads need the
 sizing of commit 9058393, the fill margin must cover the longer wires, and
 the record must be taken from a run of the flow that is released.
+
+Run r42: the candidate flow for release 1.5
+-------------------------------------------
+
+Run r42 is the flow of commit 5d3f12e (that of c658c96 with the closure
+stage's chain-head sizing and a fill setup margin of 0.21 ns) on run r40's
+routed block: the results of run r40's clean build through detailed
+routing were copied into variant r42 of a copy of the project, whose flow
+through detailed routing equals c658c96's, and ``make signoff
+VARIANT=r42 THREADS=8`` ran the finishing step, the closure stage, the
+fill, revision B and both whole sign-off runs with their own checks
+(17:16 to 18:18, then the record and the measurements below to 18:24). The closure stage did what it did in run r41 (2
+chain cells removed behind 2 heads, 36 transition faults repaired, 34
+buffers sized, no setup repair needed against its margin of 0.26 ns, 106
+hold buffers, 410 nets rerouted).
+
+Revision A: **SIGNOFF FAIL** on ``record`` alone (``excepted_endpoints``
+9,682 against run r34's 9,690 in ``runs/signoff.csv``), with ``mutants``
+and DRC TM2.c open; electrical, slack, clocks, DRC but for TM2.c, LVS,
+antennas, IR drop and every other check pass. Setup +0.292 ns (slow),
+hold +0.051 ns (fast), 592,792 um2, 30,996 cells, 70.54 mW (clock
+10.45 mW), wire 3,405,159 um, IR drop 0.14%. ``make check-clock-tree``
+passes (1,068 clock cells, 1.426 ns past the shared part, skew 0.253 /
+0.174 ns, SRAM advance 1.080 to 1.194 / 0.441 to 0.498 ns, worst tree pin
+0.195 ns, 10.45 mW); ``make check-fill-timing`` passes with a setup bound
+of 0.1955 ns under the new margin and a hold bound of 0.0069 ns; scan,
+four-state, TopMetal2 and current density pass.
+
+Revision B (``make eco`` on run r42's revision A): **SIGNOFF FAIL** on
+``record`` alone, as revision A, with ``mutants`` and TM2.c open; frozen,
+electrical, slack, clocks, DRC but for TM2.c, LVS and the rest pass. Setup
++0.226 ns, hold +0.052 ns, 593,046 um2, 31,012 cells, 70.70 mW (clock
+10.58 mW); ``make check-eco-share`` 0.46% (12 added, 131 moved, 1
+resized); ``make check-eco-clock-tree`` passes (skew 0.254 / 0.175 ns);
+``make check-eco-fill-timing`` passes (setup bound 0.1821 ns, hold
+0.0062 ns); scan and four-state pass.
+
+``make census`` on revision A: 8,116 repair buffers, 1,068 clock
+buffers, 589 hold buffers, 31,010 cells as placed with the antenna
+diodes, 592,791 um2; 163 of the worst 100 paths of each group run through
+more than 6 repeaters in series beyond their length and tree levels (most:
+asynchronous 11, ``clk_core`` 8), as in run r40. ``make region-paths``:
+0.112 ns of reconvergence pessimism removed on the worst south-band to
+spine setup path at the slow corner (release 1.4.1: 0.078 ns).
+
+.. figure:: r42_final.png
+
+   Run r42's revision A, closed and filled (``make final-report``).
+
+.. figure:: r42_tree.png
+
+   Run r42's register tree by level over the floorplan (``make
+   clock-tree-map``); release 1.4's is ``release_1_4_tree.png``.
+
+``signoff run --record --only design,size,placement,routing,power,timing``
+on revision A and with ``frozen,goals`` on revision B then wrote these
+runs' figures into ``runs/signoff.csv`` (committed with this record), so
+that a clean ``make signoff`` of that commit, whose flow equals run r42's,
+has a record to compare against.

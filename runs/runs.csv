@@ -72,3 +72,5 @@ r38,r38,global route,0.10,0.00,0.04,0,,587098,,30597,r37 with the trees' nets ke
 r39,r39_closed,sign-off (stopped before DRC and revision B),0.698,,0.019,0,,,,,flow of f575353 (run r38's) whole: slack; clocks; LVS; IR pass; electrical FAIL (82 SRAM address pins over their 0.595 ns limit; worst 0.762 ns; leaves placed from the macros' centres and kept from the repairs); antenna FAIL (1 net); flow taken back out
 r40,base_closed,clean make signoff of c658c96,0.292,,0.051,0,1,592759,56.6,30996,SIGNOFF FAIL both revisions on electrical (sg13g2_buf_1 chain head on scan enable's tree; 9 pins at 1.24 ns) and record (excepted_endpoints 9682 against 9690); fill bound 0.196 ns over the 0.14 ns margin; clock 1068 cells; 1.426 ns past the shared part; 10.45 mW; 8116 repair buffers; 70.54 mW; revision B +0.223 ns; ECO share 0.46%
 r41,r41_closed,sign-off --only (parasitics; electrical; slack; clocks),0.292,,0.051,0,,,,,closure stage of 9058393 (chain heads sized) on r40's routed block: electrical 19 of 19
+r42,r42_closed,whole sign-off,0.292,,0.051,0,1,592792,56.6,30996,flow of 5d3f12e on r40's routed block (closure with chain-head sizing; fill setup margin 0.21): SIGNOFF FAIL on record alone (excepted_endpoints 9682 against run r34's 9690); mutants and TM2.c open; electrical passes; fill bound 0.1955 ns passes; figures recorded in runs/signoff.csv
+r42,r42 revision B,whole sign-off,0.226,,0.052,0,1,593046,56.6,31012,make eco on r42's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; figures recorded in runs/signoff.csv

@@ -121,10 +121,30 @@ target: the repairs string repeaters along the trees' star nets, and a
 tree kept from them must be built from its pins' own places and loads.
 
 The flow of this checkout is that of c658c96 with the chain-head sizing
-and the fill margin of 0.21 ns. Run r42, that flow on run r40's routed
-block through closure, fill, both revisions' whole sign-off runs and
-`signoff run --record`, is running; release 1.5 then needs one clean
-`make signoff` of the commit that holds its record.
+and the fill margin of 0.21 ns (commit 5d3f12e). Run r42 ran that flow on
+run r40's routed block (identical through detailed routing) through the
+closure stage, the fill, revision B and both whole sign-off runs (record
+`runs/r40.rst`): **SIGNOFF FAIL** in both revisions on the record check
+alone (run r34's figures were still in `runs/signoff.csv`), with the
+mutants and TM2.c open as before; the electrical check, DRC but for
+TM2.c, LVS, antennas, IR drop (0.14%) and every own check pass, among
+them `make check-fill-timing` (setup bound 0.196 ns in A, 0.182 ns in B)
+and the clock-tree checks of both revisions.
+
+| Run r42 | Revision A | Revision B |
+|---|---|---|
+| Setup (slow) / hold (fast) | +0.292 / +0.051 ns | +0.226 / +0.052 ns |
+| Cell area; cells as placed | 592,792 um2; 30,996 | 593,046 um2; 31,012 |
+| Power on the workload (clock) | 70.54 (10.45) mW | 70.70 (10.58) mW |
+| Clock cells; delay past the shared part; skew slow / fast | 1,068; 1.426 ns; 0.253 / 0.174 ns | 1,068; 1.427 ns; 0.254 / 0.175 ns |
+| Repair / hold buffers | 8,116 / 589 | |
+| ECO share | | 0.46% |
+
+`runs/signoff.csv` now holds run r42's figures (`signoff run --record
+--only design,size,placement,routing,power,timing` on revision A, with
+`frozen,goals` on revision B). Release 1.5 needs one clean `make signoff`
+of the commit that holds them, `make release` and `make check-views`;
+that run has not been made.
 
 ### Release 1.4 against release 1.3
 
