@@ -283,7 +283,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make final` | Clock tree, routing, filler cells, then the closure stage with sign-off's parasitics (which also clears long filler-only stretches for the Activ fill), the GDS of revision A, and its density fill (`make fill`) |
 | `make eco` | Revision B from revision A's closed database, its GDS and its density fill |
 | `make check-fill-timing`, `make check-eco-fill-timing` | The bound of the fill's effect on setup and hold of each revision, against the closure's fill margins |
-| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (release 1.4.1's clean run took 266 minutes beside another run, release 1.4's 220 minutes, 77 of them in detailed routing; release 1.3's took 137 minutes on this project's 15-core machine, 1,631 s of it in revision A's DRC decks; release 1.2's took 173 minutes and release 1.1's 130 minutes; another run of release 1.1 from a fresh clone took about 5 hours, 9,234 s of it in revision A's extra DRC decks) |
+| `make signoff` | Everything from a clean checkout to both GDS files, then the whole sign-off run and the own checks of both revisions side by side (run r40, a clean run of c658c96, took 146 minutes beside trial runs; release 1.4.1's clean run took 266 minutes beside another run, release 1.4's 220 minutes, 77 of them in detailed routing; release 1.3's took 137 minutes on this project's 15-core machine, 1,631 s of it in revision A's DRC decks; release 1.2's took 173 minutes and release 1.1's 130 minutes; another run of release 1.1 from a fresh clone took about 5 hours, 9,234 s of it in revision A's extra DRC decks) |
 | `make release` | After `make signoff`: `signoff run --release` on both configurations, side by side (25 minutes in release 1.4.1's run, 24 in release 1.4's, 17 in release 1.3's) |
 | `make signoff LSC_TREE_ADVANCE_FLOOR=0` | Release 1.0's layout: revision A without the buffer beside the clock port |
 | `make final VARIANT=r16 LSC_FINAL_SETUP_REPAIR=1` | Run r16: a second setup and hold repair after the hold reroute at global route (not adopted) |
