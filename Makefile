@@ -177,18 +177,27 @@ early: place
 
 # Landing checks: function, four-state reset, flow through global placement
 CI_STEPS = function fourstate formal early
+# Each step's output is kept in build/ci/<step>.log; a failed step's last
+# lines are printed again at the end, so the tail of the output names it.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci; passed=0; failed=0; failed_steps=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(THREADS); then \
+	  if $(MAKE) --no-print-directory ci-$$step THREADS=$(THREADS) > build/ci/$$step.log 2>&1; then \
+	    cat build/ci/$$step.log; \
 	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    cat build/ci/$$step.log; \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; \
+	    echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s"; \
 	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	for step in $$failed_steps; do \
+	  echo "ci: last 30 lines of failed step $$step (build/ci/$$step.log):"; \
+	  tail -n 30 build/ci/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed:$${failed_steps:- none}"; \
 	test $$failed -eq 0
 
 ci-function:
