@@ -369,7 +369,11 @@ it. Bench runs are named by their ``+test`` argument.
        repairs at global route on the Steiner estimate, was not kept: on
        its block that estimate was 0.35 ns optimistic on the worst path (SRAM
        enables over long wires round the macros), and sign-off setup fell to
-       +0.001 ns with two SRAM address pins over their transition limit
+       +0.001 ns with two SRAM address pins over their transition limit.
+       Release 1.5 run: +0.187 ns at global route against +0.290 ns on the
+       same worst path (0.103 ns pessimistic); over 694 endpoints 0.042 ns
+       pessimistic at the median, from 0.72 ns pessimistic to 0.18 ns
+       optimistic, so the item stays open
    * - R6-4
      - Rebuffer chains. Setup repair at global route strung 36
        ``sg13g2_buf_2`` and one ``sg13g2_buf_1`` in a chain within a 20 by
@@ -413,7 +417,11 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r33 (``make check-clock-tree``, ``make census``): 1,071 clock
        cells, 768 leaves at 6.07 sinks, no dummy loads, 55 pads, up to 21
        levels; run r31: 1,078. Leaves stay near 6 sinks: merging joined only
-       53 pairs (runs r30 and r31)
+       53 pairs (runs r30 and r31). Release 1.5 run (clean ``make
+       signoff`` of eb7d22c): 1,068 clock cells in both revisions, 752
+       register leaves at 6.07 sinks with the SRAM pins, no dummy loads,
+       53 pads, up to 20 levels, no clock net over the fanout limit, worst
+       tree pin 0.195 ns slow
    * - R7-2
      - Clock delay outside the shared part: registers 2.14 ns past the
        hub's feed on average, so the 5% derate stood on about 2 ns of each
@@ -425,7 +433,9 @@ it. Bench runs are named by their ``+test`` argument.
        shorter; a budget of 1.8 ns past the shared part.
      - Run r33: 1.437 ns past the shared part (slow, midway), the shared
        part ending at 1.00 ns; the removal on the same south-band to spine
-       path grew from 0.078 to 0.114 ns (``make region-paths``)
+       path grew from 0.078 to 0.114 ns (``make region-paths``). Release
+       1.5 run: 1.426 ns (A) and 1.427 ns (B) past the shared part,
+       0.112 ns removed on the same pair of registers
    * - R7-3
      - Repair buffers unexplained: 11,064 (22% of the cell area), of which
        6,171 came from the repair inside global placement, which the flow
@@ -436,7 +446,9 @@ it. Bench runs are named by their ``+test`` argument.
        trees for nets of 64 sinks and for SRAM address and enable nets,
        repeater spacing of 1,000 um derived in the specification.
      - ``make census`` on release 1.4.1 and run r33: 8,090 repair buffers
-       (2,514 in built trees, 756 for wire length), 89,605 um2
+       (2,514 in built trees, 756 for wire length), 89,605 um2. Release
+       1.5 run: 8,116 (2,504 in built trees, 759 for wire length),
+       90,848 um2
    * - R7-4
      - Repeater chain on the worst path: 16 buffers in series on ring 0's
        write enable (17 sinks over 2.8 mm of Steiner tree), where the
@@ -450,7 +462,8 @@ it. Bench runs are named by their ``+test`` argument.
        leaves cut to 900 um (run r37) 17 at global route; trees kept from
        the repairs (runs r38, r39) none at global route or on the closed
        block, but 82 SRAM address pins over their transition limit
-       (R7-17), so not kept
+       (R7-17), so not kept. Release 1.5 run: 163 paths, the enable 8
+       repeaters in series at +0.79 ns; the target stays missed
    * - R7-5
      - ECO taps on the south-east leaves have no distance limit: a
        6-sink ``sg13g2_buf_4`` leaf tapped for a flop 0.43 mm away would
@@ -463,8 +476,10 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r31's revision B (``make check-eco-clock-tree``): worst tree pin
        0.194 ns slow, 0.177 ns at a register clock pin, so the taps stayed
        inside the limit; its only failure was the hub net inherited from
-       revision A (R7-1's fix). Not yet read on a revision B of a passing
-       revision A
+       revision A (R7-1's fix). Release 1.5 run, revision B of a passing
+       revision A: worst tree pin 0.195 ns slow, the fullest of the 23
+       leaves that took the moved trace registers drives 8 loads, skew
+       0.254 ns
    * - R7-6
      - Sign-off's 150 ps at the typical corner binds before the 0.30 ns
        slow-corner limit (about 0.23 ns slow), and a merged leaf of 8 sinks
@@ -474,7 +489,8 @@ it. Bench runs are named by their ``+test`` argument.
        0.30 ns limit.
      - Runs r31, r33 and r34: sign-off's clocks check passes (16 of 16;
        r34 clock slew 124 ps at the typical corner); worst register clock
-       pin 0.207 ns at the slow corner in run r33
+       pin 0.207 ns at the slow corner in run r33. Release 1.5 run: 121 ps
+       at the typical corner, 0.195 ns slow, both revisions
    * - R7-7
      - The SRAM lead can pass 1.3 ns at the slow corner: the floor of
        1.05 ns leaves 0.25 ns for a delay cell's overshoot and the pins'
@@ -483,7 +499,8 @@ it. Bench runs are named by their ``+test`` argument.
      - None beyond the window's check; the delay cells are about 0.1 ns
        each, so the mean lands within 0.1 ns above the floor.
      - Run r33: 1.103 to 1.196 ns at the slow corner with six delay cells,
-       0.104 ns from the bound
+       0.104 ns from the bound. Release 1.5 run: 1.080 to 1.194 ns (A),
+       1.081 to 1.195 ns (B)
    * - R7-8
      - SRAM write hold at the fast corner: with about 0.1 ns of clock OCV
        the need is about 0.40 ns, which the 0.4 ns bound only equals.
@@ -491,7 +508,8 @@ it. Bench runs are named by their ``+test`` argument.
      - Hold repair pads the write bits that need it; sign-off's hold check
        at the fast corner judges.
      - Runs r33 and r34: hold +0.054 ns at the fast corner, SRAM lead
-       0.444 to 0.495 ns there
+       0.444 to 0.495 ns there. Release 1.5 run: hold +0.051 / +0.052 ns,
+       SRAM lead 0.441 to 0.498 ns (A)
    * - R7-9
      - Edges on the trunk and inside a part were not derived against
        0.30 ns: an 800 um trunk stretch with 7 branch heads carries about
@@ -518,7 +536,9 @@ it. Bench runs are named by their ``+test`` argument.
        already applied it.
      - Run r33: skew 0.259 ns slow and 0.190 ns fast; hold +0.054 ns
        (fast) in every mode (run r34); south band to spine at the fast
-       corner +0.143 ns hold on the worst pair (``make region-paths``)
+       corner +0.143 ns hold on the worst pair (``make region-paths``).
+       Release 1.5 run: skew 0.253 / 0.174 ns (A), 0.254 / 0.175 ns (B);
+       south band to spine +0.149 ns hold at the fast corner
    * - R7-12
      - The retirement budget row subtracted no setup (4.16 ns), and the
        port rows did not say how clock latency counts.
@@ -553,7 +573,8 @@ it. Bench runs are named by their ``+test`` argument.
        its own buffers (``flow/closure.tcl``, commit 9058393).
      - Run r40 (clean ``make signoff`` of c658c96): electrical fails on 9
        pins in both revisions; run r41 (the closure stage again on run
-       r40's routed block): electrical 19 of 19
+       r40's routed block): electrical 19 of 19. Release 1.5 run:
+       electrical 19 of 19 in both revisions
    * - R7-16
      - The fill's setup bound grows with the wire between repeaters: at the
        1,000 um spacing it is 0.196 ns (revision A) and 0.187 ns (B)
@@ -564,7 +585,8 @@ it. Bench runs are named by their ``+test`` argument.
        specification, section Fill).
      - Run r40 (``make check-fill-timing`` fails, setup with the fill
        +0.238 ns); run r42 (record r40): passes with the new margin,
-       setup bound 0.1955 ns (A) and 0.1821 ns (B)
+       setup bound 0.1955 ns (A) and 0.1821 ns (B); release 1.5 run: the
+       same bounds, and passes
    * - R7-17
      - Built trees kept from the repairs are placed and sized from the
        centres of the macros whose pins they drive and at 4 fF a pin, so

@@ -162,12 +162,13 @@ the same edges, and each model's port timing to within 10 ps of the routed
 block's own timing at each budget group and corner.
 
 The models leave out two things, which you must allow for at the top
-(figures of revision A of release 1.4.1, from ``make check-views``):
+(figures of revision A of release 1.5, from ``make check-views``):
 
 - ``write_timing_model`` drops the block's 5% derates. Inside the block,
-  input setup and hold are then short by up to 0.23 ns at the slow corner,
-  0.14 ns at the typical corner and 0.09 ns at the fast corner
-  (``ft_in``).
+  input setup and hold are then short by up to 0.20 ns at the slow corner,
+  0.12 ns at the typical corner and 0.09 ns at the fast corner
+  (``apb_in`` slow and typical, ``trc_ready`` fast; in revision B
+  ``trc_ready`` up to 0.21 ns slow).
 - Each output gets only its late clock-to-output arc, so the top's hold
   check at the block's outputs reads the late arc, which is optimistic by
   up to 0.23 ns at the slow corner (``ft_out``).
@@ -188,20 +189,20 @@ driving cell, and the models carry them as their clock-tree arcs.
      - Typical
      - Fast
    * - ``clk_core``, earliest to latest sink
-     - 1.19 to 2.57 ns
-     - 0.74 to 1.60 ns
-     - 0.49 to 1.07 ns
+     - 1.11 to 2.43 ns
+     - 0.72 to 1.57 ns
+     - 0.50 to 1.11 ns
    * - ``clk_core``, mean arrival
-     - 2.46 ns
-     - 1.53 ns
-     - 1.02 ns
+     - 2.30 ns
+     - 1.46 ns
+     - 1.00 ns
    * - ``pclk``
      - 0.45 to 0.48 ns
      - 0.29 to 0.30 ns
-     - 0.20 to 0.21 ns
+     - 0.19 to 0.20 ns
 
 The earliest ``clk_core`` sinks are the SRAM clock pins, which the block
-clocks 1.081 to 1.274 ns ahead of the mean register arrival at the slow
-corner and 0.454 to 0.530 ns ahead at the fast corner (own clock-tree
+clocks 1.080 to 1.194 ns ahead of the mean register arrival at the slow
+corner and 0.441 to 0.498 ns ahead at the fast corner (own clock-tree
 check, on sign-off's parasitics with the SDC's driving cell). Revision B
-keeps the same tree (1.188 to 2.565 ns at the slow corner in its model).
+keeps the same tree (1.109 to 2.431 ns at the slow corner in its model).

@@ -1,5 +1,5 @@
 Runs r40 to r42: the clean make signoff of c658c96, its closure stage again, and the candidate flow
-=================================================================================================
+===================================================================================================
 
 Run r40 is one ``make signoff THREADS=8`` of commit c658c96, cloned into an
 empty folder with an empty ``build/`` (VARIANT ``base``), started at
@@ -156,14 +156,17 @@ asynchronous 11, ``clk_core`` 8), as in run r40. ``make region-paths``:
 0.112 ns of reconvergence pessimism removed on the worst south-band to
 spine setup path at the slow corner (release 1.4.1: 0.078 ns).
 
-.. figure:: r42_final.png
+.. figure:: release_1_5.png
 
-   Run r42's revision A, closed and filled (``make final-report``).
+   Run r42's revision A, closed and filled (``make final-report``). The
+   release 1.5 run drew the same picture byte for byte, and the file now
+   carries that release's name.
 
-.. figure:: r42_tree.png
+.. figure:: release_1_5_tree.png
 
    Run r42's register tree by level over the floorplan (``make
-   clock-tree-map``); release 1.4's is ``release_1_4_tree.png``.
+   clock-tree-map``), the same byte for byte as release 1.5's; release
+   1.4's is ``release_1_4_tree.png``.
 
 ``signoff run --record --only design,size,placement,routing,power,timing``
 on revision A and with ``frozen,goals`` on revision B then wrote these

@@ -19,8 +19,8 @@ r7,r7,global route,-0.42,-0.68,,0,,583583,56.0,,estimate with the platform's Met
 r7,r7,sign-off,-2.42,-91.98,-0.083,0,,583583,56.4,29957,long Metal5 wires unrepaired; 6 clock pins over 150 ps; RTL of 06:29
 r8,r8,clock tree,-0.10,,0.09,,,,,,wire capacitance from extraction; 107 stray flops given leaves; 1453 hold buffers
 r8,r8,global route,-2.04,-22.07,,0,,608775,57.0,,feed-through and rd_q wires the worst
-r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc main decks NW.b1 262 only, two extra decks stopped
-r9,r9,global route,-1.34,-4.98,,0,,,,,SRAM halo 3 um against NW.b1; stopped in detailed route, not judged
+r8,r8,sign-off,-1.149,-8.81,-0.178,0,,609111,57.1,31656,router 0 violations; lvs ir clocks pass; drc main decks NW.b1 262 only; two extra decks stopped
+r9,r9,global route,-1.34,-4.98,,0,,,,,SRAM halo 3 um against NW.b1; stopped in detailed route; not judged
 r10,r10,global place,,,,,,,,,fence region for the feed-through stage: GPL-0304 divergence
 r10,r10,global route,,,,,,,,,30+30 overflow iterations in the spine (Metal2 0.5) with critical nets first; stopped
 r11,r11,global route,-0.43,-0.83,0.05,0,,,58,,Metal2 0.3; SRAM Metal5 pairs every 40 um; critical nets first; last repair from -0.71
@@ -74,3 +74,5 @@ r40,base_closed,clean make signoff of c658c96,0.292,,0.051,0,1,592759,56.6,30996
 r41,r41_closed,sign-off --only (parasitics; electrical; slack; clocks),0.292,,0.051,0,,,,,closure stage of 9058393 (chain heads sized) on r40's routed block: electrical 19 of 19
 r42,r42_closed,whole sign-off,0.292,,0.051,0,1,592792,56.6,30996,flow of 5d3f12e on r40's routed block (closure with chain-head sizing; fill setup margin 0.21): SIGNOFF FAIL on record alone (excepted_endpoints 9682 against run r34's 9690); mutants and TM2.c open; electrical passes; fill bound 0.1955 ns passes; figures recorded in runs/signoff.csv
 r42,r42 revision B,whole sign-off,0.226,,0.052,0,1,593046,56.6,31012,make eco on r42's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; figures recorded in runs/signoff.csv
+rel1.5,base_closed,clean make signoff of eb7d22c (release 1.5),0.292,,0.051,0,1,592792,56.6,30996,SIGNOFF OPEN (mutants; TM2.c); make release SIGNOFF FAIL (the pending items); record check 17 of 17 against run r42; electrical passes; 1068 clock cells; 1.426 ns past the shared part; skew 0.253 ns; 10.45 mW clock; 8116 repair buffers; 163 paths over the repeater criterion (missed); 70.54 mW; fill bound 0.1955 ns; 117 minutes; record runs/release_1_5.rst
+rel1.5,base revision B,clean make signoff of eb7d22c (release 1.5),0.226,,0.052,0,1,593046,56.6,31012,SIGNOFF OPEN (mutants; TM2.c); make release SIGNOFF FAIL (the pending items); record check 18 of 18; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; check-eco-clock-tree passes (skew 0.254 ns)
