@@ -647,6 +647,85 @@ No port accepts a transfer while the logic behind it is in reset:
 - Writes to the configuration registers complete normally during
   ``rst_core_n``, and take effect when the ``clk_core`` domain leaves reset.
 
+Fault injection (revision C)
+----------------------------
+
+Revision C adds a self-test of the fault path, so that software can show that
+``fault`` still rises and is reported without a divergence of the cores.
+Revisions A and B do not have it, and there ``CTRL[2]`` reads 0 and ignores
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 8 56
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``CTRL``
+     - pclk
+     - RW
+     - [0] ``FAULT_EN`` (1), [1] ``LOG_EN`` (1), [2] ``INJECT`` (0)
+
+``INJECT`` travels to ``clk_core`` in the configuration word, which is 14 bits
+in revision C, and takes effect as the other fields do (see Configuration
+transfer). While the ``clk_core`` copy of ``INJECT`` is 1, every compared pair
+is taken as a pair whose register-write CRCs differ, whatever its records
+hold. ``FAULT_EN``, ``FAULT_MASK.REG`` and ``LOG_EN`` act on it as on a real
+mismatch, so no stage is added and the latency stays at 8 cycles. A pair is
+judged with the copy in force in its comparison cycle, which is the cycle
+before its edge 7. The copy must therefore be loaded at the pair's edge 6 or
+earlier. ``CFG_ACTIVE`` does not show ``INJECT``.
+
+.. list-table:: Outcome of INJECT
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Set under traffic, ``FAULT_EN`` = 1, ``REG`` not masked
+     - The first pair compared with the copy at 1 becomes the fault pair.
+       With ``LOG_EN`` = 1 its entry is written at its edge 7 with ``REG`` = 1
+       and ``MASKED`` = 0. ``fault`` rises at its edge 8 with
+       ``STATUS.CAUSE_REG`` (and any other source raised at the same edge).
+       The pairs compared while the rings drain are logged with ``REG`` and
+       ``AFTER``. Replay runs as after a real mismatch.
+   * - Set with no traffic
+     - Nothing happens until a pair is compared.
+   * - Cleared under traffic
+     - Pairs compared once the copy is 0 are judged on their CRCs again.
+       ``fault`` stays set if it rose.
+   * - Set while ``fault`` is already set
+     - Pairs still compared while the rings drain are logged with ``REG`` and
+       ``AFTER``. ``STATUS``, ``FAULT_PAIR`` and the window do not change.
+   * - Set with ``FAULT_EN`` = 0 or ``FAULT_MASK.REG`` = 1
+     - ``fault`` does not rise from it. With ``LOG_EN`` = 1 each compared pair
+       is logged with ``REG`` = 1 and, unless an unmasked store mismatch was
+       raised by the same pair, ``MASKED`` = 1, until the log is full and
+       ``LOG_COUNT.LOST`` is set.
+   * - ``LOG_EN`` = 0
+     - Nothing is logged and ``LOST`` does not change.
+   * - ``rst_core_n`` alone
+     - The ``clk_core`` copy is cleared asynchronously when the reset is
+       asserted. On ``pclk``, ``INJECT`` is cleared while
+       ``CFG_STATUS.CORE_RESET`` is 1, and a write of 1 in that time is
+       ignored (the other ``CTRL`` fields are written). The word sent after
+       the release therefore carries 0, and the pairs after the reset are
+       judged on their CRCs until software sets ``INJECT`` again.
+   * - ``presetn`` alone
+     - ``INJECT`` is 0 at once. The ``clk_core`` copy loads 0 with the reset
+       word at the third rising edge of ``clk_core`` after ``presetn`` falls.
+   * - both
+     - ``INJECT`` and its copy are 0.
+
+The clearing in reset keeps a safety controller out of a loop. It answers
+``fault`` by resetting the cores and the checker, and without the clearing
+the word sent after the release would carry ``INJECT`` = 1 and the first pair
+compared would raise ``fault`` again.
+
 Test mode
 ---------
 
