@@ -234,4 +234,4 @@ clean:
 	  $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/lsc/$(VARIANT) \
 	  $(FLOW_WORK)/stamps/$(VARIANT)
 
-include mk/fill.mk mk/eco.mk mk/views.mk mk/tree.mk mk/revc.mk
+include mk/fill.mk mk/eco.mk mk/revc.mk mk/views.mk mk/tree.mk

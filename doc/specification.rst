@@ -851,6 +851,126 @@ most 3% of revision A's cells may be added or moved. ``trc_ready`` has no
 register of its own, since the skid buffer takes a beat in the same cycle
 (``take = out_valid_q && trc_ready``), so its input buffer moves instead.
 
+Spare cells
+-----------
+
+Revision A's base carries spare cells, so that a change of function after
+the base masks are made can be done in metal alone (revision C is the first
+such change). The spares are grouped, and every group holds the same cells.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - New registers. The block's only flop cell, with its scan pins
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - Most decode and gating logic
+   * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_and2_1``
+     - 1 each
+     - Compare, select and enable terms in one cell
+   * - ``sg13g2_buf_4``
+     - 1
+     - A new net longer than a drive-1 cell can take
+   * - ``sg13g2_antennanp``
+     - 2
+     - Antenna repair of a new net without a new cell
+   * - ``sg13g2_tielo``
+     - 4
+     - The group's own ties, at most 8 tied pins each
+
+A group has 20 cells and 281 um2. Its 26 tied inputs (every gate input and
+both flops' ``D``) sit on its own four tie cells. The shared tie cells beside
+the SRAMs already serve 3,556 pins at the fanout of 8 and stand far from most
+groups, so the spares never use them.
+
+The largest distance from a register to its group follows from the drive
+of the spare cells. At the slow corner and 0.3 ns input transition, a load
+of 0.118 pF takes ``inv_1``, ``and2_1`` and ``mux2_1`` to the 0.75 ns
+transition limit, which is about 500 um of Metal3 at 0.21 fF/um with four
+input pins. ``nand2_1`` reaches 320 um, and ``nor2_1``, ``xor2_1``,
+``a21oi_1`` and ``o21ai_1`` only 170 to 215 um, so those cells drive nets
+inside their group and a long net starts at one of the stronger cells or at
+the ``buf_4``, which reaches 2.2 mm. Every flop must therefore lie within
+350 um (Manhattan) of a group, which leaves about 30% of the 500 um for the
+detours of the routed net.
+
+The groups are placed in two steps after global placement. Sixteen groups
+follow the logic density, as the centres of a k-means clustering of the flop
+places (started from the flops farthest apart). Groups are then added at the
+farthest flop until every flop lies within the 350 um reach. On the
+placement of run r43 this gives 21 groups: five in the south band (log, APB
+and CDC, replay, trace), three in the spine (compare, signatures,
+feed-through), four in each of the west and east bands (port registers and
+packers), and the rest in the channels between the SRAM strips. The two
+groups nearest the APB registers hold ``pclk`` flops, and the others
+``clk_core`` flops. The spares then come to 420 cells (1.3% of the cells as
+placed) and 5,900 um2 (1.0% of the cell area).
+
+The spares are a stage of the flow (``flow/spares.tcl``), run after global
+placement and before the scan chains are stitched. Each gate input is tied,
+each gate output is open, and the gates and ties are ``dont_touch``, so that
+no repair step removes, moves or resizes them. The spare flops stay free,
+because a ``dont_touch`` flop stops the clock tree builder. In the base their
+clock pins are on their own domain's clock, so that the tree builder puts
+them on a leaf, their reset pins are on that domain's reset, their ``D`` is
+tied low, and they are stitched into the scan chains by place like every
+other flop. A metal-only change therefore adds no clock sink, no reset load
+and no scan stitch. ``make census`` counts the spares by type in each stage's
+database and fails if one is lost.
+
+Revision C
+----------
+
+Revision C is a metal-only functional change on revision A's closed base. It
+adds ``CTRL.INJECT`` (see the interface document, section Fault injection),
+a self-test of the fault path, because a safety mechanism must be testable
+for latent faults and only a real divergence of the cores raises ``fault``
+in revisions A and B. The frozen RTL stays. The RTL and bench changes are
+patches in ``eco/revc`` that make applies to a copy, and the patched RTL is
+synthesized in a flow variant of its own for the equivalence proof.
+
+The new logic is small. Three registers are added: ``INJECT`` and its bit
+of the configuration word on ``pclk``, and the copy on ``clk_core``. The copy
+is cleared asynchronously by the checker reset, which the spare flop's reset
+pin already carries, and synchronously by ``presetn`` as the rest of the
+copy is. The comparison's inverted register-write mismatch gains one term
+(``~(fold & cfg_inject)``), so every consumer of the mismatch (the raise, the
+log write, the log flags and the fault-pair search) sees an injected pair
+exactly as a real one, and no stage is added.
+
+The change is built by a script on the closed and filled database:
+
+1. The delta logic (``eco/revc/delta.v``) is synthesized onto the spare gate
+   types alone.
+2. Its inputs are found in the base netlist. Registers and ports are found
+   by name. Combinational terms that the base already computes (the APB
+   access and the word-address decode, the transfer start and the load of
+   the copy) are found by simulating every net whose fan-in cone stops at
+   the term's registers and ports over every input pattern, and the base's
+   inverted mismatch is the output of the ``a21o`` in front of the raise.
+3. Each delta cell takes the nearest free spare of its type to the mean
+   place of what it connects to. The three spare flops nearest their
+   registers take the RTL's register names, so that the crossing entries
+   and constraints match them.
+4. Every changed net is routed in Metal1 to Metal5 while every other net is
+   held: in a scratch copy of the database, each unchanged routed net
+   becomes a special net with the same shapes, and the router then sees it
+   as fixed. The changed nets' wiring is then put into the base's DEF in
+   place of theirs, and every other net keeps the base's own wiring.
+5. The GDS is streamed and filled as revision A's is. The fill of the
+   front-end layers depends only on the cells, so it is the same as
+   revision A's, and ``make check-base-layers`` compares those layers of the
+   two GDS files.
+
+No cell is added, removed, moved or resized. An antenna fault on a new net
+is mended by a layer change or by the group's diodes, never by a new cell.
+
 Size
 ----
 

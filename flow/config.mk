@@ -79,6 +79,12 @@ export GPL_TIMING_DRIVEN = 1
 # Metal5 is free, and never settles; global route is the judge instead
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
+# Spare cell groups (specification, section Spare cells), created after global
+# placement and before the scan chains are stitched
+export LSC_SPARES_TCL = $(FLOW_DIR)/spares.tcl
+export LSC_SPARE_DENSITY_GROUPS = 16
+export LSC_SPARE_REACH = 350
+export LSC_SPARE_PCLK_GROUPS = 2
 export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
 # Buffer trees built for every net of 64 sinks or more (flow/wide.tcl), in
 # place of the placement repair's chains (scan_en 22 and the core reset 19

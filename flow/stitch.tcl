@@ -126,6 +126,9 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 utl::info FLW 964 [format "Placed %d feed-through flops from %.1f to %.1f um, %.1f to %.1f um" \
   $moved $spine_left $spine_right $fence_bottom [expr {$fence_bottom + $::floor(feed_through_height)}]]
 
+# Spare cells, whose flops join the chains below
+source $::env(LSC_SPARES_TCL)
+
 # Seven chains on clk_core and one on pclk, by place
 set core_flops {}
 set apb_flops {}

@@ -13,8 +13,130 @@ revc-sources:
 	  echo "revc: applying $$patch"; \
 	  patch -s -p1 -d $(REVC_SOURCES) < $$patch || exit 1; \
 	done
+	@python3 eco/revc/design_json.py build/revc/source build/revc/design.json
 
 # The patched bench on the patched RTL
 REVC_BENCH_OUT ?= $(CURDIR)/build/revc/bench
 revc-bench: revc-sources
 	cd $(REVC_SOURCES) && signoff run signoff/lsc.toml --only bench --out $(REVC_BENCH_OUT)
+
+# Synthesize the patched RTL in a flow variant of its own, as the base is
+REVC_MIRROR := $(FLOW_WORK)/source/revc
+REVC_SYNTH := $(FLOW_WORK)/results/ihp-sg13g2/lsc/revc/1_2_yosys.v
+.PHONY: revc-synth
+revc-synth: revc-sources
+	@mkdir -p $(REVC_MIRROR)
+	@rsync -rc --delete $(REVC_SOURCES)/design.json $(REVC_SOURCES)/rtl flow scripts $(REVC_MIRROR)/
+	@python3 scripts/stages.py $(REVC_MIRROR) $(FLOW_WORK) revc
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(REVC_MIRROR)/flow/config.mk \
+	  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=revc NUM_CORES=4 synth
+
+# The metal-only ECO on revision A's closed and filled database: synthesize
+# the delta onto the spare cell types, find its taps in the base netlist,
+# take the nearest free spares, then route the changed nets with every other
+# net held and put their wiring into the base's DEF
+REVC_WORK := $(CURDIR)/build/revc/work
+REVC_RESULTS := $(REVC_WORK)/results/ihp-sg13g2/lsc/$(VARIANT)
+REVC_ECO := $(CURDIR)/build/revc/eco
+REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIRROR)/flow/config.mk \
+  WORK_HOME=$(REVC_WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=4
+REVC_ODB = $(REVC_RESULTS)/6_final.odb
+REVC_GDS = $(REVC_RESULTS)/6_final.gds
+REVC_NETLIST = $(REVC_RESULTS)/6_final.v
+REVC_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+REVC_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+REVC_SPARE_TYPES = nand2_1 nor2_1 inv_1 xor2_1 mux2_1 a21oi_1 o21ai_1 and2_1 buf_4
+REVC_SCRIPTS = eco/revc/delta.v eco/revc/taps.tsv eco/revc/delta_cells.py eco/revc/find_taps.py \
+  eco/revc/metal_eco.tcl eco/revc/route_eco.py eco/revc/splice_def.py eco/revc/load_def.tcl
+
+.PHONY: revc
+revc: $(REVC_GDS)
+
+$(REVC_ECO)/delta_cells.tsv: eco/revc/delta.v eco/revc/delta_cells.py
+	@mkdir -p $(REVC_ECO)
+	dont_use=$$(grep -o 'cell *( *"\?sg13g2_[a-z0-9_]*' $(REVC_LIB) | sed 's/.*(\s*"\?//' \
+	  | grep -v -x -E 'sg13g2_($(subst $(eval) ,|,$(REVC_SPARE_TYPES)))' | sed 's/^/-dont_use /' | tr '\n' ' '); \
+	yosys -q -l $(REVC_ECO)/delta.log -p "read_verilog eco/revc/delta.v; synth -flatten -top lsc_revc_delta; \
+	  abc -liberty $(REVC_LIB) $$dont_use; opt_clean; stat; write_json $(REVC_ECO)/delta.json"
+	python3 eco/revc/delta_cells.py $(REVC_ECO)/delta.json $@
+
+$(REVC_ECO)/found.tsv: $(BASE_NETLIST) eco/revc/taps.tsv eco/revc/find_taps.py
+	@mkdir -p $(REVC_ECO)
+	python3 eco/revc/find_taps.py $(BASE_NETLIST) $(REVC_LIB) eco/revc/taps.tsv $@
+
+$(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_ECO)/delta_cells.tsv $(REVC_ECO)/found.tsv eco/revc/metal_eco.tcl
+	REVC_BASE_ODB=$(BASE_ODB) REVC_OUT=$(REVC_ECO) REVC_TAPS=eco/revc/taps.tsv REVC_CELLS=$(REVC_ECO)/delta_cells.tsv \
+	  REVC_FOUND=$(REVC_ECO)/found.tsv openroad -no_init -exit eco/revc/metal_eco.tcl > $(REVC_ECO)/metal_eco.log 2>&1 \
+	  || { tail -20 $(REVC_ECO)/metal_eco.log; exit 1; }
+	grep '^metal_eco:' $(REVC_ECO)/metal_eco.log
+
+$(REVC_ECO)/routed_changed.def: $(REVC_ECO)/patched.def eco/revc/route_eco.py
+	REVC_OUT=$(REVC_ECO) REVC_LEFS="$(REVC_LEFS)" REVC_THREADS=4 \
+	  openroad -python -no_splash -exit eco/revc/route_eco.py > $(REVC_ECO)/route_eco.log 2>&1 \
+	  || { tail -20 $(REVC_ECO)/route_eco.log; exit 1; }
+	grep '^route_eco:' $(REVC_ECO)/route_eco.log
+
+$(REVC_ODB): $(REVC_ECO)/routed_changed.def eco/revc/splice_def.py eco/revc/load_def.tcl
+	@mkdir -p $(REVC_RESULTS)
+	python3 eco/revc/splice_def.py $(REVC_ECO)/patched.def $(REVC_ECO)/routed_changed.def \
+	  $(REVC_ECO)/changed_nets.txt $(REVC_RESULTS)/6_final.def
+	REVC_DEF=$(REVC_RESULTS)/6_final.def REVC_LEFS="$(REVC_LEFS)" REVC_RESULTS=$(REVC_RESULTS) \
+	  openroad -no_init -exit eco/revc/load_def.tcl > $(REVC_ECO)/load_def.log 2>&1 \
+	  || { tail -20 $(REVC_ECO)/load_def.log; exit 1; }
+	cp $(FINAL_RESULTS)/6_final.sdc $(REVC_RESULTS)/6_final.sdc
+
+$(REVC_GDS): $(REVC_ODB) $(FILL_SCRIPTS) mk/fill.mk
+	$(REVC_ORFS) do-gds
+	$(call fill_gds,$(REVC_RESULTS),revc,$(CURDIR)/flow/lsc.sdc)
+
+# Every sign-off check of revision C, then its own checks
+REVC_SIGNOFF_OUT ?= build/signoff/revc
+REVC_SIGNOFF_ARGS ?=
+REVC_CHECKS = check-revc-clock-tree check-revc-current-density check-revc-topmetal2 check-revc-scan \
+  check-revc-fourstate check-revc-fill-timing check-base-layers
+.PHONY: revc-signoff release-revc $(REVC_CHECKS) check-base-layers-bad
+revc-signoff: revc revc-sources revc-synth
+	@status=0; \
+	signoff run signoff/lsc_metal.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --out $(REVC_SIGNOFF_OUT) \
+	  -j 4 $(REVC_SIGNOFF_ARGS) || status=1; \
+	for check in $(REVC_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+release-revc:
+	signoff run signoff/lsc_metal.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --release -j 4 \
+	  --out $(RELEASE_OUT)/lsc_metal
+
+check-revc-clock-tree:
+	CLOCK_ODB=$(REVC_ODB) CLOCK_SPEF_DIR=$(REVC_SIGNOFF_OUT)/parasitics \
+	  CLOCK_POWER_TSV=$(REVC_SIGNOFF_OUT)/power/instances.tsv openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+
+check-revc-current-density:
+	python3 scripts/check_current_density.py --odb $(REVC_ODB) --work build/checks/current_density/revc \
+	  $(REVC_SIGNOFF_OUT)/ir/VDD.current.csv $(REVC_SIGNOFF_OUT)/ir/VSS.current.csv
+
+check-revc-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(REVC_GDS)
+
+check-revc-scan:
+	python3 tests/scan/run.py $(REVC_NETLIST) --work build/checks/revc_scan --threads 4
+
+check-revc-fourstate:
+	tests/fourstate/run.sh $(REVC_NETLIST)
+
+check-revc-fill-timing:
+	$(call fill_timing,$(REVC_ODB),$(REVC_GDS),$(CURDIR)/flow/lsc.sdc,build/checks/fill_timing/revc)
+
+# Every layer below Metal1 of revision C's GDS, the fill included, against
+# revision A's, and the check on a GDS with one Activ box more, which must fail
+check-base-layers:
+	$(PYTHON_EXE) scripts/check_base_layers.py $(BASE_GDS) $(REVC_GDS)
+
+check-base-layers-bad:
+	@mkdir -p build/checks/bad
+	$(PYTHON_EXE) tests/checks/base_layers/make_bad.py $(BASE_GDS) build/checks/bad/extra_activ.gds
+	! $(PYTHON_EXE) scripts/check_base_layers.py $(BASE_GDS) build/checks/bad/extra_activ.gds \
+	  > build/checks/bad/base_layers.log
+	grep 'FAIL cell lsc: .* front-end shapes, 1 differ' build/checks/bad/base_layers.log

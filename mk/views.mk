@@ -27,7 +27,8 @@ VIEWS_MODES = func shift
 # Revisions: the base, named after its flow variant when that is not the
 # base, and the ECO once its database exists
 VIEWS_BASE = $(if $(filter base,$(VARIANT)),base,$(VARIANT))
-VIEWS_REVISIONS = $(VIEWS_BASE) $(if $(and $(ECO_ODB),$(wildcard $(ECO_ODB))),eco)
+VIEWS_REVISIONS = $(VIEWS_BASE) $(if $(and $(ECO_ODB),$(wildcard $(ECO_ODB))),eco) \
+  $(if $(and $(REVC_ODB),$(wildcard $(REVC_ODB))),revc)
 
 # Files of one revision
 views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(VIEWS_DESIGN), .gds .lef .v .pins \
@@ -86,6 +87,9 @@ endef
 $(eval $(call VIEWS_RULES_OF,$(VIEWS_BASE),$(BASE_ODB),$(BASE_GDS),$(BASE_NETLIST),flow/lsc.sdc,flow/lsc.pins))
 ifneq ($(filter eco,$(VIEWS_REVISIONS)),)
 $(eval $(call VIEWS_RULES_OF,eco,$(ECO_ODB),$(ECO_GDS),$(ECO_NETLIST),$(ECO_SDC),$(ECO_PINS)))
+endif
+ifneq ($(filter revc,$(VIEWS_REVISIONS)),)
+$(eval $(call VIEWS_RULES_OF,revc,$(REVC_ODB),$(REVC_GDS),$(REVC_NETLIST),flow/lsc.sdc,flow/lsc.pins))
 endif
 
 .PHONY: views check-views check-views-bad

@@ -20,6 +20,8 @@ import re
 import sys
 
 # Databases in flow order and the step that each one's new cells came from
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+
 STEPS = [
     ("place_gp", "global placement"),
     ("place_resized", "placement repair"),
@@ -67,6 +69,8 @@ def cell_class(name, master):
     """The class of a cell, as scripts/report_placed.tcl gives it."""
     if master.startswith("RM_"):
         return "macro"
+    if SPARE_NAME.match(name):
+        return "spare"
     if "fill" in master or "decap" in master:
         return "fill"
     if master.startswith("sg13g2_antenna"):
@@ -100,6 +104,82 @@ def table(title, header, rows, out):
     for row in rows:
         out.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
     out.append(line)
+
+
+def region(x, y, macros):
+    """Name the part of the floorplan that a point lies in."""
+    if not macros:
+        return "?"
+    bottom = min(box[1] for box in macros)
+    top = max(box[3] for box in macros)
+    middle = sum((box[0] + box[2]) / 2 for box in macros) / len(macros)
+    west = [box for box in macros if (box[0] + box[2]) / 2 < middle]
+    east = [box for box in macros if (box[0] + box[2]) / 2 >= middle]
+    if y < bottom:
+        return "south band"
+    if y > top:
+        return "north"
+    if x < min(box[0] for box in west):
+        return "west band"
+    if x > max(box[2] for box in east):
+        return "east band"
+    if max(box[2] for box in west) < x < min(box[0] for box in east):
+        return "spine"
+    return "channel"
+
+
+def spare_census(dumps, insts, staged, out):
+    """Spare cells by type in each stage, and each group's place and ties."""
+    final = {name: value[0] for name, value in insts.items() if SPARE_NAME.match(name)}
+    if not final and not staged:
+        return
+    counts = {}
+    labels = [label for label, _ in STEPS] if staged else []
+    for label in labels:
+        for name, master in read_tsv(os.path.join(dumps, f"cells_{label}.tsv"), 2):
+            if SPARE_NAME.match(name):
+                counts.setdefault(master, {}).setdefault(label, 0)
+                counts[master][label] += 1
+    if labels:
+        first = labels[0]
+        rows = []
+        lost = []
+        for master in sorted(counts):
+            row = [master] + [counts[master].get(label, 0) for label in labels]
+            rows.append(row)
+            for label in labels:
+                if counts[master].get(label, 0) < counts[master].get(first, 0):
+                    lost.append(f"{counts[master][first] - counts[master].get(label, 0)} {master} in {label}")
+        rows.append(["all"] + [sum(counts[master].get(label, 0) for master in counts) for label in labels])
+        table("Spare cells by type in each stage's database", ["Cell"] + labels, rows, out)
+        if lost:
+            fail("spare cells lost: " + ", ".join(lost))
+
+    macros = []
+    path = os.path.join(dumps, "macros.tsv")
+    if os.path.exists(path):
+        macros = [tuple(float(value) for value in fields[1:5]) for fields in read_tsv(path, 5)]
+    groups = {}
+    for name in final:
+        group = SPARE_NAME.match(name).group(1)
+        groups.setdefault(group, []).append(name)
+    rows = []
+    area = 0.0
+    for group in sorted(groups):
+        names = groups[group]
+        cells = [insts[name] for name in names]
+        x = sum(cell[1] for cell in cells) / len(cells)
+        y = sum(cell[2] for cell in cells) / len(cells)
+        area += sum(cell[3] for cell in cells)
+        ties = [insts[name] for name in names if SPARE_NAME.match(name).group(2) == "tie"]
+        farthest = max((abs(tie[1] - x) + abs(tie[2] - y) for tie in ties), default=float("nan"))
+        flops = sum(1 for name in names if SPARE_NAME.match(name).group(2) == "flop")
+        rows.append([group, f"{x:.0f}", f"{y:.0f}", region(x, y, macros), len(names), flops, len(ties),
+                     f"{farthest:.1f}"])
+    table("Spare groups of the signed-off database", ["Group", "x um", "y um", "Region", "Cells", "Flops",
+          "Ties", "Farthest tie um"], rows, out)
+    out.append(f"Spares: {len(final)} cells, {area:.0f} um2 "
+               f"({100 * len(final) / max(len(insts), 1):.2f}% of {len(insts)} cells)")
 
 
 def main():
@@ -487,6 +567,8 @@ def main():
               ["Class", "Internal", "Switching", "Leakage", "Total"], rows, out)
         if missing:
             out.append(f"{missing} cells of the power table are not in the database (filler or antenna cells)")
+
+    spare_census(args.dumps, insts, staged, out)
 
     text = "\n".join(out) + "\n"
     sys.stdout.write(text)

@@ -105,6 +105,17 @@ foreach inst [$block getInsts] {
 }
 close $file
 
+# Macros: name and box
+set file [open $out/macros.tsv w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $file [join [list [$inst getName] [format %.2f [um [$box xMin]]] [format %.2f [um [$box yMin]]] \
+      [format %.2f [um [$box xMax]]] [format %.2f [um [$box yMax]]]] \t]
+  }
+}
+close $file
+
 # Nets of the clock ports count as clock nets before the tree is built too
 set clock_port_nets {}
 foreach clock [all_clocks] {
