@@ -93,16 +93,16 @@ checks: sources
 	CHECK_ODB=$(CHECK_ODB) $(call OPENROAD,scripts/check_floorplan.tcl)
 
 # Every sign-off check on the final layout with the own checks, and beside it
-# revision B with its sign-off. Revision B starts from sign-off's parasitics of
-# the final layout, extracted first (about 3 minutes), so that the two runs
-# (about 90 and 110 minutes) go side by side.
+# revisions B and C with their sign-off. Revision B starts from sign-off's
+# parasitics of the final layout, extracted first (about 3 minutes), so that
+# the three runs go side by side.
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_SPEF_OUT = build/signoff/$(FINAL_VARIANT)_parasitics
 OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final \
   check-fill-timing
 signoff: final
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
-	@$(MAKE) --no-print-directory -j2 -k signoff-base eco-signoff ECO_BASE_SPEF=$(FINAL_SPEF_OUT)/parasitics
+	@$(MAKE) --no-print-directory -j3 -k signoff-base eco-signoff revc-signoff ECO_BASE_SPEF=$(FINAL_SPEF_OUT)/parasitics
 
 # Revision A alone, on a final layout that make final has built
 signoff-base:
@@ -113,11 +113,11 @@ signoff-base:
 	done; \
 	exit $$status
 
-# The release bars on both revisions, after make signoff: nothing may be open
+# The release bars on every revision, after make signoff: nothing may be open
 RELEASE_OUT ?= build/signoff/release
 .PHONY: signoff-base release release-base release-eco
 release:
-	@$(MAKE) --no-print-directory -j2 -k release-base release-eco
+	@$(MAKE) --no-print-directory -j3 -k release-base release-eco release-revc
 
 release-base:
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --release --out $(RELEASE_OUT)/lsc
@@ -162,7 +162,7 @@ check-bad-inputs:
 	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
-	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad
+	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad check-revc-bad-inputs
 
 # Test cases from the reference model
 cases:

@@ -567,7 +567,8 @@ sent by the next one, so the ``clk_core`` copy ends equal to the last value
 written. The copy takes effect within 24 ``pclk`` cycles of the write while
 ``clk_core`` is out of reset. ``CFG_STATUS.BUSY`` is 0 once it has.
 
-The ``clk_core`` copy has no asynchronous reset. ``presetn`` reaches it
+The ``clk_core`` copy has no asynchronous reset (revision C's copy of
+``INJECT`` is the one exception, see Fault injection). ``presetn`` reaches it
 through a two-flop synchronizer on ``clk_core``, and while the synchronized
 level is low the copy loads the reset word in one cycle, like a transfer. An
 asynchronous reset would let the bits of the copy change at different times
@@ -602,7 +603,7 @@ Resets
      - Clears packers, pair counters, rings' write counts, compare pointer,
        signatures, skew, log, ``fault``, replay and the trace buffer. The
        ring contents are kept but unreachable. The ``clk_core`` configuration
-       copy keeps its value. APB accesses to ``clk_core`` registers complete
+       copy keeps its value, except revision C's copy of ``INJECT``. APB accesses to ``clk_core`` registers complete
        with ``apb_pslverr`` while ``CFG_STATUS.CORE_RESET`` is 1. Pairing
        restarts at the next record of each core. If the cores were not at the
        same instruction when the reset ended, the pairs after it differ and
@@ -646,6 +647,7 @@ No port accepts a transfer while the logic behind it is in reset:
   the events decides, and both outcomes are correct.
 - Writes to the configuration registers complete normally during
   ``rst_core_n``, and take effect when the ``clk_core`` domain leaves reset.
+  In revision C a write of ``INJECT`` = 1 in that time is dropped.
 
 Fault injection (revision C)
 ----------------------------
@@ -724,7 +726,30 @@ earlier. ``CFG_ACTIVE`` does not show ``INJECT``.
 The clearing in reset keeps a safety controller out of a loop. It answers
 ``fault`` by resetting the cores and the checker, and without the clearing
 the word sent after the release would carry ``INJECT`` = 1 and the first pair
-compared would raise ``fault`` again.
+compared would raise ``fault`` again. The clearing needs ``pclk`` to run
+during ``rst_core_n``, as the minimum length of the reset already does.
+``CFG_STATUS.CORE_RESET`` also reads 1 for the first ``pclk`` cycles after
+``presetn`` is released, until ``pclk`` has seen the ``clk_core`` domain run,
+and a write of ``INJECT`` = 1 in that time is dropped too. Wait for
+``CORE_RESET`` = 0 before you set ``INJECT``.
+
+A write of 1 and then of 0 gives one of two outcomes, and both are correct.
+If the 0 is written before the transfer of the 1 has started, the copy never
+holds 1. Otherwise the copy holds 1 from the load of that transfer to the
+load of the next, which is at most 24 ``pclk`` cycles, and the pairs compared
+in that time are injected.
+
+The self-test covers what follows the comparison: the raise with its enable
+and mask, ``fault``, ``STATUS.CAUSE_REG``, the fault pair, the log and the
+replay. It does not cover the CRC comparators, the store path or the skew
+path. An injected fault reads exactly as a register-write divergence, so
+hold off the reaction of the safety controller while you test, and read
+``STATUS`` and ``LOG[0]`` before you reset the checker, because the reset
+clears them.
+
+``INJECT`` exists in revision C alone, which is built on revision A's base.
+Do not probe ``CTRL[2]`` to find the revision, because a write of 1 under
+traffic raises ``fault``.
 
 Test mode
 ---------
@@ -733,4 +758,6 @@ With ``test_mode`` = 1 the reset synchronizers pass the reset ports straight
 through, so the resets are held from their ports during scan shift. With
 ``scan_en`` = 1 every flop shifts along its chain and the clock gates are
 open. The SRAM BIST inputs are tied off, and the memories are tested only
-through the functional path. In functional mode both inputs must be 0.
+through the functional path. In functional mode both inputs must be 0, and
+both resets must be asserted after scan shift, because the configuration
+copy holds shifted data until ``presetn``.

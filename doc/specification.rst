@@ -864,9 +864,12 @@ such change). The spares are grouped, and every group holds the same cells.
    * - Cell
      - Count
      - Use
-   * - ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_sdfrbpq_1`` on ``clk_core``
      - 2
      - New registers. The block's only flop cell, with its scan pins
+   * - ``sg13g2_sdfrbpq_1`` on ``pclk``
+     - 2, in the two groups beside the APB registers only
+     - New configuration or status registers
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
      - 2 each
      - Most decode and gating logic
@@ -877,6 +880,13 @@ such change). The spares are grouped, and every group holds the same cells.
    * - ``sg13g2_buf_4``
      - 1
      - A new net longer than a drive-1 cell can take
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - Hold repair of a new path, since the base's hold margin is about
+       0.05 ns and an inverter pair gives little more
+   * - ``sg13g2_tiehi``
+     - 1
+     - A constant 1, or the reset pin of a new register without reset
    * - ``sg13g2_antennanp``
      - 2
      - Antenna repair of a new net without a new cell
@@ -884,10 +894,12 @@ such change). The spares are grouped, and every group holds the same cells.
      - 4
      - The group's own ties, at most 8 tied pins each
 
-A group has 20 cells and 281 um2. Its 26 tied inputs (every gate input and
-both flops' ``D``) sit on its own four tie cells. The shared tie cells beside
-the SRAMs already serve 3,556 pins at the fanout of 8 and stand far from most
-groups, so the spares never use them.
+A group has 22 cells and 305 um2 (24 cells and 432 um2 beside the APB
+registers). Its 27 tied inputs (29 beside the APB registers), which are every
+gate input and the flops' ``D``, sit on its own four ``tielo`` cells. The
+shared tie cells beside the SRAMs already serve 3,556 pins at the fanout of 8
+and stand far from most groups, so the spares never use them. The ``tiehi``
+output is open in the base.
 
 The largest distance from a register to its group follows from the drive
 of the spare cells. At the slow corner and 0.3 ns input transition, a load
@@ -896,21 +908,23 @@ transition limit, which is about 500 um of Metal3 at 0.21 fF/um with four
 input pins. ``nand2_1`` reaches 320 um, and ``nor2_1``, ``xor2_1``,
 ``a21oi_1`` and ``o21ai_1`` only 170 to 215 um, so those cells drive nets
 inside their group and a long net starts at one of the stronger cells or at
-the ``buf_4``, which reaches 2.2 mm. Every flop must therefore lie within
-350 um (Manhattan) of a group, which leaves about 30% of the 500 um for the
-detours of the routed net.
+the ``buf_4``. Its lumped figure of 2.2 mm leaves out the wire's own
+resistance (about 1 kOhm over that length), so a net across the die takes
+two ``buf_4`` stages. Every flop must lie within 350 um (Manhattan) of a
+group, which leaves about 30% of the 500 um for the detours of the routed
+net, and every ``pclk`` flop within 350 um of a group with ``pclk`` flops.
 
 The groups are placed in two steps after global placement. Sixteen groups
 follow the logic density, as the centres of a k-means clustering of the flop
 places (started from the flops farthest apart). Groups are then added at the
 farthest flop until every flop lies within the 350 um reach. On the
-placement of run r43 this gives 21 groups: five in the south band (log, APB
-and CDC, replay, trace), three in the spine (compare, signatures,
-feed-through), four in each of the west and east bands (port registers and
-packers), and the rest in the channels between the SRAM strips. The two
-groups nearest the APB registers hold ``pclk`` flops, and the others
-``clk_core`` flops. The spares then come to 420 cells (1.3% of the cells as
-placed) and 5,900 um2 (1.0% of the cell area).
+placement of run r43 this gives 21 groups, and the farthest flop lies 344 um
+from its group and the farthest ``pclk`` flop 319 um from a group with
+``pclk`` flops. The census of the closed base names each group's region
+(south band, spine, west and east bands, and the channels between the SRAM
+strips). The two groups nearest the APB registers hold the ``pclk`` flops.
+The spares then come to 466 cells (1.5% of the cells as placed) and about
+6,650 um2 (1.1% of the cell area).
 
 The spares are a stage of the flow (``flow/spares.tcl``), run after global
 placement and before the scan chains are stitched. Each gate input is tied,

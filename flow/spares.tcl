@@ -6,9 +6,12 @@ set reach $::env(LSC_SPARE_REACH)
 set pclk_groups $::env(LSC_SPARE_PCLK_GROUPS)
 set tie_fanout $::env(TIE_FANOUT)
 
-# One group: flops first, then gates by input count
+# One group: flops first, then gates by input count. The groups beside the
+# APB registers hold pclk flops besides, because the clk_core half of the
+# clock crossing sits there too.
 set group_cells {
   flop sg13g2_sdfrbpq_1 2
+  pflop sg13g2_sdfrbpq_1 2
   nand2 sg13g2_nand2_1 2
   nor2 sg13g2_nor2_1 2
   inv sg13g2_inv_1 2
@@ -18,6 +21,8 @@ set group_cells {
   o21ai sg13g2_o21ai_1 1
   and2 sg13g2_and2_1 1
   buf sg13g2_buf_4 1
+  delay sg13g2_dlygate4sd3_1 1
+  tiehi sg13g2_tiehi 1
   diode sg13g2_antennanp 2
 }
 
@@ -159,6 +164,18 @@ set by_apb [lsort -real -index 1 [lmap anchor $anchors index [lsearch -all $anch
 }]]
 set pclk_group_list [lmap entry [lrange $by_apb 0 [expr {$pclk_groups - 1}]] { lindex $entry 0 }]
 
+# Every pclk flop must lie within the reach of a group with pclk flops too
+set pclk_anchors [lmap index $pclk_group_list { lindex $anchors $index }]
+set pclk_farthest 0.0
+foreach inst [dict get $flops pclk] {
+  lassign [$inst getLocation] x y
+  set pclk_farthest [expr {max($pclk_farthest, [lindex [nearest_centre [um $x] [um $y] $pclk_anchors] 1])}]
+}
+if {$pclk_farthest > $reach} {
+  utl::error FLW 974 [format "A pclk flop lies %.0f um from the nearest group with pclk flops, over the reach of %.0f um" \
+    $pclk_farthest $reach]
+}
+
 # Create each group at its anchor for the legalizer to spread
 proc spare_tie {prefix number location} {
   set block [ord::get_db_block]
@@ -177,16 +194,20 @@ for {set group 0} {$group < $group_count} {incr group} {
   set prefix [format spare_%02d $group]
   lassign [lindex $anchors $group] x y
   set location [list [dbu $x] [dbu $y]]
-  set clock [expr {$group in $pclk_group_list ? "pclk" : "clk_core"}]
+  set apb [expr {$group in $pclk_group_list}]
   set tied {}
   foreach {kind master_name count} $group_cells {
     set master [[ord::get_db] findMaster $master_name]
+    if {$kind eq "pflop" && !$apb} {
+      continue
+    }
+    set clock [expr {$kind eq "pflop" ? "pclk" : "clk_core"}]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master "${prefix}_${kind}_$index"]
       $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
       incr created
-      if {$kind eq "flop"} {
+      if {$kind in {flop pflop}} {
         connect_pin $inst CLK [dict get $clock_net $clock]
         connect_pin $inst RESET_B [dict get $reset_net $clock]
         connect_pin $inst SCE $scan_enable
@@ -198,7 +219,7 @@ for {set group 0} {$group < $group_count} {incr group} {
       }
       lappend ::untouched $inst
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && $kind ne "diode"} {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && $kind ni {diode tiehi}} {
           lappend tied [$inst findITerm [$mterm getName]]
         }
       }
@@ -216,13 +237,13 @@ for {set group 0} {$group < $group_count} {incr group} {
     }
     $net setDoNotTouch 1
   }
-  utl::info FLW 972 [format "Spare group %s at %.1f, %.1f um on %s: %d flops within reach, %d tied pins on %d tie cells" \
-    $prefix $x $y $clock [lindex $members $group] [llength $tied] $number]
+  utl::info FLW 972 [format "Spare group %s at %.1f, %.1f um%s: %d flops within reach, %d tied pins on %d tie cells" \
+    $prefix $x $y [expr {$apb ? " with pclk flops" : ""}] [lindex $members $group] [llength $tied] $number]
 }
 # Connect the supplies before dont_touch locks the gates' pins
 global_connect
 foreach inst $::untouched {
   $inst setDoNotTouch 1
 }
-utl::info FLW 973 [format "Created %d spare cells in %d groups; the farthest flop lies %.0f um from its group" \
-  $created $group_count $farthest]
+utl::info FLW 973 [format "Created %d spare cells in %d groups; the farthest flop lies %.0f um from its group, the farthest pclk flop %.0f um from a group with pclk flops" \
+  $created $group_count $farthest $pclk_farthest]

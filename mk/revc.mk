@@ -94,19 +94,19 @@ $(REVC_GDS): $(REVC_ODB) $(FILL_SCRIPTS) mk/fill.mk
 REVC_SIGNOFF_OUT ?= build/signoff/revc
 REVC_SIGNOFF_ARGS ?=
 REVC_CHECKS = check-revc-clock-tree check-revc-current-density check-revc-topmetal2 check-revc-scan \
-  check-revc-fourstate check-revc-fill-timing check-base-layers
-.PHONY: revc-signoff release-revc $(REVC_CHECKS) check-base-layers-bad
+  check-revc-fourstate check-revc-fill-timing check-base-layers check-revc-hold
+.PHONY: revc-signoff release-revc $(REVC_CHECKS) check-revc-bad-inputs
 revc-signoff: revc revc-sources revc-synth
 	@status=0; \
 	signoff run signoff/lsc_metal.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --out $(REVC_SIGNOFF_OUT) \
-	  -j 4 $(REVC_SIGNOFF_ARGS) || status=1; \
+	  -j 3 $(REVC_SIGNOFF_ARGS) || status=1; \
 	for check in $(REVC_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 release-revc:
-	signoff run signoff/lsc_metal.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --release -j 4 \
+	signoff run signoff/lsc_metal.toml -D variant=$(VARIANT) -D base=$(FINAL_VARIANT) --release -j 3 \
 	  --out $(RELEASE_OUT)/lsc_metal
 
 check-revc-clock-tree:
@@ -130,13 +130,36 @@ check-revc-fill-timing:
 	$(call fill_timing,$(REVC_ODB),$(REVC_GDS),$(CURDIR)/flow/lsc.sdc,build/checks/fill_timing/revc)
 
 # Every layer below Metal1 of revision C's GDS, the fill included, against
-# revision A's, and the check on a GDS with one Activ box more, which must fail
+# revision A's
 check-base-layers:
 	$(PYTHON_EXE) scripts/check_base_layers.py $(BASE_GDS) $(REVC_GDS)
 
-check-base-layers-bad:
+# The layer check on a GDS with one Activ box more, and the hold comparison
+# on an endpoint moved by 20 ps, each of which must fail
+check-revc-bad-inputs:
 	@mkdir -p build/checks/bad
 	$(PYTHON_EXE) tests/checks/base_layers/make_bad.py $(BASE_GDS) build/checks/bad/extra_activ.gds
 	! $(PYTHON_EXE) scripts/check_base_layers.py $(BASE_GDS) build/checks/bad/extra_activ.gds \
 	  > build/checks/bad/base_layers.log
 	grep 'FAIL cell lsc: .* front-end shapes, 1 differ' build/checks/bad/base_layers.log
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ { next } { if (++row == 7) $$2 = sprintf("%.4f", $$2 - 0.02); print }' \
+	  tests/checks/slack/base.tsv > build/checks/bad/slack_moved.tsv
+	! python3 scripts/compare_slack.py tests/checks/slack/base.tsv build/checks/bad/slack_moved.tsv \
+	  > build/checks/bad/slack.log
+	grep 'FAIL an endpoint away from the change moved by -0.0200 ns' build/checks/bad/slack.log
+
+# Hold at the fast corner of every endpoint of revision C against revision A,
+# away from the changed nets, within 5 ps
+REVC_HOLD_OUT = build/checks/revc_hold
+.PHONY: check-revc-hold
+check-revc-hold:
+	@mkdir -p $(REVC_HOLD_OUT)
+	SLACK_ODB=$(BASE_ODB) SLACK_SDC=flow/lsc.sdc SLACK_SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/fast_*.spef) \
+	  SLACK_CORNER=fast SLACK_OUT=$(REVC_HOLD_OUT)/base.tsv \
+	  openroad -no_init -exit -threads 4 scripts/endpoint_slack.tcl > $(REVC_HOLD_OUT)/base.log 2>&1 \
+	  || { tail -5 $(REVC_HOLD_OUT)/base.log; exit 1; }
+	SLACK_ODB=$(REVC_ODB) SLACK_SDC=flow/lsc.sdc SLACK_SPEF=$$(ls $(REVC_SIGNOFF_OUT)/parasitics/fast_*.spef) \
+	  SLACK_CORNER=fast SLACK_OUT=$(REVC_HOLD_OUT)/revc.tsv SLACK_CHANGED=$(REVC_ECO)/changed_nets.txt \
+	  openroad -no_init -exit -threads 4 scripts/endpoint_slack.tcl > $(REVC_HOLD_OUT)/revc.log 2>&1 \
+	  || { tail -5 $(REVC_HOLD_OUT)/revc.log; exit 1; }
+	python3 scripts/compare_slack.py $(REVC_HOLD_OUT)/base.tsv $(REVC_HOLD_OUT)/revc.tsv --limit 0.005

@@ -172,9 +172,23 @@ foreach tap $taps {
       if {$bterm eq "NULL"} {
         fail "no port $object"
       }
-      dict set input_net $port [$bterm getNet]
-      set box [$bterm getBBox]
-      dict set known_at $port [list [um [$box xMin]] [um [$box yMin]]]
+      # Tap behind the port's input buffer, so that the port keeps its load
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        set net [[$buffer findITerm X] getNet]
+        dict set known_at $port [location $buffer]
+      } else {
+        set box [$bterm getBBox]
+        dict set known_at $port [list [um [$box xMin]] [um [$box yMin]]]
+      }
+      dict set input_net $port $net
     }
     q {
       set inst [find_inst $object]
@@ -231,8 +245,8 @@ foreach tap $taps {
       dict set known_at [lindex $tap 3] [location [$found getInst]]
     }
     spare {
-      lassign $tap port kind clock register next
-      dict set spare_flops $port [list $clock $register $next]
+      lassign $tap port kind clock register next reset
+      dict set spare_flops $port [list $clock $register $next $reset]
     }
     default {
       fail "unknown tap kind $kind"
@@ -242,7 +256,7 @@ foreach tap $taps {
 
 # Place the spare flops at the centre of the registers of their clock
 foreach {port entry} $spare_flops {
-  lassign $entry clock register next
+  lassign $entry clock register next reset
   set xs {}
   set ys {}
   foreach tap $taps {
@@ -256,7 +270,8 @@ foreach {port entry} $spare_flops {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set inst [take_spare sg13g2_sdfrbpq_1 $x $y $clock]
-  puts [format "metal_eco: %s takes spare flop %s at %.1f, %.1f um" $register [$inst getName] {*}[location $inst]]
+  set original [$inst getName]
+  puts [format "metal_eco: %s takes spare flop %s at %.1f, %.1f um" $register $original {*}[location $inst]]
   $inst rename $register
   dict set input_net $port [[$inst findITerm Q] getNet]
   dict set known_at $port [location $inst]
@@ -264,6 +279,20 @@ foreach {port entry} $spare_flops {
   rewire [$inst findITerm D] $net
   dict set output_net $next $net
   dict set known_at $next [location $inst]
+
+  # Tie off the reset of a register that has none, from the group's tiehi
+  if {$reset eq "none"} {
+    if {![regexp {^spare_(\d+)_} $original -> group]} {
+      fail "spare flop $original has no group"
+    }
+    set tie [find_inst "spare_${group}_tiehi_0"]
+    set high [odb::dbNet_create $block "eco_c_${port}_reset_tie"]
+    rewire [$tie findITerm L_HI] $high
+    rewire [$inst findITerm RESET_B] $high
+    puts "metal_eco: $register takes its reset tie from [$tie getName]"
+  } elseif {$reset ne "keep"} {
+    fail "unknown reset $reset of $register"
+  }
 }
 
 # Place each delta cell at the mean of what it connects to, then take the
@@ -336,6 +365,32 @@ foreach name [dict keys $changed] {
     fail "net $name has fewer than two pins after the ECO"
   }
 }
+
+# Report each changed net's driver and span before routing
+set file [open $out/changed_spans.tsv w]
+puts $file "net\tdriver\tloads\thalf_perimeter_um"
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [um [$box xMin]]
+    lappend ys [um [$box yMin]]
+  }
+  set span [expr {[llength $xs] ? [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] : 0}]
+  puts $file [format "%s\t%s\t%d\t%.0f" $name $driver [expr {[llength [$net getITerms]] - 1}] $span]
+}
+close $file
 
 # Drop the wires of the changed nets, for the router
 set file [open $out/changed_nets.txt w]

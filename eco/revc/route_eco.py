@@ -59,6 +59,14 @@ for command in [
     print(f"route_eco: {command}", flush=True)
     design.evalTclString(command)
 
+# The router must leave no violation, since no held net may move to mend one
+report = os.path.join(out, "route_drc.rpt")
+violations = open(report).read().count("violation type:") if os.path.exists(report) else 0
+print(f"route_eco: {violations} routing violations left", flush=True)
+if violations:
+    print(f"route_eco: FAIL the changed nets' routes leave {violations} violations ({report})")
+    sys.exit(1)
+
 # Each changed net must now have a wire
 unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]

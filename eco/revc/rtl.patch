@@ -27,7 +27,7 @@ index 5111c27..649f14e 100644
      .fault_pair     (fault_pair),
      .skew           (skew),
 diff --git a/rtl/lsc_apb.sv b/rtl/lsc_apb.sv
-index f03f5a7..f601fb4 100644
+index f03f5a7..9710794 100644
 --- a/rtl/lsc_apb.sv
 +++ b/rtl/lsc_apb.sv
 @@ -24,6 +24,7 @@ module lsc_apb #(
@@ -80,10 +80,10 @@ index f03f5a7..f601fb4 100644
      end
    end
  
-+  always_ff @(posedge pclk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      inject_hold <= 1'b0;
-+    end else if (cfg_start) begin
++  // Hold INJECT without reset, as the rest of the word, so that presetn
++  // cannot change it while clk_core takes it
++  always_ff @(posedge pclk) begin
++    if (cfg_start) begin
 +      inject_hold <= inject;
 +    end
 +  end
