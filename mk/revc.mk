@@ -50,7 +50,8 @@ REVC_SPARE_TYPES = nand2_1 nor2_1 inv_1 xor2_1 mux2_1 a21oi_1 o21ai_1 and2_1 buf
 REVC_SCRIPTS = eco/revc/delta.v eco/revc/taps.tsv eco/revc/delta_cells.py eco/revc/find_taps.py \
   eco/revc/metal_eco.tcl eco/revc/route_eco.py eco/revc/splice_def.py eco/revc/load_def.tcl
 
-.PHONY: revc
+.PHONY: revc revc-odb
+revc-odb: $(REVC_ODB)
 revc: $(REVC_GDS)
 
 $(REVC_ECO)/delta_cells.tsv: eco/revc/delta.v eco/revc/delta_cells.py
@@ -71,16 +72,26 @@ $(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_ECO)/delta_cells.tsv $(REVC_ECO)/fou
 	  || { tail -20 $(REVC_ECO)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(REVC_ECO)/metal_eco.log
 
+# Every net but the changed ones is held. REVC_RELEASE_ROUNDS > 0 lets each
+# round release the held nets that the router's violations name, which the
+# run record must then count apart from the changed nets.
+REVC_RELEASE_ROUNDS ?= 0
+REVC_DRT_ITERS ?= 16
 $(REVC_ECO)/routed_changed.def: $(REVC_ECO)/patched.def eco/revc/route_eco.py
-	REVC_OUT=$(REVC_ECO) REVC_LEFS="$(REVC_LEFS)" REVC_THREADS=4 \
-	  openroad -python -no_splash -exit eco/revc/route_eco.py > $(REVC_ECO)/route_eco.log 2>&1 \
-	  || { tail -20 $(REVC_ECO)/route_eco.log; exit 1; }
-	grep '^route_eco:' $(REVC_ECO)/route_eco.log
+	rm -f $(REVC_ECO)/released_nets.txt $(REVC_ECO)/released_nets.txt.rounds
+	@for round in $$(seq 0 $(REVC_RELEASE_ROUNDS)); do \
+	  REVC_OUT=$(REVC_ECO) REVC_LEFS="$(REVC_LEFS)" REVC_THREADS=4 REVC_RELEASE_ROUNDS=$(REVC_RELEASE_ROUNDS) \
+	    REVC_DRT_ITERS=$(REVC_DRT_ITERS) \
+	    openroad -python -no_splash -exit eco/revc/route_eco.py > $(REVC_ECO)/route_eco_$$round.log 2>&1; \
+	  status=$$?; grep '^route_eco:' $(REVC_ECO)/route_eco_$$round.log; \
+	  if [ $$status = 0 ]; then exit 0; fi; \
+	  if [ $$status != 3 ]; then tail -20 $(REVC_ECO)/route_eco_$$round.log; exit 1; fi; \
+	done; exit 1
 
 $(REVC_ODB): $(REVC_ECO)/routed_changed.def eco/revc/splice_def.py eco/revc/load_def.tcl
 	@mkdir -p $(REVC_RESULTS)
 	python3 eco/revc/splice_def.py $(REVC_ECO)/patched.def $(REVC_ECO)/routed_changed.def \
-	  $(REVC_ECO)/changed_nets.txt $(REVC_RESULTS)/6_final.def
+	  $(REVC_ECO)/rerouted_nets.txt $(REVC_RESULTS)/6_final.def
 	REVC_DEF=$(REVC_RESULTS)/6_final.def REVC_LEFS="$(REVC_LEFS)" REVC_RESULTS=$(REVC_RESULTS) \
 	  openroad -no_init -exit eco/revc/load_def.tcl > $(REVC_ECO)/load_def.log 2>&1 \
 	  || { tail -20 $(REVC_ECO)/load_def.log; exit 1; }

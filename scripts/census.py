@@ -128,11 +128,50 @@ def region(x, y, macros):
     return "channel"
 
 
+def spare_connections(dumps, final):
+    """Problems with how the spares of the signed-off database are connected."""
+    pins = {}
+    for name, kind, driver, loads, _ in read_tsv(os.path.join(dumps, "nets.tsv"), 5):
+        if driver and not driver.startswith("PORT:"):
+            pins[driver] = (name, kind, driver, "output")
+        for load in loads.split(";"):
+            if load and not load.startswith("PORT:"):
+                pins[load] = (name, kind, driver, "input")
+    problems = []
+    for name in final:
+        group, kind = SPARE_NAME.match(name).group(1, 2)
+        own_tie = re.compile(rf"^spare_{group}_tie_\d+/L_LO$")
+        connected = {pin.rsplit("/", 1)[1]: value for pin, value in pins.items() if pin.rsplit("/", 1)[0] == name}
+        if kind in ("flop", "pflop"):
+            if not own_tie.match(connected.get("D", ("", "", "", ""))[2]):
+                problems.append(f"{name}/D is not on its group's tie")
+            if connected.get("CLK", ("", ""))[1] != "CLOCK":
+                problems.append(f"{name}/CLK is not on a clock net")
+            reset = connected.get("RESET_B", ("", "", "", ""))[2]
+            if not reset or "tie" in reset:
+                problems.append(f"{name}/RESET_B is not on a reset")
+            if "Q" not in connected or "SCD" not in connected:
+                problems.append(f"{name} is not on a scan chain")
+        elif kind in ("tie",):
+            continue
+        elif kind in ("tiehi", "diode"):
+            if connected:
+                problems.append(f"{name} is connected")
+        else:
+            for pin, value in connected.items():
+                if value[3] == "output":
+                    problems.append(f"{name}/{pin} drives a net")
+                elif not own_tie.match(value[2]):
+                    problems.append(f"{name}/{pin} is not on its group's tie")
+    return problems
+
+
 def spare_census(dumps, insts, staged, out):
-    """Spare cells by type in each stage, and each group's place and ties."""
+    """Spare cells by type in each stage, and each group's place and ties; the failures."""
+    failures = []
     final = {name: value[0] for name, value in insts.items() if SPARE_NAME.match(name)}
     if not final and not staged:
-        return
+        return failures
     counts = {}
     labels = [label for label, _ in STEPS] if staged else []
     for label in labels:
@@ -152,8 +191,8 @@ def spare_census(dumps, insts, staged, out):
                     lost.append(f"{counts[master][first] - counts[master].get(label, 0)} {master} in {label}")
         rows.append(["all"] + [sum(counts[master].get(label, 0) for master in counts) for label in labels])
         table("Spare cells by type in each stage's database", ["Cell"] + labels, rows, out)
-        if lost:
-            fail("spare cells lost: " + ", ".join(lost))
+        for item in lost:
+            failures.append(f"spare cells lost: {item}")
 
     macros = []
     path = os.path.join(dumps, "macros.tsv")
@@ -180,6 +219,27 @@ def spare_census(dumps, insts, staged, out):
           "Ties", "Farthest tie um"], rows, out)
     out.append(f"Spares: {len(final)} cells, {area:.0f} um2 "
                f"({100 * len(final) / max(len(insts), 1):.2f}% of {len(insts)} cells)")
+
+    # Reach of the groups from every register of the signed-off database
+    centres = []
+    for group in sorted(groups):
+        cells = [insts[name] for name in groups[group]]
+        centres.append((sum(cell[1] for cell in cells) / len(cells), sum(cell[2] for cell in cells) / len(cells)))
+    flops = [value for name, value in insts.items() if not SPARE_NAME.match(name) and re.match(r"sg13g2_s?df", value[0])]
+    if centres and flops:
+        farthest = max(min(abs(flop[1] - x) + abs(flop[2] - y) for x, y in centres) for flop in flops)
+        out.append(f"Farthest register from the centre of its nearest spare group: {farthest:.0f} um "
+                   f"(350 um at global placement)")
+
+    problems = spare_connections(dumps, final)
+    for problem in problems[:10]:
+        out.append(f"FAIL spare: {problem}")
+    if problems:
+        failures.append(f"{len(problems)} spare pins are connected otherwise than the spare stage left them")
+        return failures
+    out.append("Spare connections: every gate input and flop D on its group's tie, every gate output open, "
+               "every flop on a clock, a reset and a scan chain")
+    return failures
 
 
 def main():
@@ -568,13 +628,17 @@ def main():
         if missing:
             out.append(f"{missing} cells of the power table are not in the database (filler or antenna cells)")
 
-    spare_census(args.dumps, insts, staged, out)
+    failures = spare_census(args.dumps, insts, staged, out)
 
     text = "\n".join(out) + "\n"
     sys.stdout.write(text)
     if args.out:
         with open(args.out, "w") as file:
             file.write(text)
+    for failure in failures:
+        print(f"census: FAIL {failure}")
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

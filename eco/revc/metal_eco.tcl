@@ -71,9 +71,13 @@ proc root_driver {net} {
 
 # Record each net whose pins change, for the router
 set changed {}
-proc touch {net} {
+set lost {}
+proc touch {net {how gained}} {
   if {$net ne "NULL" && $net ne ""} {
     dict set ::changed [$net getName] 1
+    if {$how eq "lost"} {
+      dict set ::lost [$net getName] 1
+    }
   }
 }
 
@@ -83,7 +87,7 @@ proc rewire {iterm net} {
   $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
-    touch $old
+    touch $old lost
     set old_locked [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -96,6 +100,7 @@ proc rewire {iterm net} {
 
 # Spares by type, with their places
 set free {}
+set used_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)_(\d+)$} [$inst getName] -> group kind index]} {
     continue
@@ -127,27 +132,39 @@ proc take_spare {master x y {clock ""}} {
     }
   }
   dict set ::free $master $remaining
+  lappend ::used_cells $best
   return $best
 }
 
 # Clock port behind a flop, through the clock tree's buffers
 proc clock_of {inst} {
   set net [[$inst findITerm CLK] getNet]
-  while {![llength [$net getBTerms]]} {
-    set driver [root_driver $net]
+  for {set level 0} {$level < 100} {incr level} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
     if {$driver eq ""} {
       return ""
     }
-    set input [[$driver getInst] findITerm A]
+    set input [$driver findITerm A]
     if {$input eq "NULL"} {
-      set input [[$driver getInst] findITerm CLK]
+      set input [$driver findITerm CLK]
     }
     if {$input eq "NULL"} {
       return ""
     }
     set net [$input getNet]
   }
-  return [[lindex [$net getBTerms] 0] getName]
+  return ""
 }
 
 # Nets that eco/revc/find_taps.py found for the func taps
@@ -180,7 +197,7 @@ foreach tap $taps {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set buffer [[lindex $loads 0] getInst]
         set net [[$buffer findITerm X] getNet]
         dict set known_at $port [location $buffer]
@@ -254,18 +271,55 @@ foreach tap $taps {
   }
 }
 
-# Place the spare flops at the centre of the registers of their clock
+proc estimate_places {} {
+  set ::estimate {}
+  for {set round 0} {$round < 20} {incr round} {
+    foreach cell $::cells {
+      lassign $cell name master pins
+      set xs {}
+      set ys {}
+      foreach {pin net} $pins {
+        if {[dict exists $::known_at $net]} {
+          lassign [dict get $::known_at $net] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        dict set ::estimate $name $place
+        foreach {pin net} $pins {
+          if {![dict exists $::input_net $net] && ![dict exists $::output_net $net]} {
+            dict set ::known_at $net $place
+          }
+        }
+      }
+    }
+  }
+}
+
+# Place the delta cells from the taps alone, then each spare flop at the
+# mean of the cells on its D and Q, and the cells again with the flops
+estimate_places
 foreach {port entry} $spare_flops {
   lassign $entry clock register next reset
   set xs {}
   set ys {}
-  foreach tap $taps {
-    lassign $tap tap_port kind object
-    if {$kind eq "q" && [clock_of [find_inst $object]] eq $clock} {
-      lassign [dict get $known_at $tap_port] x y
-      lappend xs $x
-      lappend ys $y
+  foreach cell $cells {
+    lassign $cell name master pins
+    if {![dict exists $estimate $name]} {
+      continue
     }
+    foreach {pin net} $pins {
+      if {$net in [list $port $next]} {
+        lassign [dict get $estimate $name] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    fail "no delta cell connects to $register"
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -286,6 +340,7 @@ foreach {port entry} $spare_flops {
       fail "spare flop $original has no group"
     }
     set tie [find_inst "spare_${group}_tiehi_0"]
+    lappend ::used_cells $tie
     set high [odb::dbNet_create $block "eco_c_${port}_reset_tie"]
     rewire [$tie findITerm L_HI] $high
     rewire [$inst findITerm RESET_B] $high
@@ -295,8 +350,7 @@ foreach {port entry} $spare_flops {
   }
 }
 
-# Place each delta cell at the mean of what it connects to, then take the
-# nearest free spare of its type, the cells with most known neighbours first
+# Take the nearest free spare of each delta cell's type
 set wire_net {}
 proc delta_net {name} {
   if {[dict exists $::input_net $name]} {
@@ -311,32 +365,7 @@ proc delta_net {name} {
   return [dict get $::wire_net $name]
 }
 
-set estimate {}
-for {set round 0} {$round < 20} {incr round} {
-  foreach cell $cells {
-    lassign $cell name master pins
-    set xs {}
-    set ys {}
-    foreach {pin net} $pins {
-      if {[dict exists $known_at $net]} {
-        lassign [dict get $known_at $net] x y
-      } else {
-        continue
-      }
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs]} {
-      set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-      dict set estimate $name $place
-      foreach {pin net} $pins {
-        if {![dict exists $input_net $net] && ![dict exists $output_net $net]} {
-          dict set known_at $net $place
-        }
-      }
-    }
-  }
-}
+estimate_places
 
 set report [open $out/spares_used.tsv w]
 puts $report "cell\ttype\tspare\tx_um\ty_um\tfrom_estimate_um"
@@ -366,6 +395,21 @@ foreach name [dict keys $changed] {
   }
 }
 
+# Open the Metal2 kept clear above the spare cells that the change uses
+set used [lmap inst $::used_cells { $inst getBBox }]
+set opened 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  foreach cell $used {
+    if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr opened
+      break
+    }
+  }
+}
+puts "metal_eco: opened $opened Metal2 keep-outs above the spare cells in use"
+
 # Report each changed net's driver and span before routing
 set file [open $out/changed_spans.tsv w]
 puts $file "net\tdriver\tloads\thalf_perimeter_um"
@@ -392,7 +436,9 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $file
 
-# Drop the wires of the changed nets, for the router
+# Drop the wires of the changed nets, for the router. A net that only gains
+# a load is routed anew too, since a branch added to its old wires left more
+# violations (27 against 10 on run r43's base).
 set file [open $out/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   set net [$block findNet $name]
@@ -403,6 +449,7 @@ foreach name [lsort [dict keys $changed]] {
   puts $file $name
 }
 close $file
+puts "metal_eco: [dict size $lost] changed nets lost a pin, [expr {[dict size $changed] - [dict size $lost]}] only gained one"
 puts "metal_eco: [llength $cells] delta cells on spares, [dict size $spare_flops] spare flops renamed, [dict size $changed] nets changed"
 
 write_db $out/patched.odb

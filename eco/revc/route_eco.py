@@ -9,20 +9,29 @@ from openroad import Design, Tech
 out = os.environ["REVC_OUT"]
 changed = set(open(os.path.join(out, "changed_nets.txt")).read().split())
 
+# Held nets that an earlier round had to release, when REVC_RELEASE_ROUNDS
+# allows any: each is routed again with the changed nets and counted apart
+released_path = os.path.join(out, "released_nets.txt")
+released = set(open(released_path).read().split()) if os.path.exists(released_path) else set()
+routed = changed | released
+
 tech = Tech()
 for lef in os.environ["REVC_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
 design.readDef(os.path.join(out, "patched.def"))
 block = design.getBlock()
-print(f"route_eco: {len(changed)} changed nets", flush=True)
+print(f"route_eco: {len(changed)} changed nets, {len(released)} held nets released", flush=True)
+
+# Supply nets are special already, and no round may release them
+supplies = {net.getName() for net in block.getNets() if net.isSpecial()}
 
 # Turn every other routed signal net into a special net with the same shapes,
 # so that the router sees them as fixed and cannot move them
 held = 0
 shapes = 0
 for net in block.getNets():
-    if net.getName() in changed or net.isSpecial():
+    if net.getName() in routed or net.isSpecial():
         continue
     wire = net.getWire()
     if wire is None:
@@ -54,24 +63,42 @@ for command in [
     "set_routing_layers -signal Metal1-Metal5",
     "global_route -allow_congestion -verbose",
     "detailed_route -verbose 1"
-    f" -output_drc {out}/route_drc.rpt",
+    f" -droute_end_iter {os.environ.get('REVC_DRT_ITERS', '64')} -output_drc {out}/route_drc.rpt",
 ]:
     print(f"route_eco: {command}", flush=True)
     design.evalTclString(command)
 
 # The router must leave no violation, since no held net may move to mend one
 report = os.path.join(out, "route_drc.rpt")
-violations = open(report).read().count("violation type:") if os.path.exists(report) else 0
+text = open(report).read() if os.path.exists(report) else ""
+violations = text.count("violation type:")
 print(f"route_eco: {violations} routing violations left", flush=True)
 if violations:
+    held = set()
+    for line in text.splitlines():
+        if "srcs:" in line:
+            held.update(name[4:] for name in line.split()
+                        if name.startswith("net:") and name[4:] not in routed and name[4:] not in supplies)
+    rounds = int(os.environ.get("REVC_RELEASE_ROUNDS", "0"))
+    done = int(open(released_path + ".rounds").read()) if os.path.exists(released_path + ".rounds") else 0
+    if held and done < rounds:
+        with open(released_path, "w") as file:
+            file.write("\n".join(sorted(released | held)) + "\n")
+        with open(released_path + ".rounds", "w") as file:
+            file.write(f"{done + 1}\n")
+        print(f"route_eco: releasing {len(held)} held nets for round {done + 2}: {' '.join(sorted(held))}")
+        sys.exit(3)
     print(f"route_eco: FAIL the changed nets' routes leave {violations} violations ({report})")
     sys.exit(1)
 
 # Each changed net must now have a wire
-unrouted = [name for name in sorted(changed) if block.findNet(name).getWire() is None
+unrouted = [name for name in sorted(routed) if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     print(f"route_eco: FAIL {len(unrouted)} changed nets have no wire, such as {unrouted[0]}")
     sys.exit(1)
 design.evalTclString(f"write_def {out}/routed_changed.def")
-print(f"route_eco: routed {len(changed)} nets into {out}/routed_changed.def", flush=True)
+with open(os.path.join(out, "rerouted_nets.txt"), "w") as file:
+    file.write("\n".join(sorted(routed)) + "\n")
+print(f"route_eco: routed {len(changed)} changed and {len(released)} released nets into {out}/routed_changed.def",
+      flush=True)
