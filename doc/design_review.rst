@@ -19,7 +19,11 @@ read against its reports), and on the clock and repair sections of the
 specification as rewritten for release 1.5 (R7-5 to R7-14, a review of
 those sections alone against the requirements by a reviewer who had no
 part in them), and faults that the release 1.5 runs found (R7-15 to
-R7-17). The table
+R7-17). DR-9 to DR-13 are findings of a review of the spare-cell plan and
+revision C, and R8 items come from a second review of the same plan, its
+specification and interface sections, the RTL patch and the ECO scripts,
+by a reviewer who had no part in them and read them against the
+requirements. The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -599,6 +603,172 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r39: 82 SRAM address pins over their limit at the slow corner
        (worst 0.762 ns); runs r40 and r41 (trees open to the repairs):
        none
+   * - DR-9
+     - ``rst_core_n`` clears ``fault`` but not ``CTRL`` on pclk, so the word
+       resent after the release carries ``INJECT`` = 1, the first pair
+       compared raises ``fault`` again, and a safety controller resets the
+       cores in a loop.
+     - high
+     - ``INJECT`` is cleared on pclk while ``CFG_STATUS.CORE_RESET`` is 1,
+       and its clk_core copy by the checker reset.
+     - Revision C's bench, run ``inject``: ``rst_core_n`` of 10 cycles at
+       each of 36 offsets into a transfer carrying ``INJECT`` = 1, with the
+       cores running and restarting, then 1,000 pairs with no fault and
+       ``CTRL`` read as 3 (passes on the patched RTL; the run fails on the
+       frozen RTL)
+   * - DR-10
+     - The clock-tree comparison keys sinks by name, so the three spare flops
+       that take the RTL's register names read as sinks removed and added.
+     - medium
+     - The spare names and the new names are listed under the frozen
+       exceptions of ``signoff/lsc_metal.toml``, and nothing else is.
+     - Revision C's frozen check on run r43's patched database: pass, 6
+       exceptions, all used (``build/signoff/revc_logic``); the routed
+       revision is open (``runs/r44.rst``)
+   * - DR-11
+     - The clk_core copy of ``INJECT`` runs several hundred um to the
+       comparison, and the flow's antenna repair would add cells.
+     - medium
+     - Each group holds two antenna diodes, and the ECO mends antennas by
+       layer changes or by those diodes.
+     - Open: revision C is not routed clean yet (``runs/r44.rst``)
+   * - DR-12
+     - Destroying the changed nets' wires and routing moves neighbours and
+       the clock trunks too, and hold is about +0.05 ns with no delay cell.
+     - medium
+     - Every unchanged net is held as special wiring while the changed nets
+       are routed, and their wiring is spliced into the base's DEF; ``make
+       check-revc-hold`` compares the hold of every endpoint away from the
+       change with revision A's (5 ps).
+     - Open: on run r43's base the held route leaves 10 violations, at
+       spare outputs that the base's routes cover and at two rerouted tap
+       nets (``runs/r44.rst``); releasing the named neighbours makes it
+       worse (52, 184 violations)
+   * - DR-13
+     - About 22 groups with about 26 tied inputs each would overload the
+       shared tie cells beside the macros or give long tie nets.
+     - low
+     - Each group has its own four ``tielo`` cells, at most 8 pins each.
+     - Run r43: electrical passes with no fanout miss; ``make census``
+       lists each group's ties and their distance (not run on r43, whose
+       stage databases were lost)
+   * - R8-1
+     - Nothing proved revision C equivalent, the mismatch tap was not
+       checked, the ECO route's DRC report was not read, and the crossing
+       list missed ``inject_hold``.
+     - high
+     - ``signoff/lsc_metal.toml`` proves equivalence against the
+       resynthesized patched RTL and lists ``u_apb.inject_hold`` with the
+       word; ``route_eco.py`` fails on any violation left.
+     - Run r43's patched database: equiv, rtl, crossings, structure and
+       frozen pass
+   * - R8-2
+     - The bench had no ``inject`` run.
+     - high
+     - ``eco/revc/tb.patch`` adds it, written from the interface section by
+       a helper that did not write the RTL patch.
+     - ``make revc-bench``: 11 runs pass on the patched RTL, fault latency
+       8 cycles; the ``inject`` run fails on the frozen RTL
+   * - R8-3
+     - A check of front-end fill alone would not show a moved or swapped
+       cell.
+     - medium
+     - ``scripts/check_base_layers.py`` compares every layer below Metal1
+       in every cell, and the instances of cells that hold such layers.
+     - ``make check-revc-bad-inputs`` (one Activ box more fails); revision
+       B against A: fails as it must (862 shapes, 518 instances)
+   * - R8-4
+     - No delay cell and no ``tiehi`` in a group, with about +0.05 ns of hold
+       in the base.
+     - medium
+     - Each group has one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_tiehi``.
+     - Run r43 (466 spares); ``make check-revc-hold`` on a routed revision C
+       (open)
+   * - R8-5
+     - A weak delta cell could drive a long tapped net, and a tap adds a
+       load to a net that may already be at fanout 8.
+     - medium
+     - ``metal_eco.tcl`` reports each changed net's driver, loads and span
+       before routing; sign-off's electrical check judges the result.
+     - Open with the routed revision C
+   * - R8-6
+     - Only 4 pclk spare flops, and reach was not counted per clock.
+     - medium
+     - The two groups beside the APB registers hold two pclk and two
+       clk_core flops; the stage fails if a pclk flop lies beyond the reach
+       of a group with pclk flops.
+     - Run r43: farthest pclk flop 319 um
+   * - R8-7
+     - ``inject_hold`` with an asynchronous reset can change inside the
+       clk_core copy's setup window when ``presetn`` falls.
+     - low
+     - ``inject_hold`` has no reset, as the rest of the word; its spare's
+       reset pin takes the group's ``tiehi``.
+     - Revision C's crossings check: pass (run r43's patched database)
+   * - R8-8
+     - With ``pclk`` stopped during ``rst_core_n``, ``INJECT`` is not cleared.
+     - medium
+     - The interface states that ``pclk`` must run during the reset, as its
+       minimum length already requires.
+     - Interface, section Fault injection
+   * - R8-9
+     - The self-test does not cover the comparators, and the reset that
+       answers it clears the evidence.
+     - medium
+     - The interface states what the test covers and that ``STATUS`` and
+       ``LOG[0]`` are read before the reset.
+     - Interface, section Fault injection
+   * - R8-10
+     - Port taps ahead of the input buffers change the ports' load, and
+       revision C's views and scope were undefined.
+     - medium
+     - Taps sit behind the input buffers; ``make views`` builds revision
+       C's views; the interface states that revision C exists only on
+       revision A's base and warns against probing ``CTRL[2]``.
+     - Open with the routed revision C (``make check-views``)
+   * - R8-11
+     - The 2.2 mm reach of ``buf_4`` left out the wire's resistance.
+     - low
+     - The specification states that a net across the die takes two
+       ``buf_4`` stages.
+     - Specification, section Spare cells
+   * - R8-12
+     - The configuration transfer and resets sections contradicted
+       revision C, and writes of ``INJECT`` right after ``presetn`` are
+       dropped.
+     - low
+     - Both sections name the exception; the interface says to wait for
+       ``CORE_RESET`` = 0.
+     - Interface; the bench writes ``INJECT`` in reset and reads it dropped
+   * - R8-13
+     - A write of 1 then 0 within one transfer had no stated outcome.
+     - low
+     - Both outcomes are stated.
+     - Interface; not in the bench (a listed weakness)
+   * - R8-14
+     - The census only counted spares by name.
+     - low
+     - ``make census`` checks every spare's connections and the reach on
+       the closed base, and fails on a lost or rewired spare.
+     - Open: not yet run on a complete build
+   * - R8-15
+     - The base's routes may cover the open spare outputs, so a held ECO
+       route cannot reach them.
+     - low
+     - ``flow/spare_access.tcl`` keeps Metal2 clear above every open spare
+       pin at route and fixes the spares in place; the ECO opens the
+       keep-outs of the spares it uses.
+     - Run r43 (no keep-outs): 6 of the ECO's 10 violations at spare
+       outputs; a first run r44 with a 0.3 um margin still had 665
+       violations in the base's route after 7 iterations, most of them tie
+       nets at the spare inputs against the keep-outs, and was stopped;
+       run r44 with the keep-outs on the pins alone is open
+   * - R8-16
+     - After scan, the configuration copy holds shifted data until
+       ``presetn``.
+     - low
+     - The interface states that both resets follow scan shift.
+     - Interface, section Test mode
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

@@ -76,3 +76,5 @@ r42,r42_closed,whole sign-off,0.292,,0.051,0,1,592792,56.6,30996,flow of 5d3f12e
 r42,r42 revision B,whole sign-off,0.226,,0.052,0,1,593046,56.6,31012,make eco on r42's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; figures recorded in runs/signoff.csv
 rel1.5,base_closed,clean make signoff of eb7d22c (release 1.5),0.292,,0.051,0,1,592792,56.6,30996,SIGNOFF OPEN (mutants; TM2.c); make release SIGNOFF FAIL (the pending items); record check 17 of 17 against run r42; electrical passes; 1068 clock cells; 1.426 ns past the shared part; skew 0.253 ns; 10.45 mW clock; 8116 repair buffers; 163 paths over the repeater criterion (missed); 70.54 mW; fill bound 0.1955 ns; 117 minutes; record runs/release_1_5.rst
 rel1.5,base revision B,clean make signoff of eb7d22c (release 1.5),0.226,,0.052,0,1,593046,56.6,31012,SIGNOFF OPEN (mutants; TM2.c); make release SIGNOFF FAIL (the pending items); record check 18 of 18; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; check-eco-clock-tree passes (skew 0.254 ns)
+r43,base_closed,whole sign-off,0.501,,0.075,0,1,598295,56.8,31441,spare cells (21 groups; 466 cells; 6655 um2; farthest flop 344 um): SIGNOFF FAIL on record alone (setup and excepted endpoints moved); 1064 clock cells; 1.437 ns past the shared part; skew 0.264 ns; 10.50 mW clock; 70.79 mW; fill bound 0.2226 ns over the 0.21 ns margin; record runs/r43.rst
+r43,base revision B,whole sign-off,0.504,,0.074,0,1,598529,56.8,31455,make eco on r43's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.45%; fill bound 0.2214 ns over the 0.21 ns margin

@@ -1,7 +1,8 @@
 # Placement picture
 #
 # Run with klayout -zz -rd boxes=FILE -rd image=PNG -r scripts/layout_image.py,
-# where FILE holds one "class x1 y1 x2 y2" line a box in database units. Add
+# where FILE holds one "class x1 y1 x2 y2" line a box in database units
+# (spare cells and ECO wires drawn wider). Add
 # -rd congestion=RPT to mark the overflow of a global route report.
 
 import os
@@ -23,6 +24,8 @@ COLOURS = {
     "clock_buffer": 0x00C0C0,
     "hold_buffer": 0xC0A000,
     "overflow": 0xFF0000,
+    "spare": 0x000000,
+    "eco": 0xFF00FF,
 }
 
 layout = pya.Layout()
@@ -36,7 +39,9 @@ with open(boxes) as file:
         words = line.split()
         if words and words[0] in layers:
             x1, y1, x2, y2 = (int(word) for word in words[1:5])
-            top.shapes(layers[words[0]]).insert(pya.Box(x1, y1, x2, y2))
+            # Spare cells and ECO wires are drawn 6 um wider, to be seen at the picture's scale
+            grow = 6000 if words[0] in {"spare", "eco"} else 0
+            top.shapes(layers[words[0]]).insert(pya.Box(x1 - grow, y1 - grow, x2 + grow, y2 + grow))
 
 # Mark each overflowed tile of the global route, given in microns; a route without overflow writes no report
 if "congestion" in globals() and os.path.exists(congestion):

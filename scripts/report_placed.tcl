@@ -29,6 +29,9 @@ proc cell_class {inst} {
   if {[$master isBlock]} {
     return macro
   }
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    return spare
+  }
   if {[$master isFiller] || [string match *fill* $name] || [string match *decap* $name]} {
     return fill
   }
@@ -60,7 +63,7 @@ proc cell_class {inst} {
 }
 
 # Count cells and area by class
-set classes {macro flop clock_gate tie synthesis_buffer repair_buffer clock_buffer hold_buffer logic antenna fill}
+set classes {macro flop clock_gate tie synthesis_buffer repair_buffer clock_buffer hold_buffer logic antenna spare fill}
 foreach class $classes {
   set count($class) 0
   set area($class) 0.0
