@@ -972,11 +972,17 @@ The change is built by a script on the closed and filled database:
    place of what it connects to. The three spare flops nearest their
    registers take the RTL's register names, so that the crossing entries
    and constraints match them.
-4. Every changed net is routed in Metal1 to Metal5 while every other net is
-   held: in a scratch copy of the database, each unchanged routed net
-   becomes a special net with the same shapes, and the router then sees it
-   as fixed. The changed nets' wiring is then put into the base's DEF in
-   place of theirs, and every other net keeps the base's own wiring.
+4. The changed nets are routed on Metal2 to Metal5, reaching their pins'
+   Metal1 through vias, while every other net is held: in a scratch copy
+   of the database, each unchanged routed net becomes a special net with
+   the same shapes, and the router sees it as fixed. The base's routes pass
+   over the open spare outputs, so a route that holds every net can leave
+   violations there (10 on run r43's base). Each of up to two further
+   rounds then releases the held nets that the remaining violations name,
+   and routes them anew beside the changed nets. The routed nets' wiring is
+   put into the base's DEF in place of theirs, and every other net keeps
+   the base's own wiring. The run record counts the released nets apart
+   from the changed ones.
 5. The GDS is streamed and filled as revision A's is. The fill of the
    front-end layers depends only on the cells, so it is the same as
    revision A's, and ``make check-base-layers`` compares those layers of the

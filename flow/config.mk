@@ -118,9 +118,6 @@ export LSC_TREE_ADVANCE_FLOOR = 1.20
 
 # Global route, with a last repair on its routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-# Metal2 kept clear above the open spare pins (flow/spare_access.tcl)
-export LSC_SPARE_ACCESS_TCL = $(FLOW_DIR)/spare_access.tcl
-export LSC_SPARE_ACCESS_MARGIN = 0.0
 # The repeater spacing of the specification (section Timing budget): up to
 # release 1.4.1, 400 um
 export LSC_MAX_WIRE_LENGTH = 1000

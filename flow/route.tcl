@@ -81,7 +81,6 @@ if {[info exists ::env(LSC_RECOVER_POWER)] && $::env(LSC_RECOVER_POWER) ne "" &&
   report_design_area
 }
 global_connect
-source $::env(LSC_SPARE_ACCESS_TCL)
 
 report_worst_slack -max
 report_worst_slack -min

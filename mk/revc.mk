@@ -72,10 +72,11 @@ $(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_ECO)/delta_cells.tsv $(REVC_ECO)/fou
 	  || { tail -20 $(REVC_ECO)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(REVC_ECO)/metal_eco.log
 
-# Every net but the changed ones is held. REVC_RELEASE_ROUNDS > 0 lets each
-# round release the held nets that the router's violations name, which the
-# run record must then count apart from the changed nets.
-REVC_RELEASE_ROUNDS ?= 0
+# Every net but the changed ones is held. Each of REVC_RELEASE_ROUNDS rounds
+# may release the held nets that the router's violations name, to be routed
+# anew beside the changed nets; the run record counts them apart. With none
+# released, 10 violations were left on run r43's base.
+REVC_RELEASE_ROUNDS ?= 2
 REVC_DRT_ITERS ?= 16
 $(REVC_ECO)/routed_changed.def: $(REVC_ECO)/patched.def eco/revc/route_eco.py
 	rm -f $(REVC_ECO)/released_nets.txt $(REVC_ECO)/released_nets.txt.rounds
@@ -98,6 +99,7 @@ $(REVC_ODB): $(REVC_ECO)/routed_changed.def eco/revc/splice_def.py eco/revc/load
 	cp $(FINAL_RESULTS)/6_final.sdc $(REVC_RESULTS)/6_final.sdc
 
 $(REVC_GDS): $(REVC_ODB) $(FILL_SCRIPTS) mk/fill.mk
+	@mkdir -p $(REVC_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT) $(REVC_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT)
 	$(REVC_ORFS) do-gds
 	$(call fill_gds,$(REVC_RESULTS),revc,$(CURDIR)/flow/lsc.sdc)
 
@@ -174,3 +176,11 @@ check-revc-hold:
 	  openroad -no_init -exit -threads 4 scripts/endpoint_slack.tcl > $(REVC_HOLD_OUT)/revc.log 2>&1 \
 	  || { tail -5 $(REVC_HOLD_OUT)/revc.log; exit 1; }
 	python3 scripts/compare_slack.py $(REVC_HOLD_OUT)/base.tsv $(REVC_HOLD_OUT)/revc.tsv --limit 0.005
+
+# A picture of revision C's rerouted nets over the macros and spare groups
+.PHONY: revc-picture
+revc-picture:
+	@mkdir -p build/checks/revc
+	ECO_ODB=$(REVC_ODB) ECO_NETS=$(REVC_ECO)/rerouted_nets.txt ECO_BOXES=build/checks/revc/boxes.txt \
+	  openroad -python -no_splash -exit scripts/eco_wires.py
+	klayout -zz -rd boxes=build/checks/revc/boxes.txt -rd image=build/checks/revc/wires.png -r scripts/layout_image.py

@@ -42,8 +42,6 @@ OWN_STAGES = {
     "LSC_LEAF_MERGE_SPAN": "cts",
     "LSC_LEAF_CELL": "cts",
     "LSC_FINAL_SETUP_REPAIR": "route",
-    "LSC_SPARE_ACCESS_TCL": "route",
-    "LSC_SPARE_ACCESS_MARGIN": "route",
     "LSC_GRT_PARASITICS": "route",
     "LSC_RECOVER_POWER": "route",
     "CLOSURE_SETUP_MARGIN": "final",

@@ -100,7 +100,6 @@ proc rewire {iterm net} {
 
 # Spares by type, with their places
 set free {}
-set used_cells {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)_(\d+)$} [$inst getName] -> group kind index]} {
     continue
@@ -132,7 +131,6 @@ proc take_spare {master x y {clock ""}} {
     }
   }
   dict set ::free $master $remaining
-  lappend ::used_cells $best
   return $best
 }
 
@@ -340,7 +338,6 @@ foreach {port entry} $spare_flops {
       fail "spare flop $original has no group"
     }
     set tie [find_inst "spare_${group}_tiehi_0"]
-    lappend ::used_cells $tie
     set high [odb::dbNet_create $block "eco_c_${port}_reset_tie"]
     rewire [$tie findITerm L_HI] $high
     rewire [$inst findITerm RESET_B] $high
@@ -394,21 +391,6 @@ foreach name [dict keys $changed] {
     fail "net $name has fewer than two pins after the ECO"
   }
 }
-
-# Open the Metal2 kept clear above the spare cells that the change uses
-set used [lmap inst $::used_cells { $inst getBBox }]
-set opened 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  foreach cell $used {
-    if {[$box xMin] < [$cell xMax] && [$cell xMin] < [$box xMax] && [$box yMin] < [$cell yMax] && [$cell yMin] < [$box yMax]} {
-      odb::dbObstruction_destroy $obstruction
-      incr opened
-      break
-    }
-  }
-}
-puts "metal_eco: opened $opened Metal2 keep-outs above the spare cells in use"
 
 # Report each changed net's driver and span before routing
 set file [open $out/changed_spans.tsv w]

@@ -23,6 +23,12 @@ design.readDef(os.path.join(out, "patched.def"))
 block = design.getBlock()
 print(f"route_eco: {len(changed)} changed nets, {len(released)} held nets released", flush=True)
 
+# A released net is routed anew beside the changed ones
+for name in released:
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
 # Supply nets are special already, and no round may release them
 supplies = {net.getName() for net in block.getNets() if net.isSpecial()}
 
@@ -60,7 +66,9 @@ print(f"route_eco: held {held} nets as special wiring ({shapes} shapes)", flush=
 threads = os.environ.get("REVC_THREADS", "4")
 for command in [
     f"set_thread_count {threads}",
-    "set_routing_layers -signal Metal1-Metal5",
+    # Metal1 only inside the pins' vias: a Metal1 segment of the route shorted
+    # the VSS rail on run r43's base
+    "set_routing_layers -signal Metal2-Metal5",
     "global_route -allow_congestion -verbose",
     "detailed_route -verbose 1"
     f" -droute_end_iter {os.environ.get('REVC_DRT_ITERS', '64')} -output_drc {out}/route_drc.rpt",
