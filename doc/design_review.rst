@@ -622,16 +622,16 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - The spare names and the new names are listed under the frozen
        exceptions of ``signoff/lsc_metal.toml``, and nothing else is.
-     - Revision C's frozen check on run r43's patched database: pass, 6
-       exceptions, all used (``build/signoff/revc_logic``); the routed
-       revision is open (``runs/r44.rst``)
+     - Revision C's sign-off on run r43's base (``runs/r44.rst``): frozen
+       passes with the 6 exceptions, all used
    * - DR-11
      - The clk_core copy of ``INJECT`` runs several hundred um to the
        comparison, and the flow's antenna repair would add cells.
      - medium
      - Each group holds two antenna diodes, and the ECO mends antennas by
        layer changes or by those diodes.
-     - Open: revision C is not routed clean yet (``runs/r44.rst``)
+     - Revision C's sign-off on run r43's base: antenna, LVS pass, no diode
+       used; DRC was still running (``runs/r44.rst``)
    * - DR-12
      - Destroying the changed nets' wires and routing moves neighbours and
        the clock trunks too, and hold is about +0.05 ns with no delay cell.
@@ -640,10 +640,12 @@ it. Bench runs are named by their ``+test`` argument.
        are routed, and their wiring is spliced into the base's DEF; ``make
        check-revc-hold`` compares the hold of every endpoint away from the
        change with revision A's (5 ps).
-     - Open: on run r43's base the held route leaves 10 violations, at
-       spare outputs that the base's routes cover and at two rerouted tap
-       nets (``runs/r44.rst``); releasing the named neighbours makes it
-       worse (52, 184 violations)
+     - Missed (``runs/r44.rst``): with every other net held the route
+       leaves 10 violations on run r43's base, so 8 neighbours are
+       released and routed anew (49 nets rerouted against 41 changed);
+       ``make check-revc-hold``: worst hold away from the change +0.0321
+       against +0.0320 ns, but 96 endpoints moved by over 5 ps (at most
+       -14.8 ps), so the check fails
    * - DR-13
      - About 22 groups with about 26 tied inputs each would overload the
        shared tie cells beside the macros or give long tie nets.
@@ -690,7 +692,10 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - ``metal_eco.tcl`` reports each changed net's driver, loads and span
        before routing; sign-off's electrical check judges the result.
-     - Open with the routed revision C
+     - Revision C's sign-off on run r43's base: electrical fails (the root
+       of ``fold``'s buffer tree tapped, 37 pins over 0.75 ns, and a tap at
+       fanout 9) and setup fails (-1.339 ns); the fix (taps from the
+       nearest tree leaf with room, long nets through ``buf_4``) is open
    * - R8-6
      - Only 4 pclk spare flops, and reach was not counted per clock.
      - medium
@@ -725,7 +730,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Taps sit behind the input buffers; ``make views`` builds revision
        C's views; the interface states that revision C exists only on
        revision A's base and warns against probing ``CTRL[2]``.
-     - Open with the routed revision C (``make check-views``)
+     - Open: revision C's views are not built yet
    * - R8-11
      - The 2.2 mm reach of ``buf_4`` left out the wire's resistance.
      - low
@@ -762,7 +767,10 @@ it. Bench runs are named by their ``+test`` argument.
        outputs; a first run r44 with a 0.3 um margin still had 665
        violations in the base's route after 7 iterations, most of them tie
        nets at the spare inputs against the keep-outs, and was stopped;
-       run r44 with the keep-outs on the pins alone is open
+       run r44 with the keep-outs on the pins alone still had 358 after 6
+       iterations, 290 of them tie nets against the keep-outs, so the
+       keep-outs were taken out and the ECO releases neighbours instead
+       (DR-12)
    * - R8-16
      - After scan, the configuration copy holds shifted data until
        ``presetn``.

@@ -162,7 +162,7 @@ check-revc-bad-inputs:
 	grep 'FAIL an endpoint away from the change moved by -0.0200 ns' build/checks/bad/slack.log
 
 # Hold at the fast corner of every endpoint of revision C against revision A,
-# away from the changed nets, within 5 ps
+# away from the rerouted nets, within 5 ps
 REVC_HOLD_OUT = build/checks/revc_hold
 .PHONY: check-revc-hold
 check-revc-hold:
@@ -172,7 +172,7 @@ check-revc-hold:
 	  openroad -no_init -exit -threads 4 scripts/endpoint_slack.tcl > $(REVC_HOLD_OUT)/base.log 2>&1 \
 	  || { tail -5 $(REVC_HOLD_OUT)/base.log; exit 1; }
 	SLACK_ODB=$(REVC_ODB) SLACK_SDC=flow/lsc.sdc SLACK_SPEF=$$(ls $(REVC_SIGNOFF_OUT)/parasitics/fast_*.spef) \
-	  SLACK_CORNER=fast SLACK_OUT=$(REVC_HOLD_OUT)/revc.tsv SLACK_CHANGED=$(REVC_ECO)/changed_nets.txt \
+	  SLACK_CORNER=fast SLACK_OUT=$(REVC_HOLD_OUT)/revc.tsv SLACK_CHANGED=$(REVC_ECO)/rerouted_nets.txt \
 	  openroad -no_init -exit -threads 4 scripts/endpoint_slack.tcl > $(REVC_HOLD_OUT)/revc.log 2>&1 \
 	  || { tail -5 $(REVC_HOLD_OUT)/revc.log; exit 1; }
 	python3 scripts/compare_slack.py $(REVC_HOLD_OUT)/base.tsv $(REVC_HOLD_OUT)/revc.tsv --limit 0.005

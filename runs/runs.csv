@@ -78,3 +78,6 @@ rel1.5,base_closed,clean make signoff of eb7d22c (release 1.5),0.292,,0.051,0,1,
 rel1.5,base revision B,clean make signoff of eb7d22c (release 1.5),0.226,,0.052,0,1,593046,56.6,31012,SIGNOFF OPEN (mutants; TM2.c); make release SIGNOFF FAIL (the pending items); record check 18 of 18; frozen passes; ECO share 0.46%; fill bound 0.1821 ns; check-eco-clock-tree passes (skew 0.254 ns)
 r43,base_closed,whole sign-off,0.501,,0.075,0,1,598295,56.8,31441,spare cells (21 groups; 466 cells; 6655 um2; farthest flop 344 um): SIGNOFF FAIL on record alone (setup and excepted endpoints moved); 1064 clock cells; 1.437 ns past the shared part; skew 0.264 ns; 10.50 mW clock; 70.79 mW; fill bound 0.2226 ns over the 0.21 ns margin; record runs/r43.rst
 r43,base revision B,whole sign-off,0.504,,0.074,0,1,598529,56.8,31455,make eco on r43's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.45%; fill bound 0.2214 ns over the 0.21 ns margin
+r44,base revision C,whole sign-off (partial),-1.339,,,0,,598295,56.8,31441,metal-only ECO on r43's base: 15 delta cells and 3 flops on spares; 41 changed nets routed with 8 held nets released (10 violations with none); equiv; rtl; crossings; frozen; antenna and LVS pass; electrical fails (fold's tree root tapped: 37 pins over 0.75 ns; fanout 9); setup -1.339 ns; record runs/r44.rst
+r44,r44,detailed route,,,,,,,,,Metal2 keep-outs above the open spare pins: 358 violations after 6 iterations (290 tie nets against the keep-outs); stopped; keep-outs taken out
+r45,r45_closed,closure and fill,,,,,,,,,r43's routed block closed again with the 0.24 ns fill margin: fill bound 0.2214 ns setup and 0.0066 ns hold within the margins (make check-fill-timing passes)
