@@ -161,15 +161,33 @@ record was written:
    * - bench, gatesim, coverage, mutants, drc, ir and the rest
      - still running when this record was written
 
-The cause of both failures is the choice of taps, which review item R8-5
-foresaw. ``fold`` (the registered compare enable) drives a wide buffer
-tree, and the ECO tapped the tree's root, the flop's own Q net, for a load
-in group 11 at the foot of the spine: the root net's transition rose to
-1.13 ns, and with it every path that starts at ``fold``. The configuration
-reset tap was already at fanout 8. The fix is the next attempt: take a
-register's value from the leaf of its buffer tree nearest the delta cell,
-with room below fanout 8, and drive a new net longer than a drive-1 cell's
-reach through the group's ``buf_4``.
+The cause of both failures is the choice of taps and of spares, which
+review item R8-5 foresaw. ``fold`` (the registered compare enable) drives a
+wide buffer tree, and the ECO tapped the tree's root, the flop's own Q net,
+for a load in group 11 at the foot of the spine: the root net's transition
+rose to 1.13 ns, and with it every path that starts at ``fold``. The other
+pins over the limit (slow corner, ``max_slew.rpt``) are of the same two
+kinds:
+
+.. code-block:: text
+
+   spare_11_a21oi_0/A1        0.750  1.131  (fold, its tree's root)
+   spare_00_a21oi_0/Y         0.750  1.109  (group 00 to INJECT's D in group 13)
+   _34700_/Y                  0.750  1.020  (nor3 of the word-address tap)
+   u_apb.u_cdc.cfg_inject/Q   0.750  0.985  (the copy, 774 um to the spine)
+   _17342_/Y                  0.750  0.912  (nand4 of the transfer-start tap)
+   _17358_/Y                  0.750  0.899  (nand3 of the access tap)
+   u_apb.u_core_ready_sync.q  0.750  0.817  (core_ready, 5 loads over 553 um)
+
+Weak gates of the base drive the taps' new branches of 250 to 550 um, and
+the delta's cells fall in two groups 350 um apart (13 and 00), since one
+group holds too few of the types it needs. The configuration reset tap was
+already at fanout 8. The next attempt: take a register's value from the
+leaf of its buffer tree nearest the delta cell, with room below fanout 8;
+drive every tap's branch from the group's ``buf_4`` placed at the tap's
+driver; and keep the delta's cells within the nearest group by taking
+functionally equal types (an ``inv`` as a ``nand2`` or ``nor2`` with its
+inputs joined) before going to the next group.
 
 ``make check-revc-hold`` (fast corner, functional mode) compares every
 endpoint outside the fan-out of the 49 rerouted nets with revision A. The
