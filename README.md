@@ -50,7 +50,7 @@ clear above their open pins, and a fill setup margin of 0.24 ns:
   fail (37 pins over the transition limit and -1.339 ns, because the ECO
   tapped the root of `fold`'s buffer tree, and a tap at fanout 9), 96
   endpoints' hold moved by more than 5 ps, and revision C has no views
-  yet.
+  yet. Its electrical and setup failures are listed in `signoff/pending`.
 - Open as before: the mutant bar (25 of 30 against 26; the bench is
   locked), TM2.c (a 'tool:' row: sign-off runs the kit's chip-level global
   TopMetal2 density rule on a block that may draw nothing on TopMetal2;
