@@ -158,6 +158,13 @@ record was written:
    * - slack
      - **fail**: setup -1.339 ns from ``u_compare.fold`` to
        ``u_compare.fault_pair[14]``, 45 of 10,048 endpoints; hold passes
+   * - routing
+     - **fail**: 9 spacing violations (8 on Metal2, 1 on Metal4), each
+       between a rerouted net and a held one, such as
+       ``clknet_4_5__leaf_pclk`` and ``u_apb.cfg_reset_n`` at
+       (456.960, 39.245 um)
+   * - macros
+     - pass
    * - bench, gatesim, coverage, mutants, drc, ir and the rest
      - still running when this record was written
 
@@ -188,6 +195,14 @@ drive every tap's branch from the group's ``buf_4`` placed at the tap's
 driver; and keep the delta's cells within the nearest group by taking
 functionally equal types (an ``inv`` as a ``nand2`` or ``nor2`` with its
 inputs joined) before going to the next group.
+
+The router reported no violation in its scratch copy, but sign-off's
+routing check found 9 on the spliced layout, all at the ends of held wires
+(y of the form .565, .605, .685, .245 um). The held nets' special wiring is
+built from the shapes of their wire paths, which leave out the end
+extension of a regular wire (half its width), so the router saw the held
+wires shorter than they are. The next attempt extends each held segment by
+its layer's half width along its direction.
 
 ``make check-revc-hold`` (fast corner, functional mode) compares every
 endpoint outside the fan-out of the 49 rerouted nets with revision A. The

@@ -48,9 +48,11 @@ clear above their open pins, and a fill setup margin of 0.24 ns:
   pin order, outline and clock tree, with the three renamed spare flops as
   the only exceptions), antennas and LVS. **Open**: electrical and setup
   fail (37 pins over the transition limit and -1.339 ns, because the ECO
-  tapped the root of `fold`'s buffer tree, and a tap at fanout 9), 96
+  tapped the root of `fold`'s buffer tree, and a tap at fanout 9), the
+  routing check finds 9 spacing violations at the held wires' ends, 96
   endpoints' hold moved by more than 5 ps, and revision C has no views
-  yet. Its electrical and setup failures are listed in `signoff/pending`.
+  yet. Its electrical, setup and routing failures are listed in
+  `signoff/pending`.
 - Open as before: the mutant bar (25 of 30 against 26; the bench is
   locked), TM2.c (a 'tool:' row: sign-off runs the kit's chip-level global
   TopMetal2 density rule on a block that may draw nothing on TopMetal2;
@@ -132,6 +134,7 @@ when this was written), against revision A's targets:
 | Nets rerouted | the changed nets (41) | 49: 8 held neighbours released | `make revc` |
 | Antennas, LVS | 0, clean | 0, clean | sign-off |
 | Layers below Metal1 of the filled GDS, fill included | as revision A's | the same | `make check-base-layers` |
+| Routing rules | 0 | 9 spacing violations between rerouted and held nets: **fail** | sign-off |
 | Slew, fanout | 0.75 ns, 8 | 37 pins over (worst 1.131 ns), one pin at fanout 9: **fail** | sign-off |
 | Setup, slow corner | >= +0.111 ns | -1.339 ns (`fold` to `fault_pair[14]`): **fail** | sign-off |
 | Hold away from the change, fast corner | within 5 ps of revision A | worst +0.0321 ns (A +0.0320 ns); 96 endpoints moved by over 5 ps: **fail** | `make check-revc-hold` |
