@@ -645,7 +645,9 @@ it. Bench runs are named by their ``+test`` argument.
        released and routed anew (49 nets rerouted against 41 changed);
        ``make check-revc-hold``: worst hold away from the change +0.0321
        against +0.0320 ns, but 96 endpoints moved by over 5 ps (at most
-       -14.8 ps), so the check fails
+       -14.8 ps), so the check fails; sign-off's routing check finds 9
+       spacing violations at held wires' ends, whose special wiring left
+       out the end extensions
    * - DR-13
      - About 22 groups with about 26 tied inputs each would overload the
        shared tie cells beside the macros or give long tie nets.
