@@ -25,8 +25,8 @@ check (25 of 30 against 26) and DRC rule TM2.c open, and `make release` in
 repeater-chain target is met there.
 
 Release 1.6 (spare cells, and revision C) is in progress, and the flow of
-this commit differs from eb7d22c's by the spare cells, the Metal2 kept
-clear above their open pins, and a fill setup margin of 0.24 ns:
+this commit differs from eb7d22c's by the spare cells and a fill setup
+margin of 0.24 ns:
 
 - Spare cells: closed in the flow and the specification. Run r43
   (`runs/r43.rst`), the first layout with them, passes every check of both
