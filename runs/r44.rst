@@ -137,7 +137,9 @@ record was written:
    * - Check
      - Result
    * - lock, design, size, structure, crossings, placement, grid, corners,
-       parasitics, power, rtl
+       parasitics, power, rtl, macros, constrained, clocks, exceptions, sdc
+     - pass
+   * - bench (the patched bench's 11 runs on the patched RTL), coverage
      - pass
    * - equiv (against the resynthesized patched RTL)
      - pass
@@ -163,9 +165,7 @@ record was written:
        between a rerouted net and a held one, such as
        ``clknet_4_5__leaf_pclk`` and ``u_apb.cfg_reset_n`` at
        (456.960, 39.245 um)
-   * - macros
-     - pass
-   * - bench, gatesim, coverage, mutants, drc, ir and the rest
+   * - gatesim, mutants, drc, ir, goals, record
      - still running when this record was written
 
 The cause of both failures is the choice of taps and of spares, which
