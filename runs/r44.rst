@@ -128,8 +128,7 @@ Sign-off of the routed revision C
 ---------------------------------
 
 ``make revc-signoff`` ran ``signoff run signoff/lsc_metal.toml`` on the
-routed and filled revision C. Results as far as the run had come when this
-record was written:
+routed and filled revision C (2,293 s) and then the own checks:
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +164,28 @@ record was written:
        between a rerouted net and a held one, such as
        ``clknet_4_5__leaf_pclk`` and ``u_apb.cfg_reset_n`` at
        (456.960, 39.245 um)
-   * - gatesim, mutants, drc, ir, goals, record
-     - still running when this record was written
+   * - gatesim (every run on the resynthesized patched netlist and on
+       revision C's netlist), ir, goals
+     - pass
+   * - drc
+     - **fail**: M2.b (7) and M4.b (1), the same spacing faults as the
+       routing check; TM2.c open as in revision A
+   * - mutants
+     - open, 25 of 30 as in revision A
+   * - record
+     - error: ``runs/signoff.csv`` has no row for ``lsc_metal``, since no
+       run of revision C is adopted
+
+The verdict is **SIGNOFF FAIL** (routing, drc, slack, electrical, record;
+mutants open). Setup with the fill's bound is -1.437 ns.
+
+The own checks of revision C: the clock-tree check passes (1,064 clock
+cells, as revision A, the renamed flops on their spare leaves), and so do
+current density, TopMetal2, the scan shift through all 8 chains with the
+used spare flops in place, the four-state reset and the front-end layer
+check. ``make check-revc-fill-timing`` fails: the fill's bound (0.2225 ns
+setup, 0.0065 ns hold, as revision A's) lies within the flow's margins, but
+setup with the fill is -1.437 ns. The hold comparison fails, as below.
 
 The cause of both failures is the choice of taps and of spares, which
 review item R8-5 foresaw. ``fold`` (the registered compare enable) drives a

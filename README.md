@@ -51,7 +51,8 @@ margin of 0.24 ns:
   tapped the root of `fold`'s buffer tree, and a tap at fanout 9), the
   routing check finds 9 spacing violations at the held wires' ends, 96
   endpoints' hold moved by more than 5 ps, and revision C has no views
-  yet. Its electrical, setup and routing failures are listed in
+  yet. Its whole sign-off run ends in SIGNOFF FAIL; its electrical, setup,
+  routing and DRC failures and its missing record are listed in
   `signoff/pending`.
 - Open as before: the mutant bar (25 of 30 against 26; the bench is
   locked), TM2.c (a 'tool:' row: sign-off runs the kit's chip-level global
@@ -120,8 +121,8 @@ the figures of both revisions on the base with spare cells.
 | Global route estimate against sign-off parasitics, worst path before closure | about 0.1 ns | release 1.5: +0.187 ns at global route against +0.290 ns on the same path (0.103 ns); over 694 endpoints 0.042 ns pessimistic at the median, 0.72 ns at most: open (R6-3) | | `make compare-parasitics` |
 
 
-Revision C, on run r43's base (`runs/r44.rst`; its sign-off had not ended
-when this was written), against revision A's targets:
+Revision C, on run r43's base (`runs/r44.rst`), against revision A's
+targets:
 
 | Target | Limit | Revision C | Run |
 |---|---|---|---|
@@ -137,6 +138,9 @@ when this was written), against revision A's targets:
 | Routing rules | 0 | 9 spacing violations between rerouted and held nets: **fail** | sign-off |
 | Slew, fanout | 0.75 ns, 8 | 37 pins over (worst 1.131 ns), one pin at fanout 9: **fail** | sign-off |
 | Setup, slow corner | >= +0.111 ns | -1.339 ns (`fold` to `fault_pair[14]`): **fail** | sign-off |
+| DRC | 0 but TM2.c | M2.b 7, M4.b 1 (the routing faults): **fail** | sign-off |
+| Gate-level simulation, IR drop, clock tree, scan, four-state, current density, TopMetal2 | pass | pass | sign-off, own checks |
+| Verdict of the whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (routing, drc, slack, electrical, record; mutants open) | `make revc-signoff` |
 | Hold away from the change, fast corner | within 5 ps of revision A | worst +0.0321 ns (A +0.0320 ns); 96 endpoints moved by over 5 ps: **fail** | `make check-revc-hold` |
 
 ## Repository
