@@ -6,9 +6,8 @@ set reach $::env(LSC_SPARE_REACH)
 set pclk_groups $::env(LSC_SPARE_PCLK_GROUPS)
 set tie_fanout $::env(TIE_FANOUT)
 
-# One group: flops first, then gates by input count. The groups beside the
-# APB registers hold pclk flops besides, because the clk_core half of the
-# clock crossing sits there too.
+# One group: flops first, then gates by input count. The groups of the APB
+# unit hold pclk flops besides.
 set group_cells {
   flop sg13g2_sdfrbpq_1 2
   pflop sg13g2_sdfrbpq_1 2
@@ -156,13 +155,63 @@ while {1} {
 }
 set group_count [llength $anchors]
 
-# Give pclk flops to the groups nearest the APB registers
-lassign [centre_of [lmap inst [dict get $flops pclk] { $inst findITerm CLK }]] apb_x apb_y
-set by_apb [lsort -real -index 1 [lmap anchor $anchors index [lsearch -all $anchors *] {
-  lassign $anchor x y
-  list $index [expr {abs($x - $apb_x) + abs($y - $apb_y)}]
-}]]
-set pclk_group_list [lmap entry [lrange $by_apb 0 [expr {$pclk_groups - 1}]] { lindex $entry 0 }]
+# Add the groups of the APB unit, by k-means over its pclk registers, each
+# anchored on the register nearest its centre. A register-map change taps
+# the APB decode, whose nand3, nor3 and o21ai gates cannot drive a tap
+# of 200 um within the transition limit (run r44: 0.90 to 1.03 ns from
+# groups 150 to 380 um away), so these groups sit among those gates and
+# hold the pclk flops.
+set pclk_points [lmap inst [dict get $flops pclk] {
+  lassign [$inst getLocation] x y
+  list [um $x] [um $y]
+}]
+set pclk_centres [lrange [lsort -real -index 0 $pclk_points] 0 0]
+while {[llength $pclk_centres] < $pclk_groups} {
+  set farthest_distance -1
+  foreach point $pclk_points {
+    set distance [lindex [nearest_centre {*}$point $pclk_centres] 1]
+    if {$distance > $farthest_distance} {
+      set farthest_distance $distance
+      set far $point
+    }
+  }
+  lappend pclk_centres $far
+}
+for {set round 0} {$round < 20} {incr round} {
+  set sums [lrepeat $pclk_groups {0.0 0.0 0}]
+  foreach point $pclk_points {
+    lassign $point x y
+    set index [lindex [nearest_centre $x $y $pclk_centres] 0]
+    lassign [lindex $sums $index] sx sy count
+    lset sums $index [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+  }
+  set pclk_centres [lmap sum $sums centre $pclk_centres {
+    lassign $sum sx sy count
+    expr {$count ? [list [expr {$sx / $count}] [expr {$sy / $count}]] : $centre}
+  }]
+}
+set pclk_group_list {}
+foreach centre $pclk_centres {
+  lassign $centre cx cy
+  set best ""
+  set best_distance 1e12
+  foreach point $pclk_points {
+    lassign $point x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $point
+    }
+  }
+  lappend pclk_group_list [llength $anchors]
+  lappend anchors $best
+}
+set group_count [llength $anchors]
+set members [lrepeat $group_count 0]
+foreach point $points {
+  set index [lindex [nearest_centre {*}$point $anchors] 0]
+  lset members $index [expr {[lindex $members $index] + 1}]
+}
 
 # Every pclk flop must lie within the reach of a group with pclk flops too
 set pclk_anchors [lmap index $pclk_group_list { lindex $anchors $index }]
