@@ -251,6 +251,13 @@ for {set group 0} {$group < $group_count} {incr group} {
       continue
     }
     set clock [expr {$kind eq "pflop" ? "pclk" : "clk_core"}]
+    # The APB groups hold twice the gates and two buf_4: a register-map
+    # change takes about 15 gates there (revision C: 4 inv, 3 nor2, 2 each
+    # of a21oi, o21ai and nand2), and its copy that crosses the block and
+    # a tap on a net of the APB unit at the fanout limit each take a buf_4
+    if {$apb && $kind ni {flop pflop delay tiehi diode}} {
+      set count [expr {2 * $count}]
+    }
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master "${prefix}_${kind}_$index"]
       $inst setLocation {*}$location
