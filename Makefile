@@ -162,7 +162,7 @@ check-bad-inputs:
 	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
-	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad check-revc-bad-inputs
+	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad check-revc-bad-inputs check-census-bad
 
 # Test cases from the reference model
 cases:

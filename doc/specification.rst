@@ -868,18 +868,19 @@ such change). The spares are grouped, and every group holds the same cells.
      - 2
      - New registers. The block's only flop cell, with its scan pins
    * - ``sg13g2_sdfrbpq_1`` on ``pclk``
-     - 2, in the two groups beside the APB registers only
+     - 2, in the two APB groups only
      - New configuration or status registers
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
-     - 2 each
+     - 2 each (4 in the APB groups)
      - Most decode and gating logic
    * - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``, ``sg13g2_and2_1``
-     - 1 each
+     - 1 each (2 in the APB groups)
      - Compare, select and enable terms in one cell
    * - ``sg13g2_buf_4``
-     - 1
-     - A new net longer than a drive-1 cell can take
+     - 1 (2 in the APB groups)
+     - A new net longer than a drive-1 cell can take, or a tap on a net
+       that is at the fanout limit
    * - ``sg13g2_dlygate4sd3_1``
      - 1
      - Hold repair of a new path, since the base's hold margin is about
@@ -894,9 +895,16 @@ such change). The spares are grouped, and every group holds the same cells.
      - 4
      - The group's own ties, at most 8 tied pins each
 
-A group has 22 cells and 305 um2 (24 cells and 432 um2 beside the APB
-registers). Its 27 tied inputs (29 beside the APB registers), which are every
-gate input and the flops' ``D``, sit on its own four ``tielo`` cells. The
+A group has 22 cells and 305 um2. The two APB groups hold twice the gates
+and two ``buf_4`` besides the ``pclk`` flops, because a change of the
+register map is the likeliest late change and takes about 15 gates there
+(revision C takes 4 ``inv``, 3 ``nor2`` and 2 each of ``a21oi``, ``o21ai``
+and ``nand2``), so that it fits in one group instead of spreading over
+two, and because such a change both sends a bit across the block and may
+tap a net of the APB unit that is already at the fanout limit, each of
+which takes a ``buf_4``. A group's tied inputs (27, or 53 in an APB group),
+which are every gate input and the flops' ``D``, sit on its own ``tielo``
+cells (4, or 7 in an APB group). The
 shared tie cells beside the SRAMs already serve 3,556 pins at the fanout of 8
 and stand far from most groups, so the spares never use them. The ``tiehi``
 output is open in the base.
@@ -913,18 +921,25 @@ resistance (about 1 kOhm over that length), so a net across the die takes
 two ``buf_4`` stages. Every flop must lie within 350 um (Manhattan) of a
 group, which leaves about 30% of the 500 um for the detours of the routed
 net, and every ``pclk`` flop within 350 um of a group with ``pclk`` flops.
+That reach is the spares' own. A change also taps nets of the base, and the
+APB unit's decode is made of ``nand3_1``, ``nor3_1``, ``nand4_1`` and
+``o21ai_1`` gates that already drive their loads: on run r44, taps from
+groups 150 to 380 um away took those nets to 0.90 to 1.03 ns. So the APB
+groups sit among the APB registers, not merely near them.
 
-The groups are placed in two steps after global placement. Sixteen groups
+The groups are placed in three steps after global placement. Sixteen groups
 follow the logic density, as the centres of a k-means clustering of the flop
 places (started from the flops farthest apart). Groups are then added at the
-farthest flop until every flop lies within the 350 um reach. On the
-placement of run r43 this gives 21 groups, and the farthest flop lies 344 um
-from its group and the farthest ``pclk`` flop 319 um from a group with
-``pclk`` flops. The census of the closed base names each group's region
-(south band, spine, west and east bands, and the channels between the SRAM
-strips). The two groups nearest the APB registers hold the ``pclk`` flops.
-The spares then come to 466 cells (1.5% of the cells as placed) and about
-6,650 um2 (1.1% of the cell area).
+farthest flop until every flop lies within the 350 um reach. Last, the two
+APB groups are placed by a k-means clustering of the ``pclk`` registers into
+two, each on the register nearest its centre. On the global placement of the
+release 1.6 build this gives 23 groups: the farthest flop lies 344 um from
+its group and the farthest ``pclk`` flop 154 um from an APB group (319 um
+from the nearest groups with ``pclk`` flops in run r43, before the APB groups
+had places of their own). The census of the closed base names each group's
+region (south band, spine, west and east bands, and the channels between the
+SRAM strips). The spares come to 540 cells, about 1.7% of the cells as
+placed and 1.2% of the cell area (run records give each build's figures).
 
 The spares are a stage of the flow (``flow/spares.tcl``), run after global
 placement and before the scan chains are stitched. Each gate input is tied,
@@ -958,6 +973,15 @@ copy is. The comparison's inverted register-write mismatch gains one term
 log write, the log flags and the fault-pair search) sees an injected pair
 exactly as a real one, and no stage is added.
 
+In the base the inverted mismatch is an ``a21o`` gate, X = (A1 & A2) | B1,
+whose B1 is the inverted ``fold``, and the path through B1 from ``fold`` is
+the block's worst (+0.50 ns on run r43). Since X & ~(fold & cfg_inject)
+equals (A1 & ~cfg_inject & A2) | B1 whenever B1 is ~fold, the copy gates
+the AND input with more setup slack (1.28 ns against 0.54 ns through B1 on
+run r43) and the fold path keeps its cells and wires. Run r44 had gated X
+itself and taken ``fold`` from its register's root, which made that path
+miss by 1.34 ns.
+
 The change is built by a script on the closed and filled database:
 
 1. The delta logic (``eco/revc/delta.v``) is synthesized onto the spare gate
@@ -966,16 +990,33 @@ The change is built by a script on the closed and filled database:
    by name. Combinational terms that the base already computes (the APB
    access and the word-address decode, the transfer start and the load of
    the copy) are found by simulating every net whose fan-in cone stops at
-   the term's registers and ports over every input pattern, and the base's
-   inverted mismatch is the output of the ``a21o`` in front of the raise.
-3. Each delta cell takes the nearest free spare of its type to the mean
-   place of what it connects to. The three spare flops nearest their
-   registers take the RTL's register names, so that the crossing entries
-   and constraints match them.
-4. The changed nets are routed on Metal2 to Metal5, reaching their pins'
+   the term's registers and ports over every input pattern. The base's
+   mismatch gate is the ``a21o`` in front of the raise; the check that its
+   B1 is the inverted ``fold`` and the slack of A1 and A2 (sign-off's
+   parasitics of the base, slow corner) pick the input that the copy gates.
+3. The delta cells and the three registers are mapped onto free spares of
+   their type (and clock, for the flops) by ``eco/revc/assign_spares.py``:
+   each first takes the nearest spare to the base pins of its nets, then
+   cells move to other spares or swap with cells of their type while the
+   summed half-perimeter of the delta nets falls. Taking the nearest spare
+   cell by cell spread one cluster of logic over three groups on run r44.
+   The spare flops take the RTL's register names, so that the crossing
+   entries and constraints match them.
+4. Each input tap then takes the copy of its net behind the base's buffers
+   whose driver lies nearest the delta pins that read it, within the
+   fanout limit of 8. Where every copy is full, the free ``buf_4`` nearest
+   the driver takes the loads nearest it, as many as the limit asks, and
+   drives them with the delta's pins. A new net that spans more than 300 um
+   from a spare's output goes through a free ``buf_4`` within 60 um of the
+   driver, which drives the loads more than 50 um away.
+5. The changed nets are routed on Metal2 to Metal5, reaching their pins'
    Metal1 through vias, while every other net is held: in a scratch copy
    of the database, each unchanged routed net becomes a special net with
-   the same shapes, and the router sees it as fixed. The base's routes pass
+   the same shapes, and the router sees it as fixed. The held shapes include
+   the router's patch rectangles at short wire ends, which the wire paths
+   of the database leave out and which are read from the DEF; without them
+   the changed nets were routed within spacing of those patches (9 spacing
+   violations in run r44's routing check). The base's routes pass
    over the open spare outputs, so a route that holds every net can leave
    violations there (10 on run r43's base). Each of up to two further
    rounds then releases the held nets that the remaining violations name,
@@ -983,7 +1024,7 @@ The change is built by a script on the closed and filled database:
    put into the base's DEF in place of theirs, and every other net keeps
    the base's own wiring. The run record counts the released nets apart
    from the changed ones.
-5. The GDS is streamed and filled as revision A's is. The fill of the
+6. The GDS is streamed and filled as revision A's is. The fill of the
    front-end layers depends only on the cells, so it is the same as
    revision A's, and ``make check-base-layers`` compares those layers of the
    two GDS files.

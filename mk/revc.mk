@@ -48,7 +48,7 @@ REVC_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 REVC_SPARE_TYPES = nand2_1 nor2_1 inv_1 xor2_1 mux2_1 a21oi_1 o21ai_1 and2_1 buf_4
 REVC_SCRIPTS = eco/revc/delta.v eco/revc/taps.tsv eco/revc/delta_cells.py eco/revc/find_taps.py \
-  eco/revc/metal_eco.tcl eco/revc/route_eco.py eco/revc/splice_def.py eco/revc/load_def.tcl
+  eco/revc/metal_eco.tcl eco/revc/assign_spares.py eco/revc/pin_access.py eco/revc/route_eco.py eco/revc/splice_def.py eco/revc/load_def.tcl
 
 .PHONY: revc revc-odb
 revc-odb: $(REVC_ODB)
@@ -66,9 +66,24 @@ $(REVC_ECO)/found.tsv: $(BASE_NETLIST) eco/revc/taps.tsv eco/revc/find_taps.py
 	@mkdir -p $(REVC_ECO)
 	python3 eco/revc/find_taps.py $(BASE_NETLIST) $(REVC_LIB) eco/revc/taps.tsv $@
 
-$(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_ECO)/delta_cells.tsv $(REVC_ECO)/found.tsv eco/revc/metal_eco.tcl
+# The base's sign-off parasitics give the slack of the mismatch gate's inputs
+REVC_SPEF = $(FINAL_SPEF_OUT)/parasitics/slow_1p08V_125C.spef
+REVC_BUFFER_SPAN ?= 300
+$(REVC_SPEF): $(BASE_ODB)
+	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
+
+$(REVC_ECO)/pin_access.tsv: $(BASE_ODB) eco/revc/pin_access.py
+	@mkdir -p $(REVC_ECO)
+	REVC_BASE_ODB=$(BASE_ODB) REVC_ACCESS=$@ openroad -python -no_splash -exit eco/revc/pin_access.py \
+	  > $(REVC_ECO)/pin_access.log 2>&1 || { tail -20 $(REVC_ECO)/pin_access.log; exit 1; }
+	grep '^pin_access:' $(REVC_ECO)/pin_access.log
+
+$(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_SPEF) $(REVC_ECO)/delta_cells.tsv $(REVC_ECO)/found.tsv eco/revc/metal_eco.tcl \
+  eco/revc/assign_spares.py $(REVC_ECO)/pin_access.tsv
 	REVC_BASE_ODB=$(BASE_ODB) REVC_OUT=$(REVC_ECO) REVC_TAPS=eco/revc/taps.tsv REVC_CELLS=$(REVC_ECO)/delta_cells.tsv \
-	  REVC_FOUND=$(REVC_ECO)/found.tsv openroad -no_init -exit eco/revc/metal_eco.tcl > $(REVC_ECO)/metal_eco.log 2>&1 \
+	  REVC_FOUND=$(REVC_ECO)/found.tsv REVC_SDC=$(CURDIR)/flow/lsc.sdc REVC_SPEF=$(REVC_SPEF) REVC_BUFFER_SPAN=$(REVC_BUFFER_SPAN) \
+	  REVC_ACCESS=$(REVC_ECO)/pin_access.tsv \
+	  openroad -no_init -exit eco/revc/metal_eco.tcl > $(REVC_ECO)/metal_eco.log 2>&1 \
 	  || { tail -20 $(REVC_ECO)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(REVC_ECO)/metal_eco.log
 

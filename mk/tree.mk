@@ -68,6 +68,19 @@ census:
 	python3 scripts/census.py $(CENSUS_OUT)/dumps --power $(SIGNOFF_OUT)/power/instances.tsv \
 	  --spacing $(CENSUS_SPACING) --out $(CENSUS_OUT)/census.txt
 
+# The census on dumps with a spare lost in one stage, and with a spare gate
+# input moved off its tie, each of which must fail
+.PHONY: check-census-bad
+check-census-bad:
+	python3 tests/checks/census/make_bad.py $(CENSUS_OUT)/dumps build/checks/bad/census_lost lost
+	! python3 scripts/census.py build/checks/bad/census_lost --out build/checks/bad/census_lost.txt \
+	  > build/checks/bad/census_lost.log 2>&1
+	grep 'spare cells lost: 1 ' build/checks/bad/census_lost.txt build/checks/bad/census_lost.log
+	python3 tests/checks/census/make_bad.py $(CENSUS_OUT)/dumps build/checks/bad/census_rewired rewired
+	! python3 scripts/census.py build/checks/bad/census_rewired --out build/checks/bad/census_rewired.txt \
+	  > build/checks/bad/census_rewired.log 2>&1
+	grep 'spare pins are connected otherwise' build/checks/bad/census_rewired.txt build/checks/bad/census_rewired.log
+
 # Worst setup (slow corner) and hold (fast corner) path from the south band's
 # registers to the spine's, with their clock paths and the reconvergence
 # pessimism removed

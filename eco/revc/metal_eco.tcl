@@ -1,7 +1,16 @@
 # Revision C on spare cells
 
+# The slow corner with sign-off's parasitics of the base, for the slack of
+# the mismatch gate's inputs
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(REVC_BASE_ODB)
 set block [ord::get_db_block]
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(REVC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(REVC_SPEF)
 
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -69,6 +78,64 @@ proc root_driver {net} {
   }
 }
 
+# Inverters between a net and the register that drives it, through buffers
+proc inversions_to {net register} {
+  set count 0
+  for {set level 0} {$level < 50} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      fail "no driver on the way to $register"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr count
+    } elseif {![string match sg13g2_buf_* $master]} {
+      if {[$inst getName] ne $register} {
+        fail "[$inst getName] ($master) drives the way to $register"
+      }
+      return $count
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  fail "no end on the way to $register"
+}
+
+# A net and every copy of it behind buffers, which a tap may take instead
+proc buffer_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set copy [[$inst findITerm X] getNet]
+        if {$copy ne "NULL" && [lsearch -exact $copies $copy] < 0} {
+          lappend copies $copy
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Record each net whose pins change, for the router
 set changed {}
 set lost {}
@@ -115,7 +182,13 @@ proc take_spare {master x y {clock ""}} {
       continue
     }
     lassign [location $inst] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    # As eco/revc/assign_spares.py does, a pin under the base's Metal2
+    # counts as 200 um more
+    set closed 0
+    if {[info exists ::blocked_pins] && [dict exists $::blocked_pins [$inst getName]]} {
+      set closed [llength [split [dict get $::blocked_pins [$inst getName]] ,]]
+    }
+    set distance [expr {abs($sx - $x) + abs($sy - $y) + 200.0 * $closed}]
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -179,6 +252,7 @@ set input_net {}
 set output_net {}
 set known_at {}
 set spare_flops {}
+set tap_candidates {}
 foreach tap $taps {
   lassign $tap port kind object
   switch $kind {
@@ -204,11 +278,13 @@ foreach tap $taps {
         dict set known_at $port [list [um [$box xMin]] [um [$box yMin]]]
       }
       dict set input_net $port $net
+      dict set tap_candidates $port [buffer_copies $net]
     }
     q {
       set inst [find_inst $object]
       dict set input_net $port [[$inst findITerm Q] getNet]
       dict set known_at $port [location $inst]
+      dict set tap_candidates $port [buffer_copies [[$inst findITerm Q] getNet]]
     }
     func {
       set net [$block findNet [dict get $found $port]]
@@ -218,6 +294,7 @@ foreach tap $taps {
       dict set input_net $port $net
       set driver [root_driver $net]
       dict set known_at $port [location [$driver getInst]]
+      dict set tap_candidates $port [buffer_copies $net]
     }
     d {
       set inst [find_inst $object]
@@ -231,7 +308,9 @@ foreach tap $taps {
     }
     differ {
       # The mismatch enters the register of the raise through one gate
-      # with the enable and mask; its third input is the inverted mismatch.
+      # with the enable and mask; one of its inputs comes from the a21o
+      # mismatch gate X = (A1 & A2) | B1, whose B1 must be the inverted fold
+      lassign $tap port kind object patched fold_register
       set inst [find_inst $object]
       set gate [root_driver [[$inst findITerm D] getNet]]
       if {$gate eq ""} {
@@ -250,14 +329,32 @@ foreach tap $taps {
       if {$found eq ""} {
         fail "no a21o mismatch gate behind [[$gate getInst] getName]"
       }
-      puts "metal_eco: mismatch gate [[$found getInst] getName] drives [[$found getNet] getName]"
-      set old [$found getNet]
-      set net [odb::dbNet_create $block "eco_c_$port"]
-      rewire $found $net
-      dict set input_net $port $net
-      dict set output_net [lindex $tap 3] $old
-      dict set known_at $port [location [$found getInst]]
-      dict set known_at [lindex $tap 3] [location [$found getInst]]
+      set mismatch [$found getInst]
+      set inversions [inversions_to [[$mismatch findITerm B1] getNet] $fold_register]
+      if {$inversions % 2 != 1} {
+        fail "B1 of [$mismatch getName] is not the inverted $fold_register"
+      }
+      set best_pin ""
+      set best_slack -1e9
+      foreach pin {A1 A2} {
+        set path [find_timing_paths -through [get_pins "[$mismatch getName]/$pin"] -path_delay max]
+        set slack [get_property $path slack]
+        puts [format "metal_eco: mismatch gate %s input %s has %.3f ns of setup slack" [$mismatch getName] $pin $slack]
+        if {$slack > $best_slack} {
+          set best_slack $slack
+          set best_pin $pin
+        }
+      }
+      set iterm [$mismatch findITerm $best_pin]
+      set old [$iterm getNet]
+      set net [odb::dbNet_create $block "eco_c_$patched"]
+      rewire $iterm $net
+      dict set input_net $port $old
+      dict set output_net $patched $net
+      dict set known_at $port [location [[root_driver $old] getInst]]
+      dict set known_at $patched [location $mismatch]
+      dict set tap_candidates $port [buffer_copies $old]
+      puts "metal_eco: the copy gates [$mismatch getName]/$best_pin"
     }
     spare {
       lassign $tap port kind clock register next reset
@@ -269,68 +366,175 @@ foreach tap $taps {
   }
 }
 
-proc estimate_places {} {
-  set ::estimate {}
-  for {set round 0} {$round < 20} {incr round} {
-    foreach cell $::cells {
-      lassign $cell name master pins
-      set xs {}
-      set ys {}
-      foreach {pin net} $pins {
-        if {[dict exists $::known_at $net]} {
-          lassign [dict get $::known_at $net] x y
-          lappend xs $x
-          lappend ys $y
-        }
-      }
-      if {[llength $xs]} {
-        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        dict set ::estimate $name $place
-        foreach {pin net} $pins {
-          if {![dict exists $::input_net $net] && ![dict exists $::output_net $net]} {
-            dict set ::known_at $net $place
-          }
-        }
-      }
-    }
-  }
-}
-
-# Place the delta cells from the taps alone, then each spare flop at the
-# mean of the cells on its D and Q, and the cells again with the flops
-estimate_places
+# Place the delta cells and the registers on free spares: the problem goes to
+# eco/revc/assign_spares.py, which shortens the delta nets' wires
+set problem [open $out/spares_problem.tsv w]
+set flop_kinds {}
 foreach {port entry} $spare_flops {
   lassign $entry clock register next reset
-  set xs {}
-  set ys {}
-  foreach cell $cells {
-    lassign $cell name master pins
-    if {![dict exists $estimate $name]} {
-      continue
+  puts $problem "item\t$port\tsg13g2_sdfrbpq_1:$clock\t[expr {$reset eq "none" ? "D,Q,RESET_B" : "D,Q"}]"
+}
+foreach cell $cells {
+  lassign $cell name master pins
+  puts $problem "item\t$name\t$master\t[join [dict keys $pins] ,]"
+}
+# The spare pins that the base's Metal2 leaves no room to reach
+# (eco/revc/pin_access.py)
+set blocked_pins {}
+set file [open $::env(REVC_ACCESS)]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line "\t"] name pins closed
+  dict set blocked_pins $name $closed
+}
+close $file
+foreach {master insts} $free {
+  foreach inst $insts {
+    set kind $master
+    if {[regexp {^spare_\d+_(p?flop)_\d+$} [$inst getName]]} {
+      set kind "$master:[clock_of $inst]"
     }
+    if {![dict exists $blocked_pins [$inst getName]]} {
+      fail "no pin access row for [$inst getName]"
+    }
+    puts $problem "spare\t[$inst getName]\t$kind\t[join [location $inst] \t]\t[dict get $blocked_pins [$inst getName]]"
+  }
+}
+# Every delta net with its items and the places of its base pins
+set members {}
+foreach {port entry} $spare_flops {
+  lassign $entry clock register next reset
+  dict lappend members $port $port
+  dict lappend members $next $port
+}
+foreach cell $cells {
+  lassign $cell name master pins
+  foreach {pin net} $pins {
+    dict lappend members $net $name
+  }
+}
+foreach {net items} $members {
+  set fixed {}
+  if {[dict exists $known_at $net] && ([dict exists $input_net $net] || [dict exists $output_net $net])} {
+    lappend fixed [join [dict get $known_at $net] :]
+  }
+  puts $problem "net\t$net\t[join [lsort -unique $items] ,]\t[join $fixed ,]"
+}
+close $problem
+if {[catch {exec python3 [file dirname [info script]]/assign_spares.py $out/spares_problem.tsv $out/spares_assignment.tsv} result]} {
+  fail "assign_spares: $result"
+}
+puts "metal_eco: $result"
+set assignment {}
+set file [open $out/spares_assignment.tsv]
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign [split $line "\t"] item spare
+  dict set assignment $item [find_inst $spare]
+}
+close $file
+proc use_spare {inst} {
+  set master [[$inst getMaster] getName]
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+}
+dict for {item inst} $assignment {
+  use_spare $inst
+}
+
+set buffers_used {}
+# Each input tap takes the copy of its net behind buffers whose driver lies
+# nearest the delta pins that read it, within the fanout limit of 8
+proc pins_on {net_name} {
+  set places {}
+  foreach cell $::cells {
+    lassign $cell name master pins
     foreach {pin net} $pins {
-      if {$net in [list $port $next]} {
-        lassign [dict get $estimate $name] x y
-        lappend xs $x
-        lappend ys $y
+      if {$net eq $net_name} {
+        lappend places [location [dict get $::assignment $name]]
       }
     }
   }
-  if {![llength $xs]} {
-    fail "no delta cell connects to $register"
+  return $places
+}
+foreach {port candidates} $tap_candidates {
+  set places [pins_on $port]
+  if {![llength $places]} {
+    continue
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set inst [take_spare sg13g2_sdfrbpq_1 $x $y $clock]
+  set cx [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  set best ""
+  set best_distance 1e12
+  foreach net $candidates {
+    if {[input_loads $net] + [llength $places] > 8} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [location $driver] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  # With every copy full, the free buf_4 nearest the driver takes the
+  # loads of the net nearest it, as many as the fanout limit asks, and
+  # drives them and the delta's pins
+  if {$best eq ""} {
+    set root [dict get $input_net $port]
+    set driver [root_driver $root]
+    lassign [location [$driver getInst]] x y
+    set buffer [take_spare sg13g2_buf_4 $x $y]
+    lassign [location $buffer] bx by
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [location [$iterm getInst]] lx ly
+        lappend loads [list $iterm [expr {abs($lx - $bx) + abs($ly - $by)}]]
+      }
+    }
+    set moved [expr {max(1, [llength $loads] - 7)}]
+    if {$moved + [llength $places] > 8} {
+      fail "the net of $port has too many loads for one buffer"
+    }
+    set behind [odb::dbNet_create $block "eco_c_${port}_buffered"]
+    foreach entry [lrange [lsort -real -index 1 $loads] 0 [expr {$moved - 1}]] {
+      rewire [lindex $entry 0] $behind
+    }
+    rewire [$buffer findITerm A] $root
+    rewire [$buffer findITerm X] $behind
+    lappend buffers_used [list "buffer of $port" $buffer]
+    puts [format "metal_eco: every copy of %s's net %s is full: %s (buf_4) at %.0f, %.0f um takes %d of its loads and the delta's" \
+      $port [$root getName] [$buffer getName] $bx $by $moved]
+    dict set input_net $port $behind
+    continue
+  }
+  if {$best ne [dict get $input_net $port]} {
+    puts [format "metal_eco: %s taps %s, a copy of %s behind buffers, %.0f um from its readers" \
+      $port [$best getName] [[dict get $input_net $port] getName] $best_distance]
+  } else {
+    puts [format "metal_eco: %s taps %s, %.0f um from its readers" $port [$best getName] $best_distance]
+  }
+  dict set input_net $port $best
+}
+
+# Rename the spare flops to their registers and connect their D
+foreach {port entry} $spare_flops {
+  lassign $entry clock register next reset
+  set inst [dict get $assignment $port]
   set original [$inst getName]
   puts [format "metal_eco: %s takes spare flop %s at %.1f, %.1f um" $register $original {*}[location $inst]]
   $inst rename $register
   dict set input_net $port [[$inst findITerm Q] getNet]
-  dict set known_at $port [location $inst]
   set net [odb::dbNet_create $block "eco_c_$next"]
   rewire [$inst findITerm D] $net
   dict set output_net $next $net
-  dict set known_at $next [location $inst]
 
   # Tie off the reset of a register that has none, from the group's tiehi
   if {$reset eq "none"} {
@@ -347,7 +551,7 @@ foreach {port entry} $spare_flops {
   }
 }
 
-# Take the nearest free spare of each delta cell's type
+# Connect the delta cells
 set wire_net {}
 proc delta_net {name} {
   if {[dict exists $::input_net $name]} {
@@ -362,22 +566,85 @@ proc delta_net {name} {
   return [dict get $::wire_net $name]
 }
 
-estimate_places
-
 set report [open $out/spares_used.tsv w]
-puts $report "cell\ttype\tspare\tx_um\ty_um\tfrom_estimate_um"
+puts $report "cell\ttype\tspare\tx_um\ty_um"
+foreach {port entry} $spare_flops {
+  lassign $entry clock register next reset
+  set inst [dict get $assignment $port]
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $register sg13g2_sdfrbpq_1 [$inst getName] {*}[location $inst]]
+}
+foreach entry $buffers_used {
+  lassign $entry name inst
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $name sg13g2_buf_4 [$inst getName] {*}[location $inst]]
+}
 foreach cell $cells {
   lassign $cell name master pins
-  if {![dict exists $estimate $name]} {
-    fail "delta cell $name has no place"
-  }
-  lassign [dict get $estimate $name] x y
-  set inst [take_spare $master $x $y]
-  lassign [location $inst] sx sy
-  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f\t%.0f" $name $master [$inst getName] $sx $sy [expr {abs($sx - $x) + abs($sy - $y)}]]
+  set inst [dict get $assignment $name]
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $name $master [$inst getName] {*}[location $inst]]
   foreach {pin net} $pins {
     rewire [$inst findITerm $pin] [delta_net $net]
   }
+}
+
+# A new net longer than REVC_BUFFER_SPAN um from a spare's weak output goes
+# through the free buf_4 nearest its driver, as the spare plan provides; its
+# loads more than 50 um from the driver move behind the buffer
+set buffer_span $::env(REVC_BUFFER_SPAN)
+proc span_of {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set new_nets [concat [dict values $wire_net] [dict values $output_net]]
+foreach {port entry} $spare_flops {
+  lappend new_nets [dict get $input_net $port]
+}
+foreach net $new_nets {
+  set span [span_of $net]
+  if {$span <= $buffer_span} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [location [$driver getInst]] x y
+  set buffer [take_spare sg13g2_buf_4 $x $y]
+  lassign [location $buffer] bx by
+  if {abs($bx - $x) + abs($by - $y) > 60} {
+    # A buffer away from the driver would not shorten its load
+    puts [format "metal_eco: %s spans %.0f um from %s, over %.0f um, but no free buf_4 lies within 60 um of it (nearest %s)" \
+      [$net getName] $span [[$driver getInst] getName] $buffer_span [$buffer getName]]
+    dict lappend ::free sg13g2_buf_4 $buffer
+    continue
+  }
+  # The loads beside the driver, such as a spare flop's scan successor, stay
+  set loads {}
+  foreach iterm [$net getITerms] {
+    lassign [location [$iterm getInst]] lx ly
+    if {[$iterm isInputSignal] && abs($lx - $x) + abs($ly - $y) > 50} {
+      lappend loads $iterm
+    }
+  }
+  set far [odb::dbNet_create $block "[$net getName]_far"]
+  foreach iterm $loads {
+    rewire $iterm $far
+  }
+  rewire [$buffer findITerm A] $net
+  rewire [$buffer findITerm X] $far
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" "buffer of [$net getName]" sg13g2_buf_4 [$buffer getName] {*}[location $buffer]]
+  puts [format "metal_eco: %s spans %.0f um from %s, over %.0f um: %s (buf_4) drives its %d loads" \
+    [$net getName] $span [[$driver getInst] getName] $buffer_span [$buffer getName] [llength $loads]]
 }
 close $report
 

@@ -1,6 +1,7 @@
 # Route revision C's changed nets with every other net held
 
 import os
+import re
 import sys
 
 import odb
@@ -29,6 +30,32 @@ for name in released:
     if net is not None and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
 
+# The router's patch rectangles (DEF RECT, which pads a short wire end to the
+# minimum area) are not in the wire paths that dbWirePathItr walks, so they
+# are read from the DEF. Without them the held wiring lacked those pads, and
+# the changed nets were routed within spacing of them (9 spacing violations
+# at held wires' ends in sign-off's routing check on run r44).
+patches = {}
+net_name = None
+section = False
+rect = re.compile(r"(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+with open(os.path.join(out, "patched.def")) as file:
+    for line in file:
+        if line.startswith("NETS "):
+            section = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not section:
+            continue
+        start = re.match(r"\s*- (\S+)", line)
+        if start:
+            net_name = start.group(1)
+        for layer, x, y, dx1, dy1, dx2, dy2 in rect.findall(line):
+            x, y = int(x), int(y)
+            patches.setdefault(net_name, []).append(
+                (layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+
 # Supply nets are special already, and no round may release them
 supplies = {net.getName() for net in block.getNets() if net.isSpecial()}
 
@@ -36,6 +63,8 @@ supplies = {net.getName() for net in block.getNets() if net.isSpecial()}
 # so that the router sees them as fixed and cannot move them
 held = 0
 shapes = 0
+patched = 0
+layers = {layer.getName(): layer for layer in block.getDataBase().getTech().getLayers()}
 for net in block.getNets():
     if net.getName() in routed or net.isSpecial():
         continue
@@ -57,10 +86,17 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
             shapes += 1
+    for layer, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox_create(swire, layers[layer], x1, y1, x2, y2, "NONE")
+        shapes += 1
+        patched += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"route_eco: held {held} nets as special wiring ({shapes} shapes)", flush=True)
+print(f"route_eco: held {held} nets as special wiring ({shapes} shapes, {patched} of them patch rectangles)", flush=True)
+if patched == 0:
+    print("route_eco: FAIL no patch rectangle was read from the DEF")
+    sys.exit(1)
 
 # Route the changed nets alone
 threads = os.environ.get("REVC_THREADS", "4")
