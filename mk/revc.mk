@@ -90,8 +90,10 @@ $(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_SPEF) $(REVC_ECO)/delta_cells.tsv $(
 # Every net but the changed ones is held. Each of REVC_RELEASE_ROUNDS rounds
 # may release the held nets that the router's violations name, to be routed
 # anew beside the changed nets; the run record counts them apart. With none
-# released, 10 violations were left on run r43's base.
-REVC_RELEASE_ROUNDS ?= 2
+# released, 10 violations were left on run r43's base; on the release 1.6
+# candidate two rounds still left one short at a tap in the APB unit, which
+# the third round's release cleared.
+REVC_RELEASE_ROUNDS ?= 4
 REVC_DRT_ITERS ?= 16
 $(REVC_ECO)/routed_changed.def: $(REVC_ECO)/patched.def eco/revc/route_eco.py
 	rm -f $(REVC_ECO)/released_nets.txt $(REVC_ECO)/released_nets.txt.rounds
