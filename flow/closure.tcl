@@ -10,6 +10,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Time the block with sign-off's own parasitics
 read_spef -corner slow $::env(CLOSURE_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(CLOSURE_SPEF_DIR)/fast_1p32V_m40C.spef
+
+# The port budgets count from the register nearest the mean clock arrival.
+# The written SDC fixed that register at the clock tree stage, on estimated
+# wires, while sign-off picks it on its own parasitics: on the release 1.6
+# candidate the two were 0.05 ns apart at the fast corner, and the hold of
+# ft_in[9] that the closure saw met read -0.013 ns at sign-off. So the
+# constraints are read again here, on the clock tree and parasitics that
+# sign-off will time.
+set ::clock_tree_built 1
+read_sdc $::env(LSC_SDC)
+set_propagated_clock [all_clocks]
+puts "closure: port budgets from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
 puts "closure: before repair"
 report_worst_slack -max
 report_worst_slack -min
