@@ -7,17 +7,24 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Time the block with sign-off's own parasitics
+# Time the block with sign-off's own parasitics. The nets that this stage
+# splits or makes have no routed wire yet, and a net that repair splits keeps
+# its whole old wire in the SPEF: on the release 1.6 candidate a wire buffer
+# on ft_in[9]'s net left input617 timed here with the 84 fF of the old wire,
+# so this stage read hold +0.080 ns where sign-off read -0.013 ns. Every net
+# is estimated from the placement first, so that repair estimates again each
+# net that it touches, and the SPEF read over the estimates stands for every
+# other net.
+estimate_parasitics -placement
 read_spef -corner slow $::env(CLOSURE_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(CLOSURE_SPEF_DIR)/fast_1p32V_m40C.spef
 
 # The port budgets count from the register nearest the mean clock arrival.
 # The written SDC fixed that register at the clock tree stage, on estimated
-# wires, while sign-off picks it on its own parasitics: on the release 1.6
-# candidate the two were 0.05 ns apart at the fast corner, and the hold of
-# ft_in[9] that the closure saw met read -0.013 ns at sign-off. So the
-# constraints are read again here, on the clock tree and parasitics that
-# sign-off will time.
+# wires, so the constraints are read again here, on the clock tree and
+# parasitics that sign-off will time. (On the release 1.6 candidate the
+# registers picked at the two stages arrive within 1 ps of each other at the
+# fast corner; the hold miss at ft_in[9] came from the stale wire above.)
 set ::clock_tree_built 1
 read_sdc $::env(LSC_SDC)
 set_propagated_clock [all_clocks]
