@@ -1018,7 +1018,7 @@ The change is built by a script on the closed and filled database:
    the changed nets were routed within spacing of those patches (9 spacing
    violations in run r44's routing check). The base's routes pass
    over the open spare outputs, so a route that holds every net can leave
-   violations there (10 on run r43's base). Each of up to two further
+   violations there (10 on run r43's base). Each of up to four further
    rounds then releases the held nets that the remaining violations name,
    and routes them anew beside the changed nets. The routed nets' wiring is
    put into the base's DEF in place of theirs, and every other net keeps

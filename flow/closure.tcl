@@ -7,17 +7,12 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Time the block with sign-off's own parasitics. The nets that this stage
-# splits or makes have no routed wire yet, and a net that repair splits keeps
-# its whole old wire in the SPEF: on the release 1.6 candidate a wire buffer
-# on ft_in[9]'s net left input617 timed here with the 84 fF of the old wire,
-# so this stage read hold +0.080 ns where sign-off read -0.013 ns. Every net
-# is estimated from the placement first, so that repair estimates again each
-# net that it touches, and the SPEF read over the estimates stands for every
-# other net.
-estimate_parasitics -placement
-read_spef -corner slow $::env(CLOSURE_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(CLOSURE_SPEF_DIR)/fast_1p32V_m40C.spef
+# Time the block with sign-off's own parasitics
+proc read_signoff_parasitics {} {
+  read_spef -corner slow $::env(CLOSURE_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(CLOSURE_SPEF_DIR)/fast_1p32V_m40C.spef
+}
+read_signoff_parasitics
 
 # The port budgets count from the register nearest the mean clock arrival.
 # The written SDC fixed that register at the clock tree stage, on estimated
@@ -104,6 +99,18 @@ foreach net [dict values $chain_nets] {
     }
   }
 }
+
+# The nets that the repairs below split or make have no routed wire yet, and
+# a net that repair splits keeps its whole old wire in the SPEF: on the
+# release 1.6 candidate a wire buffer on ft_in[9]'s net left input617 timed
+# here with the 84 fF of the old wire, so this stage read hold +0.080 ns
+# where sign-off read -0.013 ns. Every net is estimated from the placement
+# first, here after the last edit above (an edit between the estimate and
+# repair stops repair with EST-0104), so that repair estimates again each net
+# that it touches, and sign-off's parasitics, read again over the estimates,
+# stand for every other net.
+estimate_parasitics -placement
+read_signoff_parasitics
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Buffer each SRAM output beside its pin where the load stands far off.

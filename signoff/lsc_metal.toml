@@ -42,9 +42,9 @@ start = "build/flow/results/ihp-sg13g2/lsc/$base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   # clock_tree: the spare flops taken, by their base names and their new ones
-  "spare_13_pflop_0",
-  "spare_13_pflop_1",
-  "spare_00_flop_1",
+  "spare_21_pflop_0",
+  "spare_21_pflop_1",
+  "spare_21_flop_1",
   "u_apb.inject$_DFFE_PN0P_",
   "u_apb.inject_hold$_DFFE_PP_",
   "u_apb.u_cdc.cfg_inject$_DFFE_PN0P_",

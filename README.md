@@ -175,7 +175,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make dplace` | Synthesis through detailed placement, with the spare cells |
 | `make final` | Clock tree, routing, filler cells, the closure stage with sign-off's parasitics, the GDS of revision A and its density fill |
 | `make eco` | Revision B from revision A's closed database, its GDS and its density fill |
-| `make revc` | Revision C from revision A's closed and filled database: the delta on spare cells, the changed nets routed with every other net held (up to two more rounds release the neighbours that the router's violations name), the GDS and its fill |
+| `make revc` | Revision C from revision A's closed and filled database: the delta on spare cells, the changed nets routed with every other net held (up to four more rounds release the neighbours that the router's violations name), the GDS and its fill |
 | `make revc-sources`, `make revc-bench`, `make revc-synth` | The patched copy of the RTL and bench, its bench runs, and its synthesis for the equivalence proof |
 | `make signoff` | Everything from a clean checkout to the GDS files, then the whole sign-off run and the own checks of every revision side by side (release 1.5's clean run of two revisions took 117 minutes; the times of each release are in its run record) |
 | `make release` | After `make signoff`: `signoff run --release` on every configuration |
