@@ -69,6 +69,7 @@ $(REVC_ECO)/found.tsv: $(BASE_NETLIST) eco/revc/taps.tsv eco/revc/find_taps.py
 # The base's sign-off parasitics give the slack of the mismatch gate's inputs
 REVC_SPEF = $(FINAL_SPEF_OUT)/parasitics/slow_1p08V_125C.spef
 REVC_BUFFER_SPAN ?= 300
+REVC_WEAK_BUFFER_SPAN ?= 120
 $(REVC_SPEF): $(BASE_ODB)
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
 
@@ -82,7 +83,7 @@ $(REVC_ECO)/patched.def: $(BASE_ODB) $(REVC_SPEF) $(REVC_ECO)/delta_cells.tsv $(
   eco/revc/assign_spares.py $(REVC_ECO)/pin_access.tsv
 	REVC_BASE_ODB=$(BASE_ODB) REVC_OUT=$(REVC_ECO) REVC_TAPS=eco/revc/taps.tsv REVC_CELLS=$(REVC_ECO)/delta_cells.tsv \
 	  REVC_FOUND=$(REVC_ECO)/found.tsv REVC_SDC=$(CURDIR)/flow/lsc.sdc REVC_SPEF=$(REVC_SPEF) REVC_BUFFER_SPAN=$(REVC_BUFFER_SPAN) \
-	  REVC_ACCESS=$(REVC_ECO)/pin_access.tsv \
+	  REVC_WEAK_BUFFER_SPAN=$(REVC_WEAK_BUFFER_SPAN) REVC_ACCESS=$(REVC_ECO)/pin_access.tsv \
 	  openroad -no_init -exit eco/revc/metal_eco.tcl > $(REVC_ECO)/metal_eco.log 2>&1 \
 	  || { tail -20 $(REVC_ECO)/metal_eco.log; exit 1; }
 	grep '^metal_eco:' $(REVC_ECO)/metal_eco.log
@@ -199,5 +200,20 @@ check-revc-hold:
 revc-picture:
 	@mkdir -p build/checks/revc
 	ECO_ODB=$(REVC_ODB) ECO_NETS=$(REVC_ECO)/rerouted_nets.txt ECO_BOXES=build/checks/revc/boxes.txt \
+	  ECO_RELEASED=$(REVC_ECO)/released_nets.txt ECO_LAYERS=build/checks/revc/layers.tsv \
 	  openroad -python -no_splash -exit scripts/eco_wires.py
 	klayout -zz -rd boxes=build/checks/revc/boxes.txt -rd image=build/checks/revc/wires.png -r scripts/layout_image.py
+
+# The worst setup path (slow corner) and hold path (fast corner) through the
+# spares that revision C uses, on its sign-off run's parasitics, each corner
+# in a session of its own
+.PHONY: revc-paths
+revc-paths:
+	@mkdir -p build/checks/revc
+	@for corner in slow fast; do \
+	  PATHS_ODB=$(REVC_ODB) PATHS_SDC=flow/lsc.sdc PATHS_SPEF=$$(ls $(REVC_SIGNOFF_OUT)/parasitics/$${corner}_*.spef) \
+	  PATHS_CORNER=$$corner PATHS_SPARES=$(REVC_ECO)/spares_used.tsv PATHS_OUT=build/checks/revc/paths_$$corner.rpt \
+	  openroad -no_init -exit -threads 4 scripts/revc_paths.tcl > build/checks/revc/paths_$$corner.log 2>&1 \
+	  || { tail -5 build/checks/revc/paths_$$corner.log; exit 1; }; \
+	  grep -q "slack" build/checks/revc/paths_$$corner.rpt || { echo "revc-paths: no path in paths_$$corner.rpt"; exit 1; }; \
+	done

@@ -586,10 +586,18 @@ foreach cell $cells {
   }
 }
 
-# A new net longer than REVC_BUFFER_SPAN um from a spare's weak output goes
+# A new net longer than REVC_BUFFER_SPAN um from a spare's output goes
 # through the free buf_4 nearest its driver, as the spare plan provides; its
-# loads more than 50 um from the driver move behind the buffer
+# loads more than 50 um from the driver move behind the buffer. The
+# specification's reach of nor2_1, xor2_1, a21oi_1 and o21ai_1 is only 170
+# to 215 um, so a net from one of them is buffered beyond
+# REVC_WEAK_BUFFER_SPAN um, 70% of 170 um as the flop reach keeps 30% for
+# detours (release 1.6 candidate: a nor2_1 spare drove the patched mismatch
+# input 180 um back to the comparison at 0.67 ns transition, and the path
+# through it kept +0.076 ns of setup)
 set buffer_span $::env(REVC_BUFFER_SPAN)
+set weak_buffer_span $::env(REVC_WEAK_BUFFER_SPAN)
+set weak_drivers {sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
 proc span_of {net} {
   set xs {}
   set ys {}
@@ -609,14 +617,15 @@ foreach {port entry} $spare_flops {
 }
 foreach net $new_nets {
   set span [span_of $net]
-  if {$span <= $buffer_span} {
-    continue
-  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
+  }
+  set limit [expr {[[[$driver getInst] getMaster] getName] in $weak_drivers ? $weak_buffer_span : $buffer_span}]
+  if {$span <= $limit} {
+    continue
   }
   lassign [location [$driver getInst]] x y
   set buffer [take_spare sg13g2_buf_4 $x $y]
@@ -624,7 +633,7 @@ foreach net $new_nets {
   if {abs($bx - $x) + abs($by - $y) > 60} {
     # A buffer away from the driver would not shorten its load
     puts [format "metal_eco: %s spans %.0f um from %s, over %.0f um, but no free buf_4 lies within 60 um of it (nearest %s)" \
-      [$net getName] $span [[$driver getInst] getName] $buffer_span [$buffer getName]]
+      [$net getName] $span [[$driver getInst] getName] $limit [$buffer getName]]
     dict lappend ::free sg13g2_buf_4 $buffer
     continue
   }
@@ -644,7 +653,7 @@ foreach net $new_nets {
   rewire [$buffer findITerm X] $far
   puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" "buffer of [$net getName]" sg13g2_buf_4 [$buffer getName] {*}[location $buffer]]
   puts [format "metal_eco: %s spans %.0f um from %s, over %.0f um: %s (buf_4) drives its %d loads" \
-    [$net getName] $span [[$driver getInst] getName] $buffer_span [$buffer getName] [llength $loads]]
+    [$net getName] $span [[$driver getInst] getName] $limit [$buffer getName] [llength $loads]]
 }
 close $report
 
