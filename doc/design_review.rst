@@ -23,7 +23,8 @@ R7-17). DR-9 to DR-13 are findings of a review of the spare-cell plan and
 revision C, and R8 items come from a second review of the same plan, its
 specification and interface sections, the RTL patch and the ECO scripts,
 by a reviewer who had no part in them and read them against the
-requirements. The table
+requirements; R8-17 and R8-18 are faults that the release 1.6 runs found.
+The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
 
@@ -779,6 +780,37 @@ it. Bench runs are named by their ``+test`` argument.
      - low
      - The interface states that both resets follow scan shift.
      - Interface, section Test mode
+   * - R8-17
+     - The closure stage timed each net that its repairs split with the old
+       net's whole wire from sign-off's SPEF, and each net that they made
+       with no wire: on the first release 1.6 candidates (runs r46 and r47)
+       a wire buffer on ``ft_in[9]``'s net left ``input617`` timed with
+       84 fF, so the closure read hold +0.080 ns where sign-off read
+       -0.013 ns. A first fix (commit 46200c7) read the constraints again
+       at the closure, on the view that the port budgets' reference
+       register differed; the two registers arrive within 1 ps at the fast
+       corner, and the miss stayed.
+     - high
+     - The closure estimates every net from the placement after its last
+       edit ahead of repair and reads sign-off's parasitics again over the
+       estimates, so that repair estimates each net that it touches
+       (``flow/closure.tcl``, commits 2191999 and fb59da8).
+     - Run r47 (clean ``make signoff`` of 46200c7): hold -0.0126 ns at
+       ``ft_in[9]``; the same database with estimates under the SPEF
+       repaired with one delay cell to +0.030 ns; run r48 (the closure
+       again on run r47's routed block): hold @R48_HOLD@ ns, slack passes
+   * - R8-18
+     - Revision C's patched mismatch input ran 180 um back to the
+       comparison from a ``nor2_1`` spare, whose reach in the specification
+       is 170 um: 0.67 ns transition, and the path through it kept
+       +0.076 ns of setup against revision A's +0.111 ns target.
+     - medium
+     - A new net from a weak spare (``nor2_1``, ``xor2_1``, ``a21oi_1``,
+       ``o21ai_1``) goes through the group's ``buf_4`` beyond 120 um, 70%
+       of that reach (``eco/revc/metal_eco.tcl``, commit 30e9423).
+     - Run r48's revision C: +0.0758 ns through ``spare_11_nor2_1``; run
+       r49 (the ECO again on run r48's base): +0.528 ns on the same path
+       (``make revc-paths``)
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

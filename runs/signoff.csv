@@ -1,32 +1,47 @@
 name,figure,value
 lsc,bench_fault_latency_cycles,8
 lsc,bench_pairs_per_kcycle,1000
-lsc,cell_area_um2,592792
+lsc,cell_area_um2,599106
 lsc,core_area_um2,3.4268e+06
 lsc,die_area_um2,3.50847e+06
-lsc,excepted_endpoints,9682
+lsc,excepted_endpoints,9786
 lsc,exceptions,7
-lsc,hold_slack_ns,0.051232
+lsc,hold_slack_ns,0.028723
 lsc,max_delays_ns,7.3
 lsc,period_ns,7.3
-lsc,power_mw,70.5406
-lsc,setup_slack_ns,0.29174
+lsc,power_mw,70.8363
+lsc,setup_slack_ns,0.510899
 lsc,synth_cells,22270
-lsc,timed_endpoints,29317
-lsc,wire_length_um,3.40516e+06
+lsc,timed_endpoints,29519
+lsc,wire_length_um,3.40368e+06
 lsc_eco,bench_fault_latency_cycles,8
 lsc_eco,bench_pairs_per_kcycle,1000
-lsc_eco,cell_area_um2,593046
+lsc_eco,cell_area_um2,599356
 lsc_eco,core_area_um2,3.4268e+06
 lsc_eco,die_area_um2,3.50847e+06
 lsc_eco,eco_changed_cells_pct,0.46129
-lsc_eco,excepted_endpoints,9682
+lsc_eco,excepted_endpoints,9786
 lsc_eco,exceptions,7
-lsc_eco,hold_slack_ns,0.051755
+lsc_eco,hold_slack_ns,0.029096
 lsc_eco,max_delays_ns,7.3
 lsc_eco,period_ns,7.3
-lsc_eco,power_mw,70.7001
-lsc_eco,setup_slack_ns,0.226432
+lsc_eco,power_mw,70.9863
+lsc_eco,setup_slack_ns,0.512537
 lsc_eco,synth_cells,22270
-lsc_eco,timed_endpoints,29317
-lsc_eco,wire_length_um,3.44296e+06
+lsc_eco,timed_endpoints,29519
+lsc_eco,wire_length_um,3.44168e+06
+lsc_metal,bench_fault_latency_cycles,8
+lsc_metal,bench_pairs_per_kcycle,1000
+lsc_metal,cell_area_um2,599106
+lsc_metal,core_area_um2,3.4268e+06
+lsc_metal,die_area_um2,3.50847e+06
+lsc_metal,excepted_endpoints,9788
+lsc_metal,exceptions,7
+lsc_metal,hold_slack_ns,0.02873
+lsc_metal,max_delays_ns,7.3
+lsc_metal,period_ns,7.3
+lsc_metal,power_mw,70.8382
+lsc_metal,setup_slack_ns,0.5109
+lsc_metal,synth_cells,22519
+lsc_metal,timed_endpoints,29523
+lsc_metal,wire_length_um,3.40596e+06

@@ -15,11 +15,15 @@ lassign [dict get $libraries $::env(SLACK_CORNER)] cells sram delay
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cells.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram.lib
 read_db $::env(SLACK_ODB)
+# The parasitics come first, so that the port budgets count from the
+# register that sign-off takes as the mean clock arrival on them (read after
+# the constraints, the register was picked on bare pins, and a retirement
+# input read hold -0.007 ns where sign-off reads +0.029 ns)
+read_spef $::env(SLACK_SPEF)
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SLACK_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SLACK_SPEF)
 
 # Mark the endpoints in the fan-out of the changed nets
 set touched {}
