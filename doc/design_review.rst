@@ -623,16 +623,17 @@ it. Bench runs are named by their ``+test`` argument.
      - medium
      - The spare names and the new names are listed under the frozen
        exceptions of ``signoff/lsc_metal.toml``, and nothing else is.
-     - Revision C's sign-off on run r43's base (``runs/r44.rst``): frozen
-       passes with the 6 exceptions, all used
+     - Revision C's sign-off on run r43's base (``runs/r44.rst``) and in
+       the release 1.6 run: frozen passes with the 6 exceptions, all used
    * - DR-11
      - The clk_core copy of ``INJECT`` runs several hundred um to the
        comparison, and the flow's antenna repair would add cells.
      - medium
      - Each group holds two antenna diodes, and the ECO mends antennas by
        layer changes or by those diodes.
-     - Revision C's sign-off on run r43's base: antenna, LVS pass, no diode
-       used; DRC was still running (``runs/r44.rst``)
+     - Revision C's sign-off on run r43's base and in the release 1.6 run:
+       antenna, DRC (but TM2.c) and LVS pass with ``base_layers``
+       unchanged, no diode used (``runs/release_1_6.rst``)
    * - DR-12
      - Destroying the changed nets' wires and routing moves neighbours and
        the clock trunks too, and hold is about +0.05 ns with no delay cell.
@@ -648,15 +649,21 @@ it. Bench runs are named by their ``+test`` argument.
        against +0.0320 ns, but 96 endpoints moved by over 5 ps (at most
        -14.8 ps), so the check fails; sign-off's routing check finds 9
        spacing violations at held wires' ends, whose special wiring left
-       out the end extensions
+       out the end extensions. Release 1.6 (third attempt: APB groups,
+       spares chosen away from pins under the base's Metal2, the router's
+       patch rectangles held): routing passes, 47 nets rerouted against
+       42 changed (5 neighbours released), and ``make check-revc-hold``
+       finds 2 of 14,582 endpoints moved by over 5 ps, both gains (+7.6
+       ps at most), the largest loss 3.5 ps: still missed, listed in the
+       pending list
    * - DR-13
      - About 22 groups with about 26 tied inputs each would overload the
        shared tie cells beside the macros or give long tie nets.
      - low
      - Each group has its own four ``tielo`` cells, at most 8 pins each.
-     - Run r43: electrical passes with no fanout miss; ``make census``
-       lists each group's ties and their distance (not run on r43, whose
-       stage databases were lost)
+     - Run r43 and the release 1.6 run: electrical passes with no fanout
+       miss; ``make census`` lists each group's ties, 4 or 7, within 51 um
+       of the group (``runs/release_1_6.rst``)
    * - R8-1
      - Nothing proved revision C equivalent, the mismatch tap was not
        checked, the ECO route's DRC report was not read, and the crossing
@@ -687,8 +694,9 @@ it. Bench runs are named by their ``+test`` argument.
        in the base.
      - medium
      - Each group has one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_tiehi``.
-     - Run r43 (466 spares); ``make check-revc-hold`` on a routed revision C
-       (open)
+     - Run r43 (466 spares) and release 1.6 (540); revision C used no delay
+       cell: hold through its new logic +0.169 ns, and no endpoint away from
+       the change lost more than 3.5 ps (``make check-revc-hold``)
    * - R8-5
      - A weak delta cell could drive a long tapped net, and a tap adds a
        load to a net that may already be at fanout 8.
@@ -697,15 +705,19 @@ it. Bench runs are named by their ``+test`` argument.
        before routing; sign-off's electrical check judges the result.
      - Revision C's sign-off on run r43's base: electrical fails (the root
        of ``fold``'s buffer tree tapped, 37 pins over 0.75 ns, and a tap at
-       fanout 9) and setup fails (-1.339 ns); the fix (taps from the
-       nearest tree leaf with room, long nets through ``buf_4``) is open
+       fanout 9) and setup fails (-1.339 ns). With taps from the nearest
+       buffered copy with room and long nets through ``buf_4`` (release
+       1.6 run): electrical and setup pass, +0.528 ns through the new
+       logic (``make revc-paths``)
    * - R8-6
      - Only 4 pclk spare flops, and reach was not counted per clock.
      - medium
      - The two groups beside the APB registers hold two pclk and two
        clk_core flops; the stage fails if a pclk flop lies beyond the reach
        of a group with pclk flops.
-     - Run r43: farthest pclk flop 319 um
+     - Run r43: farthest pclk flop 319 um; release 1.6, with two APB groups
+       of their own among the ``pclk`` registers: 154 um, and revision C
+       fits in one of them but for three cells at the comparison
    * - R8-7
      - ``inject_hold`` with an asynchronous reset can change inside the
        clk_core copy's setup window when ``presetn`` falls.
@@ -733,7 +745,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Taps sit behind the input buffers; ``make views`` builds revision
        C's views; the interface states that revision C exists only on
        revision A's base and warns against probing ``CTRL[2]``.
-     - Open: revision C's views are not built yet
+     - Release 1.6 run: ``make check-views`` on revision C
    * - R8-11
      - The 2.2 mm reach of ``buf_4`` left out the wire's resistance.
      - low
@@ -758,7 +770,9 @@ it. Bench runs are named by their ``+test`` argument.
      - low
      - ``make census`` checks every spare's connections and the reach on
        the closed base, and fails on a lost or rewired spare.
-     - Open: not yet run on a complete build
+     - Release 1.6 run: ``make census`` on the closed base, and ``make
+       check-census-bad`` (a lost spare, and a gate input off its tie,
+       each fail)
    * - R8-15
      - The base's routes may cover the open spare outputs, so a held ECO
        route cannot reach them.

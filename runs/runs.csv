@@ -81,3 +81,9 @@ r43,base revision B,whole sign-off,0.504,,0.074,0,1,598529,56.8,31455,make eco o
 r44,base revision C,whole sign-off (partial),-1.339,,,0,,598295,56.8,31441,metal-only ECO on r43's base: 15 delta cells and 3 flops on spares; 41 changed nets routed with 8 held nets released (10 violations with none); equiv; rtl; crossings; frozen; antenna and LVS pass; electrical fails (fold's tree root tapped: 37 pins over 0.75 ns; fanout 9); setup -1.339 ns; record runs/r44.rst
 r44,r44,detailed route,,,,,,,,,Metal2 keep-outs above the open spare pins: 358 violations after 6 iterations (290 tie nets against the keep-outs); stopped; keep-outs taken out
 r45,r45_closed,closure and fill,,,,,,,,,r43's routed block closed again with the 0.24 ns fill margin: fill bound 0.2214 ns setup and 0.0066 ns hold within the margins (make check-fill-timing passes)
+r46,base_closed,whole sign-off (partial),0.511,,-0.013,0,,,,,release 1.6 candidate of e2e8958 (spares with the APB groups): hold -0.0126 ns at ft_in[9] (closure's stale wire of a split net; review R8-17); the build was lost with its machine before the rest was read; record runs/release_1_6.rst
+r47,base_closed,whole sign-off,0.511,,-0.013,0,1,599100,56.8,31483,clean make signoff of 46200c7: SIGNOFF FAIL on slack (hold -0.0126 ns at ft_in[9]) and record; every other check passes; revision C's frozen check failed on the old spare names; record runs/release_1_6.rst
+r48,base_closed,closure and whole sign-off,0.511,,0.029,0,1,599106,56.8,31484,closure of fb59da8 on r47's routed block: SIGNOFF FAIL on record alone (release 1.5's rows); mutants and TM2.c open; 1075 clock cells; 1.417 ns past the shared part; skew 0.290 ns; 10.52 mW clock; 70.84 mW; fill bound 0.1907 ns; 8055 repair buffers; 116 paths over 6 repeaters; figures recorded in runs/signoff.csv
+r48,base revision B,whole sign-off,0.513,,0.029,0,1,599356,56.8,31501,make eco on r48's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.45%; figures recorded in runs/signoff.csv
+r48,base revision C,sign-off for the record,0.076,,0.029,0,,599106,56.8,31484,make revc of fb59da8 on r48's base: setup +0.0758 ns through a nor2_1 spare driving 180 um (review R8-18); 40 changed and 6 released nets; superseded by r49
+r49,base revision C,sign-off for the record,0.511,,0.029,0,,599106,56.8,31484,make revc of 30e9423 on r48's base (weak spares buffered beyond 120 um): +0.528 ns through the new logic; 42 changed and 5 released nets; check-revc-hold: 2 endpoints gained over 5 ps; figures recorded in runs/signoff.csv

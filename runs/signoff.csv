@@ -19,7 +19,7 @@ lsc_eco,bench_pairs_per_kcycle,1000
 lsc_eco,cell_area_um2,599356
 lsc_eco,core_area_um2,3.4268e+06
 lsc_eco,die_area_um2,3.50847e+06
-lsc_eco,eco_changed_cells_pct,0.46129
+lsc_eco,eco_changed_cells_pct,0.450937
 lsc_eco,excepted_endpoints,9786
 lsc_eco,exceptions,7
 lsc_eco,hold_slack_ns,0.029096
