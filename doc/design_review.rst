@@ -587,7 +587,8 @@ it. Bench runs are named by their ``+test`` argument.
        0.062 ns).
      - medium
      - Fill setup margin 0.21 ns (``CLOSURE_FILL_SETUP_MARGIN``,
-       specification, section Fill).
+       specification, section Fill), 0.24 ns from run r43 on, after a
+       bound of 0.2226 ns with the spare cells.
      - Run r40 (``make check-fill-timing`` fails, setup with the fill
        +0.238 ns); run r42 (record r40): passes with the new margin,
        setup bound 0.1955 ns (A) and 0.1821 ns (B); release 1.5 run: the

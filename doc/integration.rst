@@ -92,7 +92,10 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (7.30 ns) and ``pclk`` (20 ns) are asynchronous to each other.
-In scan shift both run at 20 ns. Assert ``rst_core_n`` together with both
+In scan shift both run at 20 ns. ``pclk`` may stop between APB accesses
+while ``rst_core_n`` is high, because checking, faults and replay run on
+``clk_core`` alone, but it must run during ``rst_core_n`` and until a
+configuration write has reached ``clk_core`` (``CFG_STATUS.BUSY`` reads 0). Assert ``rst_core_n`` together with both
 cores' resets, for at least 10 ``clk_core`` cycles. A checker reset alone
 while the cores run makes the checker restart pairing at the next record of
 each core, which raises ``fault`` if the cores were not at the same
@@ -142,10 +145,16 @@ GatPoly fill in place of filler cells (specification, section Fill). Their
 rows have no cells there, and the Metal1 rails run on through them.
 
 The block's timing views (Liberty, SPEF) come from the database without the
-fill. The fill's effect is bounded by a run of the project's own and kept as
-margin in the closure stage: the closure keeps 0.14 ns of setup slack at
-the slow corner and 0.02 ns of hold slack at the fast corner for it, and the
-fill costs less than that (README, release record).
+fill, so their port timing leaves the fill's effect out. The effect is
+bounded by a run of the project's own (``make check-fill-timing``) and kept
+as margin in the closure stage, which keeps 0.24 ns of setup slack at the
+slow corner and 0.02 ns of hold slack at the fast corner for it, on top of
+its own margins. Release 1.6 measured bounds of 0.1907 ns setup and
+0.0064 ns hold on revision A (README, release record), and revisions B and
+C pass the same check. The bound is taken over the worst 100 paths of each
+clock inside the block, which take in port paths only where they are among
+them, so allow up to these figures at the block's ports as well when you
+time the top against the views.
 
 Hand-off views
 --------------

@@ -30,7 +30,10 @@ Ports
    * - ``pclk``
      - in
      - 
-     - APB clock, 20 ns, asynchronous to ``clk_core``.
+     - APB clock, 20 ns, asynchronous to ``clk_core``. It may stop between
+       APB accesses while ``rst_core_n`` is high, since checking, faults and
+       replay need ``clk_core`` alone. A configuration write takes effect
+       once ``pclk`` has run until ``CFG_STATUS.BUSY`` reads 0.
    * - ``presetn``
      - in
      - async
@@ -288,8 +291,9 @@ The skew is the number of records taken from core 0 minus those from core 1
 since ``rst_core_n``. It is updated at edge 2 from the port registers and
 saturates at +1023 and -1023. A skew fault is raised when the magnitude
 exceeds ``SKEW_LIMIT``. For records at the ports in cycle 0, ``fault`` rises
-at edge 4. With ``SKEW_LIMIT`` = 0 any difference faults, so it suits only
-cores that retire in the same grouping.
+at edge 4. A skew is judged with the ``clk_core`` copy of the configuration
+in force in the cycle before its edge 3. With ``SKEW_LIMIT`` = 0 any
+difference faults, so it suits only cores that retire in the same grouping.
 
 Ring bound and overrun
 ----------------------
@@ -302,7 +306,8 @@ already holds 184 uncompared pairs is an overrun. The count is the ring's
 write count less the compare pointer, both as they stand before edge 3, so a
 read issued at that same edge does not make room. The pair is not written,
 and it raises ``fault`` at its edge 4 whatever the enables and the mask say, so the
-rings freeze and the skew stays exact. Overrun cannot happen while the skew
+rings freeze and the skew is exact up to the fault. After it the skew still
+counts and can saturate (Faults). Overrun cannot happen while the skew
 stays within a limit of 255, because 255 records are fewer than 184 pairs.
 
 Faults
@@ -331,7 +336,8 @@ Faults
 source that was raised at the edge where ``fault`` rose.
 
 At the fault, ring writes stop: a pair that would be written at a later edge
-is dropped. Records are still taken, and the skew still counts. Comparison
+is dropped. Records are still taken, and the skew still counts, so a core
+that keeps retiring drives ``SKEW`` to +1023 or -1023. Comparison
 goes on until the compare pointer reaches the last pair written to the
 trailing ring, and those comparisons are logged with the ``AFTER`` flag.
 
@@ -346,13 +352,17 @@ The fault pair ``F`` ends the replay window.
   edge T or later whose read was issued at edge T or earlier, which is at most
   four pairs. The first of them whose pair CRCs differ, masked or not, becomes
   ``F``. If none differs, ``F`` is the last pair issued at or before T.
+- When a mismatch and a skew or overrun raise ``fault`` at the same edge,
+  ``F`` is the mismatch pair.
 - If no read was issued since ``rst_core_n`` when ``fault`` rose, there is no
   fault pair and no window. ``FPAIR_VALID``, ``FAULT_PAIR``, ``REPLAY_BUSY``
-  and ``REPLAY_DONE`` then stay 0. This is a flag, so a pair number that has wrapped
-  to 0 still counts as compared.
+  and ``REPLAY_DONE`` then stay 0, and ``STATUS.NO_WINDOW`` is set at the
+  edge at which ``fault`` rises. This is a flag, so a pair number that has
+  wrapped to 0 still counts as compared.
 
 ``FAULT_PAIR`` and ``STATUS.FPAIR_VALID`` show ``F`` once it is known, at
-most three cycles after ``fault`` rises.
+most three cycles after ``fault`` rises. ``FAULT_PAIR`` reads 0 until
+``FPAIR_VALID`` is set.
 
 Mismatch log
 ------------
@@ -403,7 +413,12 @@ Replay and trace port
 
 Replay starts once ``fault`` is set, ``F`` is known and the comparisons after
 the fault have drained. It reads the window from both rings, oldest pair
-first, through the read port that comparison used.
+first, through the read port that comparison used. Let I be the edge at
+which the last comparison read is issued and V the edge at which
+``FPAIR_VALID`` is set. ``STATUS.REPLAY_BUSY`` rises at edge max(I + 4,
+V + 1), and ``trc_valid`` rises with the first beat four edges later. After a
+mismatch fault at edge T with no pair behind ``F``, that is edge T + 1 and
+edge T + 5.
 
 - If at least 65 pairs up to and including ``F`` were compared since
   ``rst_core_n``, the window is the 65 pairs ``F-64`` to ``F``, computed
@@ -422,9 +437,11 @@ The trace port is valid/ready. A beat is transferred at a rising edge at which
 ``trc_valid`` and ``trc_ready`` are both 1. While ``trc_valid`` is 1 and the
 beat is not taken, ``trc_valid`` and ``trc_data`` hold. ``trc_ready`` may be
 held low for any time. ``trc_valid`` is 0 in reset, before the replay and
-after its last beat. ``STATUS.REPLAY_BUSY`` is set while beats remain, and
-``STATUS.REPLAY_DONE`` after the last beat of ``F`` is taken. The port has
-no framing signal. The receiver knows the window from ``FAULT_PAIR`` and
+after its last beat. With ``trc_ready`` at 1, each pair takes 9 cycles: its
+7 beats on consecutive edges, then 2 cycles in which the next pair is read.
+``STATUS.REPLAY_BUSY`` is set from the start of the replay (above) until the
+last beat of ``F`` is taken. At that edge it clears and
+``STATUS.REPLAY_DONE`` is set. The port has no framing signal. The receiver knows the window from ``FAULT_PAIR`` and
 ``STATUS.SHORT``, which are fixed before the first beat. ``rst_core_n`` ends
 a replay, and beats not yet taken are lost.
 
@@ -440,9 +457,15 @@ Registers
 The APB3 slave runs on ``pclk``. Every access takes at least one wait state,
 because ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are registered. The
 configuration registers live on ``pclk`` and answer in one wait state. The
-other registers live on ``clk_core``. An access to one of them sends a request
+other registers live on ``clk_core``. A read of one of them sends a request
 across the clock boundary and holds ``apb_pready`` low until the value comes
-back, which takes 4 to 6 wait states.
+back, which takes 5 wait states. A read that finds the handshake of an
+earlier read still returning its acknowledge waits for it first. Behind a
+read that completed normally it then takes up to 6 wait states. After
+``presetn``, or behind a read that ``rst_core_n`` ended, it takes up to 8
+(see Resets). In the RTL no ``clk_core`` access whose setup phase starts in
+the cycle in which ``presetn`` rises, or later, takes more than 8 wait
+states. In silicon a synchronizer can add one edge.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -475,7 +498,13 @@ back, which takes 4 to 6 wait states.
      - RO
      - [0] ``BUSY``: a configuration transfer is pending or in flight.
        [1] ``CORE_RESET``: the ``clk_core`` domain is in reset, as seen on
-       ``pclk``.
+       ``pclk`` through a two-flop synchronizer. It changes at the second
+       ``pclk`` edge after the domain enters reset (``rst_core_n`` falls) or
+       leaves it (the third ``clk_core`` edge after ``rst_core_n`` rises). After
+       ``presetn`` rises it reads 1 until the fourth ``pclk`` edge after the
+       rise, so an access whose setup phase starts at the second edge or
+       earlier reads 1.
+       In silicon each figure can grow by one edge.
    * - 0x010
      - ``STATUS``
      - clk_core
@@ -539,8 +568,8 @@ back, which takes 4 to 6 wait states.
 
 Reserved bits read 0 and ignore writes. An access to an address outside the
 map, to ``LOG[i]`` with i at or above ``LOG_ENTRIES``, or a write to a
-read-only register completes with ``apb_pslverr`` = 1, read data 0 and no
-effect.
+read-only register completes after 1 wait state with ``apb_pslverr`` = 1,
+read data 0 and no effect.
 
 Signature snapshot
 ~~~~~~~~~~~~~~~~~~
@@ -564,8 +593,10 @@ handshake is idle and ``pclk`` is out of reset. A transfer starts when a
 configuration register is written, after ``presetn`` is released, and after
 ``pclk`` sees the ``clk_core`` domain leave reset. A write during a transfer is
 sent by the next one, so the ``clk_core`` copy ends equal to the last value
-written. The copy takes effect within 24 ``pclk`` cycles of the write while
-``clk_core`` is out of reset. ``CFG_STATUS.BUSY`` is 0 once it has.
+written. The copy takes effect within 24 ``pclk`` cycles of the write, or of
+the release of ``rst_core_n`` for a write made during it, and no earlier than
+the third ``clk_core`` edge after the ``pclk`` edge that completes the write.
+``CFG_STATUS.BUSY`` is 0 once it has.
 
 The ``clk_core`` copy has no asynchronous reset (revision C's copy of
 ``INJECT`` is the one exception, see Fault injection). ``presetn`` reaches it
@@ -601,10 +632,11 @@ Resets
    * - ``rst_core_n``
      - 10 ``clk_core`` cycles (73 ns)
      - Clears packers, pair counters, rings' write counts, compare pointer,
-       signatures, skew, log, ``fault``, replay and the trace buffer. The
-       ring contents are kept but unreachable. The ``clk_core`` configuration
-       copy keeps its value, except revision C's copy of ``INJECT``. APB accesses to ``clk_core`` registers complete
-       with ``apb_pslverr`` while ``CFG_STATUS.CORE_RESET`` is 1. Pairing
+       signatures and their snapshot, skew, log, ``fault``, replay and the
+       trace buffer. The ring contents are kept but unreachable. The ``clk_core`` configuration
+       copy keeps its value, except revision C's copy of ``INJECT``. APB
+       reads of ``clk_core`` registers are refused while the domain is in
+       reset (see the list below). Pairing
        restarts at the next record of each core. If the cores were not at the
        same instruction when the reset ended, the pairs after it differ and
        ``fault`` rises, so ``rst_core_n`` must be asserted together with both
@@ -638,13 +670,24 @@ No port accepts a transfer while the logic behind it is in reset:
 - ``trc_valid`` and ``fault`` are 0 in reset.
 - ``apb_pready`` is 0 while ``presetn`` is low and until the ``pclk``
   synchronizer releases. An access whose setup phase starts in the first
-  ``pclk`` cycle after ``presetn`` rises completes normally.
-- An access to a ``clk_core`` register while ``CFG_STATUS.CORE_RESET`` is 1
-  completes with ``apb_pslverr``. A read in flight when ``rst_core_n`` is
-  asserted completes either with ``apb_pslverr`` or, if its value was sampled
-  while the ``clk_core`` domain ran and the domain still ran one cycle later,
-  with that value. A value sampled in reset is never returned. The order of
-  the events decides, and both outcomes are correct.
+  ``pclk`` cycle that begins after ``presetn`` rises, or later, completes
+  normally. A configuration register access in that cycle takes 1 wait state
+  (2 if its setup phase is in the cycle in which ``presetn`` rises), and in
+  silicon the synchronizer can add one more.
+- A read of a ``clk_core`` register while ``CFG_STATUS.CORE_RESET`` is 1
+  completes with ``apb_pslverr`` after 1 wait state, unless the handshake of
+  an earlier read is still returning its acknowledge. That is the case after
+  ``presetn``, whose reset sets the acknowledge synchronizer, and after a read
+  that ``rst_core_n`` ended. Such a read waits for the handshake. It then
+  completes with ``apb_pslverr`` if the ``clk_core`` domain is still in reset,
+  after up to 4 wait states, and otherwise normally, with a value sampled
+  while the domain runs, after up to 8 wait states.
+- A read in flight when ``rst_core_n`` is asserted completes either with
+  ``apb_pslverr`` or, if its value was sampled while the ``clk_core`` domain
+  ran and the domain still ran one cycle later, with that value. A value
+  sampled in reset is never returned. The order of the events decides, and
+  both outcomes are correct. Either way the read ends no later than it would
+  have without the reset, so within the bounds given in Registers.
 - Writes to the configuration registers complete normally during
   ``rst_core_n``, and take effect when the ``clk_core`` domain leaves reset.
   In revision C a write of ``INJECT`` = 1 in that time is dropped.
@@ -728,10 +771,9 @@ The clearing in reset keeps a safety controller out of a loop. It answers
 the word sent after the release would carry ``INJECT`` = 1 and the first pair
 compared would raise ``fault`` again. The clearing needs ``pclk`` to run
 during ``rst_core_n``, as the minimum length of the reset already does.
-``CFG_STATUS.CORE_RESET`` also reads 1 for the first ``pclk`` cycles after
-``presetn`` is released, until ``pclk`` has seen the ``clk_core`` domain run,
-and a write of ``INJECT`` = 1 in that time is dropped too. Wait for
-``CORE_RESET`` = 0 before you set ``INJECT``.
+``CFG_STATUS.CORE_RESET`` also reads 1 for the first four ``pclk`` edges after
+``presetn`` rises (register map), and a write of ``INJECT`` = 1 in that time
+is dropped too. Wait for ``CORE_RESET`` = 0 before you set ``INJECT``.
 
 A write of 1 and then of 0 gives one of two outcomes, and both are correct.
 If the 0 is written before the transfer of the 1 has started, the copy never

@@ -117,8 +117,10 @@ A skew of ``s`` records leaves about ``s / 2`` more pairs in the leading
 ring. The largest ``SKEW_LIMIT`` of 255 therefore keeps the leading ring
 within 128 uncompared pairs, below the bound of 184. The overrun fault fires
 only when the skew fault is masked or disabled, and it ignores the enables
-and the mask, so the rings freeze before the skew counter can saturate. This
-keeps the skew exact whenever it is read.
+and the mask, so the rings freeze before the skew counter can saturate. The
+skew is therefore exact up to the fault. After any fault it still counts and
+can saturate at +1023 or -1023, which harms nothing because the rings are
+frozen.
 
 Clocks and resets
 -----------------
@@ -791,18 +793,15 @@ of a grounded net. A grounded shape takes more charge from a wire beside it
 than a floating one, so this bounds the fill from above. The worst 100
 paths of each path group are timed under both at the slow and fast corners
 in both modes, and the largest loss of slack of any of their endpoints is
-the bound. The closure stage repairs setup to 0.21 ns and hold to 0.02 ns
+the bound. The closure stage repairs setup to 0.24 ns and hold to 0.02 ns
 more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
 ``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
 a bound exceeds these margins or any endpoint's slack with the fill is
-negative. The margins were set in release 1.2 from that release's fill
-(bounds 0.138 and 0.019 ns). The timing-aware fill brings the bounds to
-about 0.11 and 0.01 ns, and the margins stayed, so that the closed layout
-was release 1.2's and revision B's fill had room too. With the repeater
-spacing of 1,000 um (section Timing budget) the wires between repeaters
-are longer, and the setup bound rose to 0.196 ns in revision A and
-0.187 ns in revision B (run r40, on ``u_compare.fault_pair[2]``, whose
-slack is +1.29 ns), so the setup margin is 0.21 ns from release 1.5 on.
+negative. The setup margin covers the largest bound measured with the
+repeater spacing of 1,000 um (section Timing budget), whose longer wires
+between repeaters raised it to 0.2226 ns in run r43, the first run with the
+spare cells. Release 1.6 measured 0.1907 ns setup and 0.0064 ns hold on
+revision A.
 The figures of each release are in its run record.
 
 Density. With this fill every density rule of the kit passes on both

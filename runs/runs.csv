@@ -87,3 +87,4 @@ r48,base_closed,closure and whole sign-off,0.511,,0.029,0,1,599106,56.8,31484,cl
 r48,base revision B,whole sign-off,0.513,,0.029,0,1,599356,56.8,31501,make eco on r48's block: SIGNOFF FAIL on record alone; frozen passes; ECO share 0.45%; figures recorded in runs/signoff.csv
 r48,base revision C,sign-off for the record,0.076,,0.029,0,,599106,56.8,31484,make revc of fb59da8 on r48's base: setup +0.0758 ns through a nor2_1 spare driving 180 um (review R8-18); 40 changed and 6 released nets; superseded by r49
 r49,base revision C,sign-off for the record,0.511,,0.029,0,,599106,56.8,31484,make revc of 30e9423 on r48's base (weak spares buffered beyond 120 um): +0.528 ns through the new logic; 42 changed and 5 released nets; check-revc-hold: 2 endpoints gained over 5 ps; figures recorded in runs/signoff.csv
+r50,base_closed,rebuild and partial sign-off,0.511,,0.029,0,,,56.8,,rebuild of release 1.6 flow inputs at a078c9f: setup hold and power equal to release 1.6; shift setup +0.511 ns; IR 0.12% VDD (1.43 mV) and VSS (1.50 mV); utilization at floorplan 53.1%; port slacks ft_in +1.285 ft_out +1.645 apb +5.243/+8.458 ns; DRC LVS and revisions B and C not run

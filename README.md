@@ -17,7 +17,7 @@ port budgets. Revision C adds a self-test of the fault path
 
 ## Status
 
-The design is **not signed off**. All figures below come from release 1.6,
+The design is **not signed off**. The figures below come from release 1.6 (rows that name run r50 excepted),
 the clean build of release commit 954a9c4 (its `make final` started at 2191999 and ran the closure at fb59da8, which have the same flow inputs; `make signoff` and `make release` at 954a9c4) (run record `runs/release_1_6.rst`).
 
 | Run | Revision A | Revision B | Revision C |
@@ -44,6 +44,11 @@ release-against-release comparisons are in `runs/`.
 
 Figures of the release 1.6 run (commit 954a9c4); `runs/release_1_6.rst`
 has the run record, the spare table and the comparison with release 1.5.
+Rows that name run r50 take figures that the release run did not record
+from run r50, a rebuild of revision A from the same flow inputs at commit
+a078c9f (`make final`, then sign-off's parasitics, slack, electrical, power
+and IR checks), which reproduced the release's setup, hold and power
+figures exactly (`runs/r50.rst`).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
@@ -51,6 +56,9 @@ has the run record, the spare table and the comparison with release 1.5.
 | Hold, every corner and mode | >= 0 | +0.029 ns (fast) | +0.029 ns | +0.029 ns | sign-off |
 | Fill's bound, worst 100 paths of each group | within the closure's margins (0.24, 0.02 ns) | 0.1907 ns setup, 0.0064 ns hold | pass | pass | `make check-*fill-timing` |
 | Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A and C: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met | met | sign-off |
+| Feed-through budgets (`ft_in` in, `ft_out` out) | 3.65 ns in, 3.29 ns out | met; worst slack +1.285 ns in, +1.645 ns out | met | met | sign-off; slacks of run r50 |
+| APB budgets (`apb_*`) | 10 ns | met; worst slack +5.243 ns in, +8.458 ns out | met | met | sign-off; slacks of run r50 |
+| Setup, scan-shift mode (20 ns), slow corner | >= 0 | +0.511 ns (the APB read crossing, as in functional mode) | met | met | sign-off; figure of run r50 |
 | Slew, capacitance, fanout | Liberty and SDC limits (0.75 ns data, 0.30 ns clock) | 0 misses | 0 misses | 0 misses | sign-off |
 | Clock cells; clock nets over the fanout limit of 8 | 1,200; 0 | 1,075; 0 | pass | pass | `make check-*clock-tree` |
 | Mean register delay past the shared part, slow corner | 1.8 ns | 1.417 ns | pass | pass | same |
@@ -62,7 +70,7 @@ has the run record, the spare table and the comparison with release 1.5.
 | Worst-100 paths of each group over 6 repeaters beyond length and tree levels | 0 | 116 (open, four attempts) | | | `make census` |
 | DRC on the filled GDS, main, extra and density rules | 0 | 1 marker, TM2.c ('tool:' row) | same | same | sign-off |
 | LVS on the filled GDS; antennas; routing rules | clean; 0; 0 | clean; 0; 0 | clean; 0; 0 | clean; 0; 0 | sign-off |
-| Static IR drop | 3% per rail | 0.12% VDD | 0.12% | pass | sign-off |
+| Static IR drop | 3% per rail | 0.12% VDD; 0.12% VSS (1.50 mV, run r50) | 0.12% VDD | pass | sign-off |
 | Equivalence | proved | to the RTL | to the RTL | to the resynthesized patched RTL | sign-off |
 | Frozen against revision A | B: ports, logic, clock tree; C: base layers, ports, pins, pin order, outline, clock tree | | pass | pass, the three renamed spare flops the only exceptions | sign-off |
 | ECO share: cells added or moved | at most 3% | | 0.45% (11 added, 131 moved, 1 resized) | none added, moved or resized; 3 spare flops renamed | `make check-eco-share`; sign-off |
@@ -73,6 +81,9 @@ has the run record, the spare table and the comparison with release 1.5.
 | Throughput | >= 1000 pairs per 1000 cycles | 1000 | 1000 | 1000 | bench `workload` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | same | same | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | same | same | sign-off |
+| Utilization at floorplan | 53% (within 2 points) | 53.1% | the same floorplan | the same floorplan | `check_floorplan` in `make dplace` and `make ci` (run r50) |
+| Outline | about 1.4:1, long east-west | 2,209.92 x 1,587.60 um (1.39:1) | the same (frozen) | the same (frozen) | sign-off (die area) |
+| Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | sign-off routing check (top signal layer Metal5, top supply layer TopMetal1); `check_floorplan`; `make check-topmetal2` |
 | Cells as placed; synthesized | plan 31,000, ceiling 62,000 | 31,484; 22,270 | 31,501 | 31,484 | sign-off |
 | Spare cells | about 1% | 540 cells in 23 groups (1.71% of cells, 7,537 um2, 1.26% of the area); every register within 331 um of a group | the same | 20 used | `make census` |
 | Cell area | 635,000 um2 | 599,106 um2 | 599,356 um2 | 599,106 um2 | sign-off |
