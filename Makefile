@@ -23,8 +23,8 @@ OPENROAD = $(ORFS) run RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) RUN_SCRIPT=$
 ORFS_FINAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(MIRROR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FINAL_VARIANT) NUM_CORES=$(THREADS)
 
-.PHONY: check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final check-bad-inputs cases
-.PHONY: all sources synth floorplan place dplace cts groute route final closure checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early formal fourstate report final-report clean
+.PHONY: check-clock-tree check-current-density check-topmetal2 check-antenna-strict check-scan check-fourstate-final check-bad-inputs cases
+.PHONY: all sources synth floorplan place dplace cts groute route final closure checks early signoff final-checks ci ci-function ci-fourstate ci-formal ci-early ci-waits ci-antenna formal fourstate report final-report clean
 
 all: dplace report
 
@@ -68,7 +68,7 @@ final: route
 CLOSURE_STAMP = $(FINAL_RESULTS)/closure.digest
 closure: sources
 	@mkdir -p $(FINAL_RESULTS)
-	@digest=$$(cat $(RESULTS)/6_final.odb $(MIRROR)/flow/closure.tcl $(MIRROR)/flow/config.mk \
+	@digest=$$(cat $(RESULTS)/6_final.odb $(MIRROR)/flow/closure.tcl $(MIRROR)/flow/diodes.tcl $(MIRROR)/flow/config.mk \
 	  $(MIRROR)/scripts/filler_trim.tcl $(MIRROR)/scripts/filler_trim.py | sha256sum | cut -c1-16); \
 	if [ -f $(FINAL_RESULTS)/6_final.gds ] && [ "$$(cat $(CLOSURE_STAMP) 2>/dev/null)" = "$$digest" ]; then \
 	  echo "closure: $(FINAL_VARIANT) is up to date"; exit 0; \
@@ -99,15 +99,17 @@ checks: sources
 SIGNOFF_OUT ?= build/signoff/full
 FINAL_SPEF_OUT = build/signoff/$(FINAL_VARIANT)_parasitics
 OWN_CHECKS = final-checks check-clock-tree check-current-density check-topmetal2 check-scan check-fourstate-final \
-  check-fill-timing
+  check-fill-timing check-antenna-strict
 signoff: final
 	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --only parasitics -j $(THREADS) --out $(FINAL_SPEF_OUT)
 	@$(MAKE) --no-print-directory -j3 -k signoff-base eco-signoff revc-signoff ECO_BASE_SPEF=$(FINAL_SPEF_OUT)/parasitics
 
-# Revision A alone, on a final layout that make final has built
+# Revision A alone, on a final layout that make final has built.
+# SIGNOFF_ARGS can add --record, as ECO_SIGNOFF_ARGS and REVC_SIGNOFF_ARGS can.
+SIGNOFF_ARGS ?=
 signoff-base:
 	@status=0; \
-	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/lsc.toml -D variant=$(FINAL_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
@@ -138,6 +140,11 @@ check-current-density:
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_RESULTS)/6_final.gds
 
+# Antenna ratios of the GDS with the SRAMs' own metal and gates, each layer
+# counted until a diode or driver joins (about half an hour)
+check-antenna-strict:
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(FINAL_RESULTS)/6_final.gds --work build/checks/antenna/$(FINAL_VARIANT)
+
 check-scan:
 	python3 tests/scan/run.py $(FINAL_RESULTS)/6_final.v --work build/checks/scan --threads 4
 
@@ -161,6 +168,7 @@ check-bad-inputs:
 	grep 'matches no Via1 via of VDD' build/checks/bad/unmatched.log
 	grep 'matches no Metal2 shape of VDD' build/checks/bad/unmatched.log
 	! $(PYTHON_EXE) scripts/check_topmetal2.py tests/checks/topmetal2_box.gds
+	$(MAKE) --no-print-directory ci-antenna
 	! python3 tests/scan/run.py build/checks/bad/broken_chain.v --work build/checks/bad/scan --threads 4
 	$(MAKE) --no-print-directory check-eco-bad-inputs check-views-bad check-fill-timing-bad check-revc-bad-inputs check-census-bad
 
@@ -176,7 +184,7 @@ early: place
 	signoff run signoff/lsc.toml --early $(RESULTS)/3_3_place_gp.odb --out $(FLOW_WORK)/early
 
 # Landing checks: function, four-state reset, flow through global placement
-CI_STEPS = function fourstate formal early
+CI_STEPS = function fourstate formal early waits antenna
 # Each step's output is kept in build/ci/<step>.log; a failed step's last
 # lines are printed again at the end, so the tail of the output names it.
 ci:
@@ -207,6 +215,28 @@ ci-fourstate:
 	tests/fourstate/run.sh
 
 ci-formal: formal
+
+# APB wait states at every clock phase, on the RTL and on its bad input, a
+# copy whose read acknowledge rises with the sample, one clk_core cycle early
+WAITS_BAD = build/waits/bad_rtl
+ci-waits:
+	tests/waits/run.sh
+	@rm -rf $(WAITS_BAD); mkdir -p $(WAITS_BAD); cp rtl/*.sv $(WAITS_BAD)/
+	sed -i 's/end else if (read_sampled) begin/end else if (!(read_sampled)) begin/' $(WAITS_BAD)/lsc_cdc.sv
+	grep -q 'end else if (!(read_sampled)) begin' $(WAITS_BAD)/lsc_cdc.sv
+	! tests/waits/run.sh $(WAITS_BAD) > build/waits/bad_rtl.log 2>&1
+	grep -q 'WAITS FAIL' build/waits/bad_rtl.log
+	@grep '^WAITS FAIL' build/waits/bad_rtl.log
+
+# The strict antenna count on its two small layouts
+ci-antenna:
+	@mkdir -p build/checks/bad
+	! $(PYTHON_EXE) scripts/check_antenna_strict.py tests/checks/antenna/gate_without_diode.gds --top lsc_bad \
+	  --work build/checks/bad/antenna_without_diode --threads 2 > build/checks/bad/antenna_without_diode.log
+	grep 'Ant.b_Metal4 in lsc_bad: ratio 472.0' build/checks/bad/antenna_without_diode.log
+	grep 'antenna: FAIL' build/checks/bad/antenna_without_diode.log
+	$(PYTHON_EXE) scripts/check_antenna_strict.py tests/checks/antenna/gate_with_diode.gds --top lsc_bad \
+	  --work build/checks/bad/antenna_with_diode --threads 2
 
 # Proof of the replay window arithmetic
 formal:

@@ -24,6 +24,8 @@ revision C, and R8 items come from a second review of the same plan, its
 specification and interface sections, the RTL patch and the ECO scripts,
 by a reviewer who had no part in them and read them against the
 requirements; R8-17 and R8-18 are faults that the release 1.6 runs found.
+R9 items are faults found in release 1.6 after its release, in its GDS and
+in the tests that CI runs.
 The table
 keeps every fault that held, with its fix and the test or run that covers
 it. Bench runs are named by their ``+test`` argument.
@@ -813,7 +815,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r47 (clean ``make signoff`` of 46200c7): hold -0.0126 ns at
        ``ft_in[9]``; the same database with estimates under the SPEF
        repaired with one delay cell to +0.030 ns; run r48 (the closure
-       again on run r47's routed block): hold @R48_HOLD@ ns, slack passes
+       again on run r47's routed block): hold +0.0287 ns, slack passes
    * - R8-18
      - Revision C's patched mismatch input ran 180 um back to the
        comparison from a ``nor2_1`` spare, whose reach in the specification
@@ -826,6 +828,44 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r48's revision C: +0.0758 ns through ``spare_11_nor2_1``; run
        r49 (the ECO again on run r48's base): +0.528 ns on the same path
        (``make revc-paths``)
+   * - R9-1
+     - Release 1.6's GDS, in all three revisions, had gates over the antenna
+       limit of 200 when the SRAMs' own metal and gates are counted and a
+       driver counts only from the metal that joins it: a buffer's input on
+       a net into two SRAM address pins (244 on Metal4, the SRAMs' metal
+       counted) and ring 1 bank 0's ``B_ADDR[5]`` (237),
+       with 9 more gates from 200 to 234 on Metal3. A gate that an input
+       port drives counts the port's pin and route alone, since the driver
+       lies in the top. Sign-off's antenna
+       check and the kit's deck pass them, since neither sees the macros'
+       metal and the deck counts a driver on any metal of the net.
+     - high
+     - A diode beside each SRAM input that logic drives and beside each
+       gate that an SRAM output drives, put in after the repairs at global
+       route and in the closure stage (``flow/diodes.tcl``), and beside
+       each gate that an input port drives (``flow/closure.tcl``); ``make
+       check-antenna-strict`` and its twins for revisions B and C count the
+       ratios strictly on each GDS.
+     - Run r51: the rebuild of release 1.6 fails the strict count (11
+       gates, 200.5 to 243.8); run r51 (SRAM diodes) leaves a hold delay
+       cell on port ``c1_ret_rec0[82]`` at 203.9; run r52 (port diodes
+       too) passes with no marker; @R52_BC@; ``make ci-antenna``
+       (a gate on 300 um of Metal4 whose driver joins through Metal5 fails
+       at 472, the same gate with a diode beside it passes)
+   * - R9-2
+     - A fault that makes the read acknowledge rise with the sample, one
+       ``clk_core`` cycle early (the enable of ``read_ack`` in
+       ``rtl/lsc_cdc.sv`` inverted), passed the bench and every CI test,
+       since the read data is taken at the same edge and only the wait
+       states change.
+     - medium
+     - A wait-state test written from the interface (``tests/waits/``):
+       each documented count at every phase of ``pclk`` against
+       ``clk_core`` in steps of 25 ps, in the CI step ``waits``, with the
+       faulty copy as its bad input.
+     - ``make ci-waits``: 13,432 accesses pass on the RTL (idle reads 5
+       wait states at all 292 phases); the faulty copy fails with 4 wait
+       states at 215 phases
    * - RB-1
      - The plan moves "the trace flops" beside the new pins, but
        ``trc_ready`` has no register: the skid buffer takes a beat in the

@@ -538,6 +538,31 @@ and net class, lists the longest chains, and lists every path among the
 worst 100 setup paths of each group with more than 6 repeaters in series,
 with the repeaters that its length asks at the repeater spacing.
 
+Antenna diodes. The SRAM's LEF gives each pin its gate area and part of the
+macro's own metal, but ``check_antennas`` and ``repair_antennas`` leave out
+the metal inside the macro, which takes up to 41% of the limit of 200 on an
+input, and a driver inside it that joins its output pin only through a
+higher metal. An ``sg13g2_antennanp`` therefore stands beside each SRAM
+input that logic drives, outside the pin halo, and beside each gate that an
+SRAM output drives (``flow/diodes.tcl``). The diodes are put in after the
+repairs on the final global routes, and again in the closure stage after
+its repairs, so that they follow the gates that each repair adds (run r51:
+1,181 at global route, 64 beside the closure's SRAM output buffers). A
+diode counts against the fanout limit of 8 and a tree leaf drives 7 SRAM
+pins, so each round is followed by ``repair_design``, which splits the nets
+that went over the limit (42 buffers in run r51), and the split parts get
+their own diodes. A tied input needs none, because its tie cell stands
+outside the pin halo and its diffusion joins the pin on Metal2. The closure
+stage also puts a diode beside each gate that an input port drives (616 in
+run r52), since the port's driver lies in the top and joins only through
+the top's metal: in run r51 a hold delay cell on ``c1_ret_rec0[82]`` reached
+203.9 on Metal4 without one. ``make
+check-antenna-strict`` counts the ratio of every gate in the GDS, the
+macros' metal and gates included, with each layer counted until a diode or
+a driver joins through that layer or one below it, and fails on any ratio
+over the limit. It runs a copy of the kit's antenna deck with that change,
+made at run time.
+
 The feed-through stage (144 flops) is placed in the spine at the height where
 its two budgets leave the same slack. A buffered wire costs about 0.77 ns
 per mm at the slow corner (1.0 ns for 1.3 mm, as above). With ``D`` = 1.56 mm

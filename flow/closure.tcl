@@ -213,6 +213,63 @@ utl::info FLW 990 "closure margins: setup $setup_margin ns, hold $hold_margin ns
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Put diodes beside the SRAM buffers and any other new gate at an SRAM,
+# and split a net that they take over the fanout limit
+source $::env(LSC_DIODES_TCL)
+set added [add_macro_diodes]
+for {set round 0} {$added > 0 && $round < 4} {incr round} {
+  estimate_parasitics -placement
+  read_signoff_parasitics
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set added [add_macro_diodes]
+}
+
+# Put a diode beside each gate that an input port drives. The port's driver
+# lies in the top and joins only through the top's metal, so the pin and its
+# route count alone (run r51: a hold delay cell on c1_ret_rec0[82] at 203.9
+# on Metal4).
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gates {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $diode_master} {
+      lappend diodes [[$iterm getInst] getLocation]
+    } elseif {[$iterm isInputSignal]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[llength $gates] + [llength $diodes] >= 8} {
+    utl::warn FLW 1072 "No diode beside the loads of port [$bterm getName], which has [llength $gates] loads"
+    continue
+  }
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set covered 0
+    foreach location $diodes {
+      lassign $location diode_x diode_y
+      if {abs($diode_x - $x) + abs($diode_y - $y) <= [dbu 20.0]} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$port_diodes"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes [list $x $y]
+    incr port_diodes
+  }
+}
+utl::info FLW 1073 "Added $port_diodes antenna diodes beside the loads of input ports"
+
 # Legalize the new and resized cells only, since an upsized cell can overlap its neighbour
 set locked {}
 foreach inst [$block getInsts] {

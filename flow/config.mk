@@ -118,6 +118,9 @@ export LSC_TREE_ADVANCE_FLOOR = 1.20
 
 # Global route, with a last repair on its routes
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+# Antenna diodes beside the SRAM inputs and the gates that SRAMs drive, put
+# in after the repairs at global route and again in the closure stage
+export LSC_DIODES_TCL = $(FLOW_DIR)/diodes.tcl
 # The repeater spacing of the specification (section Timing budget): up to
 # release 1.4.1, 400 um
 export LSC_MAX_WIRE_LENGTH = 1000

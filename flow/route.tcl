@@ -51,6 +51,16 @@ reroute
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Put diodes at the SRAMs once their nets are final, split the nets that
+# they take over the fanout limit, and give the split parts their own
+source $::env(LSC_DIODES_TCL)
+set added [add_macro_diodes]
+for {set round 0} {$added > 0 && $round < 4} {incr round} {
+  estimate_parasitics -placement
+  repair_design -max_wire_length $::env(LSC_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose
+  set added [add_macro_diodes]
+}
 reroute
 repair_antennas
 estimate_parasitics -$::lsc_grt_parasitics

@@ -41,7 +41,7 @@ $(ECO_GDS): $(ECO_ODB) $(FILL_SCRIPTS) mk/fill.mk
 # can narrow the run while you work, such as --only frozen,equiv,timing.
 ECO_BASE_VARIANT = $(notdir $(patsubst %/,%,$(dir $(BASE_ODB))))
 ECO_SIGNOFF_ARGS ?=
-ECO_CHECKS = check-eco-share check-eco-scan check-eco-fourstate check-eco-fill-timing
+ECO_CHECKS = check-eco-share check-eco-scan check-eco-fourstate check-eco-fill-timing check-eco-antenna-strict
 eco-signoff: eco
 	@status=0; \
 	signoff run signoff/lsc_eco.toml -D variant=$(VARIANT) -D base=$(ECO_BASE_VARIANT) --out $(ECO_SIGNOFF_OUT) \
@@ -50,6 +50,11 @@ eco-signoff: eco
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Antenna ratios of revision B's GDS, counted as in make check-antenna-strict
+.PHONY: check-eco-antenna-strict
+check-eco-antenna-strict:
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ECO_GDS) --work build/checks/antenna/eco
 
 # Share of the base's cells that the ECO added or moved
 check-eco-share:

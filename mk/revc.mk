@@ -125,7 +125,7 @@ $(REVC_GDS): $(REVC_ODB) $(FILL_SCRIPTS) mk/fill.mk
 REVC_SIGNOFF_OUT ?= build/signoff/revc
 REVC_SIGNOFF_ARGS ?=
 REVC_CHECKS = check-revc-clock-tree check-revc-current-density check-revc-topmetal2 check-revc-scan \
-  check-revc-fourstate check-revc-fill-timing check-base-layers check-revc-hold
+  check-revc-fourstate check-revc-fill-timing check-base-layers check-revc-hold check-revc-antenna-strict
 .PHONY: revc-signoff release-revc $(REVC_CHECKS) check-revc-bad-inputs
 revc-signoff: revc revc-sources revc-synth
 	@status=0; \
@@ -150,6 +150,9 @@ check-revc-current-density:
 
 check-revc-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(REVC_GDS)
+
+check-revc-antenna-strict:
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(REVC_GDS) --work build/checks/antenna/revc
 
 check-revc-scan:
 	python3 tests/scan/run.py $(REVC_NETLIST) --work build/checks/revc_scan --threads 4

@@ -41,6 +41,7 @@ OWN_STAGES = {
     "LSC_SPINE_TAPS": "cts",
     "LSC_LEAF_MERGE_SPAN": "cts",
     "LSC_LEAF_CELL": "cts",
+    "LSC_DIODES_TCL": "route",
     "LSC_FINAL_SETUP_REPAIR": "route",
     "LSC_GRT_PARASITICS": "route",
     "LSC_RECOVER_POWER": "route",

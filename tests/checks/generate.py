@@ -92,6 +92,64 @@ def topmetal2_box():
     print(f"generate: wrote {os.path.relpath(path, ROOT)}")
 
 
+def antenna_gates():
+    """A gate on 300 um of Metal4 whose only diffusion joins through Metal5, and the same with a diode beside it."""
+    import klayout.db as kdb
+
+    def layout_with(diode_beside):
+        layout = kdb.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("lsc_bad")
+        layers = {name: layout.layer(number, 0) for name, number in (
+            ("activ", 1), ("gatpoly", 5), ("cont", 6), ("metal1", 8), ("via1", 19), ("metal2", 10),
+            ("via2", 29), ("metal3", 30), ("via3", 49), ("metal4", 50), ("via4", 66), ("metal5", 67))}
+
+        def box(layer, left, bottom, right, top_edge):
+            top.shapes(layers[layer]).insert(kdb.Box(left, bottom, right, top_edge))
+
+        # Stack from a contact up to Metal4, or to Metal5 with upper set
+        def stack(x, y, upper=False):
+            box("cont", x - 80, y - 80, x + 80, y + 80)
+            for metal, via in (("metal1", "via1"), ("metal2", "via2"), ("metal3", "via3")):
+                box(metal, x - 300, y - 300, x + 300, y + 300)
+                box(via, x - 95, y - 95, x + 95, y + 95)
+            box("metal4", x - 300, y - 300, x + 300, y + 300)
+            if upper:
+                box("via4", x - 95, y - 95, x + 95, y + 95)
+                box("metal5", x - 300, y - 300, x + 300, y + 300)
+
+        # Gate of 0.13 um2, its poly pad and the stack above it
+        box("activ", 0, 0, 1000, 1000)
+        box("gatpoly", 435, -400, 565, 2600)
+        box("gatpoly", 200, 2000, 800, 2600)
+        stack(500, 2300)
+
+        # Metal4 of 60 um2 to a Via4, then Metal5 back down to a driver's diffusion
+        box("metal4", 400, 2300, 300400, 2500)
+        box("via4", 300000, 2300, 300190, 2490)
+        box("metal5", 299700, 2100, 300300, 8700)
+        box("activ", 299500, 7900, 300500, 8900)
+        stack(300000, 8400, upper=True)
+
+        # Diode of 1 um2 beside the gate, joined on Metal1
+        if diode_beside:
+            box("activ", 2000, 1800, 3000, 2800)
+            box("cont", 2420, 2220, 2580, 2380)
+            box("metal1", 200, 2000, 3000, 2600)
+        return layout
+
+    options = kdb.SaveLayoutOptions()
+    options.gds2_libname = "generate.py"
+    options.gds2_write_timestamps = False
+    for name, diode_beside in (("gate_without_diode", False), ("gate_with_diode", True)):
+        path = os.path.join(HERE, "antenna", f"{name}.gds")
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        layout = layout_with(diode_beside)
+        layout.cell("lsc_bad").shapes(layout.layer(63, 0)).insert(kdb.Text(MARK, kdb.Trans(0, 0)))
+        layout.write(path, options)
+        print(f"generate: wrote {os.path.relpath(path, ROOT)}")
+
+
 def broken_chain(netlist, out_path, chain=2, position=100):
     """A copy of a netlist whose flop at a position of a chain takes SCD from two flops back."""
     spec = importlib.util.spec_from_file_location("scan_run", os.path.join(ROOT, "tests", "scan", "run.py"))
@@ -131,6 +189,7 @@ def main():
     clock_slew_limit()
     current_density()
     topmetal2_box()
+    antenna_gates()
     if arguments.broken_chain:
         broken_chain(*arguments.broken_chain)
     return 0

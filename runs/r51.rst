@@ -1,0 +1,69 @@
+Runs r51 and r52: antenna diodes at the SRAMs and the input ports
+=================================================================
+
+Release 1.6's GDS passed sign-off's antenna check and the kit's antenna
+deck, but both miss two kinds of fault. ``check_antennas`` does not see the
+metal and gates inside the SRAM macros, and the kit's deck counts a driver
+or diode that joins the net anywhere, even through a metal above the layer
+in question. ``make check-antenna-strict`` (``scripts/check_antenna_strict.py``)
+runs a copy of the kit's deck, made at run time, in which each layer's ratio
+is zeroed only where a diode or driver joins through that layer or one below
+it. A rebuild of release 1.6 (the flow inputs of commit 58546a9, ``make
+final THREADS=8``, in a separate copy) fails it on 11 gates of 4 nets:
+
+.. code-block:: text
+
+   antenna: Ant.b_Metal4 in lsc: ratio 243.8, gate at (1633.66, 669.65) to (1633.80, 670.39) um
+   antenna: Ant.b_Metal4 in lsc: ratio 236.6, gate at (1605.10, 366.41) to (1605.23, 367.39) um
+   antenna: Ant.b_Metal3 in lsc: ratio 211.2, gate at (1632.13, 1102.37) to (1632.26, 1103.35) um
+   antenna: Ant.b_Metal3 in lsc: ratio 200.5, gate at (405.21, 1318.95) to (405.34, 1319.94) um
+   antenna: 55 markers on 11 gates, Ant.b_Metal3 11, Ant.b_Metal4 11, Ant.b_Metal5 11, Ant.b_TopMetal1 11, Ant.b_TopMetal2 11
+
+The first is the input of ``place16603`` (``sg13g2_buf_4``), on net
+``net19686`` with two SRAM ``A_ADDR[2]`` pins, and the second lies inside
+ring 1 bank 0's SRAM under its ``B_ADDR[5]`` pin (net ``net19827``). Every
+one is on a net into SRAM inputs, and the SRAMs' own metal is what takes
+them over the limit.
+
+Run r51: diodes at the SRAMs
+----------------------------
+
+``flow/diodes.tcl`` puts an ``sg13g2_antennanp`` beside each SRAM input
+that logic drives and beside each gate that an SRAM output drives, after
+the repairs at global route (``flow/route.tcl``) and again after the
+closure stage's repairs (``flow/closure.tcl``). The run restarted from the
+tree stage of the rebuild above (same inputs up to it):
+
+.. code-block:: text
+
+   [INFO FLW-1070] Added 1176 antenna diodes at the SRAMs (1204 pins need one)
+   [INFO RSZ-0038] Inserted 42 buffers in 42 nets.
+   [INFO FLW-1070] Added 5 antenna diodes at the SRAMs (1204 pins need one)
+   [INFO FLW-1070] Added 0 antenna diodes at the SRAMs (1204 pins need one)
+   (closure)
+   [INFO FLW-0991] Buffered 64 SRAM outputs beside their pins
+   [INFO FLW-1070] Added 64 antenna diodes at the SRAMs (1204 pins need one)
+
+The 42 buffers split the nets that the diodes took over the fanout limit
+(tree leaves with 7 SRAM pins). The strict count of r51's GDS leaves one
+gate pair, a hold delay cell on an input port, just over the limit:
+
+.. code-block:: text
+
+   antenna: Ant.b_Metal4 in lsc: ratio 203.9, gate at (2191.82, 820.85) to (2191.95, 821.27) um
+   antenna: 8 markers on 2 gates, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2
+
+The cell is ``hold19613`` (``sg13g2_dlygate4sd3_1``), the only load of port
+``c1_ret_rec0[82]`` on the east edge. An input port's driver lies in the
+top and joins only through the top's metal, so the pin and its route count
+alone.
+
+Run r52: diodes at the input ports
+----------------------------------
+
+The closure stage now also puts a diode beside each gate that an input port
+drives (616 diodes). Run r52 is the closure of r51's routed block with that
+change (``make final THREADS=8``, closure and fill only), then ``make
+signoff`` with ``--record``.
+
+@R52_RESULTS@

@@ -103,7 +103,7 @@ power 70.84 against 70.54 mW.
 | `rtl/` | SystemVerilog RTL, one module per file (frozen at the RTL of 2a3d1c8) |
 | `tb/` | Self-checking top-level testbench (locked) |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `tests/` | Generated cases, replay window proof, four-state reset check, scan shift simulation, bad inputs of the own checks |
+| `tests/` | Generated cases, replay window proof, four-state reset check, APB wait-state test, scan shift simulation, bad inputs of the own checks |
 | `flow/` | Constraints, floorplan, pins, grid, placement, spare cells, clock tree, routing and closure settings of revision A |
 | `eco/` | Revision B's script, constraints and pin order; `eco/revc/`, revision C's RTL and bench patches and its metal-only ECO scripts |
 | `mk/` | Make rules of the fill, of revisions B and C, of the hand-off views and of the reports |
@@ -124,7 +124,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the replay window proof, and the flow through global placement with its checks and `signoff run --early` (about 5 minutes). Each step's output is kept in `build/ci/<step>.log`, and a failed step's last 30 lines and name are printed again at the end |
+| `make ci` | The test command. Sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the replay window proof, the flow through global placement with its checks and `signoff run --early`, the APB wait-state test at every clock phase with its bad input (a copy of the RTL whose read acknowledge rises one `clk_core` cycle early), and the strict antenna count on its two small layouts (about 6 minutes). Each step's output is kept in `build/ci/<step>.log`, and a failed step's last 30 lines and name are printed again at the end |
 | `make dplace` | Synthesis through detailed placement, with the spare cells |
 | `make final` | Clock tree, routing, filler cells, the closure stage with sign-off's parasitics, the GDS of revision A and its density fill |
 | `make eco` | Revision B from revision A's closed database, its GDS and its density fill |
@@ -134,6 +134,7 @@ Icarus Verilog, SymbiYosys with Z3, KLayout and the IHP SG13G2 kit in
 | `make release` | After `make signoff`: `signoff run --release` on every configuration |
 | `make views`, `make check-views` | The hand-off views of every built revision, and their own check |
 | `make check-clock-tree`, `make check-eco-clock-tree`, `make check-revc-clock-tree` | The own clock-tree check of each revision on its sign-off run's parasitics |
+| `make check-antenna-strict`, `make check-eco-antenna-strict`, `make check-revc-antenna-strict` | The antenna ratio of every gate in each revision's GDS, the SRAMs' own metal and gates included, each layer counted until a diode or driver joins (a run-time copy of the kit's antenna deck; about half an hour) |
 | `make check-fill-timing`, `make check-eco-fill-timing`, `make check-revc-fill-timing` | The bound of the fill's effect on setup and hold, against the closure's fill margins |
 | `make revc-paths`, `make revc-picture` | The worst setup and hold paths through the spares that revision C uses, and a picture of its rerouted nets with their drawn wire by layer |
 | `make check-base-layers`, `make check-revc-hold` | Revision C's layers below Metal1 against revision A's, and the hold of every endpoint away from the change against revision A's |
