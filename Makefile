@@ -28,6 +28,10 @@ ORFS_FINAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 
 all: dplace report
 
+# A recipe that fails part way, such as a fill that ends after the GDS was
+# copied into place, must not leave its target to look up to date
+.DELETE_ON_ERROR:
+
 sources:
 	@mkdir -p $(MIRROR)
 	@rsync -rc --delete design.json rtl flow scripts $(MIRROR)/

@@ -849,7 +849,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r51: the rebuild of release 1.6 fails the strict count (11
        gates, 200.5 to 243.8); run r51 (SRAM diodes) leaves a hold delay
        cell on port ``c1_ret_rec0[82]`` at 203.9; run r52 (port diodes
-       too) passes with no marker; @R52_BC@; ``make ci-antenna``
+       too) passes with no marker; revisions B and C built on run r52 pass it too; ``make ci-antenna``
        (a gate on 300 um of Metal4 whose driver joins through Metal5 fails
        at 472, the same gate with a diode beside it passes)
    * - R9-2

@@ -122,6 +122,17 @@ run east-west at a pitch of 150 um. The block is designed for 2% static drop
 of its own, which leaves 1% of the 3% budget for each rail to the top's
 grid. If your straps are further apart, the block's own drop grows.
 
+Antennas
+--------
+
+Each gate that an input port drives has an antenna diode beside it, so the
+block's side of every input pin is protected whatever metal your route to
+the pin adds. The block's outputs are driven by its own cells, whose
+diffusion protects your gates only through the metal that joins them, so
+your gates on those nets need their own protection. Inside the block, the
+antenna ratio of every gate is counted on the GDS with the SRAMs' own metal
+and gates included (``make check-antenna-strict``).
+
 Metal fill
 ----------
 

@@ -66,4 +66,83 @@ drives (616 diodes). Run r52 is the closure of r51's routed block with that
 change (``make final THREADS=8``, closure and fill only), then ``make
 signoff`` with ``--record``.
 
-@R52_RESULTS@
+Revision A's sign-off run ends SIGNOFF OPEN with only the mutant bar and
+TM2.c open, as in release 1.6 (its lock check read N/A in the copy, which
+has no lock beside it; CI's lock check passes). The strict count finds no
+marker, and every own check passes:
+
+.. code-block:: text
+
+   [INFO FLW-1073] Added 616 antenna diodes beside the loads of input ports
+   [INFO FLW-0990] Rerouting 897 nets
+   antenna: 0 markers on 0 gates
+   antenna: PASS, no marker
+   check_clock_tree: slow func: ... delay past it mean 1.415 ns (budget 1.8)
+   check_clock_tree: slow func: clock network power 10.54 mW on the workload (budget 12.0)
+   fill_timing: setup bound 0.2250 ns (slow shift setup clk_core, u_compare.fault_pair[2]$_DFFE_PN0P_/D)
+   fill_timing: hold bound 0.0072 ns (fast func hold clk_core, u_ring0.overrun$_DFF_PN0_/SCD)
+   SIGNOFF OPEN lsc (not signed off): 26 passed; open: mutants, drc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Run r51
+     - Run r52
+   * - Setup, slow corner
+     - +0.511 ns
+     - +0.644 ns
+     - +0.644 ns
+   * - Hold, fast corner
+     - +0.029 ns
+     - +0.028 ns
+     - +0.029 ns
+   * - Cell area
+     - 599,106 um2
+     - 606,255 um2
+     - 609,608 um2
+   * - Power on the workload
+     - 70.84 mW
+     - 70.93 mW
+     - 70.93 mW
+   * - Placed cells
+     - 31,484
+     - 32,719
+     - 33,335
+   * - Strict antenna count, markers (gates)
+     - 55 (11)
+     - 8 (2)
+     - 0
+   * - Clock skew, slow corner
+     - 0.290 ns
+     - 0.305 ns
+     - 0.305 ns
+
+Setup reads 0.13 ns better than release 1.6; the worst paths were not
+compared, so the cause is not known. The fill's setup bound (0.2250 ns) stays within
+the closure's 0.24 ns margin.
+
+.. figure:: r52_final.png
+
+   Revision A of run r52, closed and filled (the picture of ``make
+   final-report``).
+
+Revision B on r52's base ends SIGNOFF OPEN (mutants, TM2.c): setup
++0.645 ns, hold +0.030 ns, 609,836 um2, 71.07 mW, ECO share 0.42% (11
+added, 130 moved, 1 resized), fill bounds 0.1631 / 0.0061 ns, and its strict
+antenna count finds no marker. Revision C's fill ran out of memory in the
+first attempt (the kernel killed the kit's generator at 17 GB resident while
+other sign-off and fill jobs ran), and the GDS that the failed recipe left behind
+looked up to date to make, so the Makefile now deletes a failed recipe's
+target (``.DELETE_ON_ERROR``). Built again, revision C's strict antenna
+count finds no marker, and its ECO rerouted 46 nets against 42 changed (4
+held neighbours released). Its sign-off run had passed design, structure,
+crossings, placement, grid, antenna, frozen, macros, routing, equivalence,
+LVS, RTL, electrical and slack when this record was written; its DRC,
+bench, power, IR and clock checks and its own checks had not reported, and
+``runs/signoff.csv`` keeps release 1.6's rows for it.
+
+Not run on r52: ``make census``, ``make check-views`` and the views,
+``make release``, and revision B's clock-tree, TopMetal2 and current-density
+checks.

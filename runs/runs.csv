@@ -88,3 +88,5 @@ r48,base revision B,whole sign-off,0.513,,0.029,0,1,599356,56.8,31501,make eco o
 r48,base revision C,sign-off for the record,0.076,,0.029,0,,599106,56.8,31484,make revc of fb59da8 on r48's base: setup +0.0758 ns through a nor2_1 spare driving 180 um (review R8-18); 40 changed and 6 released nets; superseded by r49
 r49,base revision C,sign-off for the record,0.511,,0.029,0,,599106,56.8,31484,make revc of 30e9423 on r48's base (weak spares buffered beyond 120 um): +0.528 ns through the new logic; 42 changed and 5 released nets; check-revc-hold: 2 endpoints gained over 5 ps; figures recorded in runs/signoff.csv
 r50,base_closed,rebuild and partial sign-off,0.511,,0.029,0,,,56.8,,rebuild of release 1.6 flow inputs at a078c9f: setup hold and power equal to release 1.6; shift setup +0.511 ns; IR 0.12% VDD (1.43 mV) and VSS (1.50 mV); utilization at floorplan 53.1%; port slacks ft_in +1.285 ft_out +1.645 apb +5.243/+8.458 ns; DRC LVS and revisions B and C not run
+r51,base_closed,sign-off of revisions A and B,0.644,,0.028,0,1,606255,57.0,32719,SRAM antenna diodes (flow/diodes.tcl) from the tree stage of a rebuild of release 1.6; strict antenna count 8 markers on 2 gates (a hold cell on port c1_ret_rec0[82] at 203.9); release 1.6 rebuilt: 55 markers on 11 gates up to 243.8; superseded by r52
+r52,base_closed,sign-off for the record,0.644,,0.029,0,1,609608,57.1,33335,r51's routed block closed again with 616 port diodes; strict antenna count no marker on A B and C; A and B SIGNOFF OPEN (mutants TM2.c); B setup +0.645 ECO share 0.42%; C 46 rerouted against 42 changed and its sign-off not ended when recorded

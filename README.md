@@ -17,13 +17,20 @@ port budgets. Revision C adds a self-test of the fault path
 
 ## Status
 
-The design is **not signed off**. The figures below come from release 1.6 (rows that name run r50 excepted),
-the clean build of release commit 954a9c4 (its `make final` started at 2191999 and ran the closure at fb59da8, which have the same flow inputs; `make signoff` and `make release` at 954a9c4) (run record `runs/release_1_6.rst`).
+The design is **not signed off**. The figures below come from run r52
+(`runs/r51.rst`), the build of the flow inputs of commit b7a1b79 (the commit before the one that records these figures): its routed block is
+that of run r51 (`make final THREADS=8` from the tree stage of a clean build
+of release 1.6's inputs, with the SRAM diodes), closed again with the port
+diodes, then `make signoff` with `--record` in a copy of the commit, and
+`make revc-signoff` again for revision C after its fill ran out of memory
+in the first attempt. Revision C's run had not ended when these figures were
+written, so `runs/signoff.csv` still holds release 1.6's figures for it. Rows
+marked release 1.6 were not measured again.
 
 | Run | Revision A | Revision B | Revision C |
 |---|---|---|---|
-| Whole sign-off run (`make signoff`) | SIGNOFF OPEN (open: mutants, TM2.c) | SIGNOFF FAIL: record (a stale row of the ECO share, 0.461 against 0.451%, since recorded) with mutants and TM2.c open | SIGNOFF OPEN (open: mutants, TM2.c) |
-| Release bars (`make release`) | SIGNOFF FAIL (mutants, TM2.c) | SIGNOFF FAIL (mutants, TM2.c, the stale record row) | SIGNOFF FAIL (mutants, TM2.c) |
+| Whole sign-off run (`make signoff`, run r52) | SIGNOFF OPEN (open: mutants, TM2.c) | SIGNOFF OPEN (open: mutants, TM2.c) | not ended when this was written: design, structure, crossings, placement, grid, antenna, frozen, macros, routing, equivalence, LVS, RTL, parasitics, electrical, corners and slack had passed; DRC, bench, mutants, power, IR, clocks and the record had not reported, and its own checks had not run |
+| Release bars (`make release`) | not run on r52 (release 1.6: SIGNOFF FAIL on mutants and TM2.c) | not run | not run |
 
 Open, each in `signoff/pending`:
 
@@ -31,70 +38,70 @@ Open, each in `signoff/pending`:
 - DRC rule TM2.c, a 'tool:' row: sign-off runs the kit's chip-level global TopMetal2 density rule on a block that may draw nothing on TopMetal2; `make check-topmetal2` stands in and passes.
 - The repeater-chain target (review item R7-4): 116 paths over, missed after four attempts (163 in release 1.5).
 - The global-route estimate (R6-3): 0.103 ns from sign-off on the worst path in release 1.5 (not run again).
-- Revision C's rerouted nets (DR-12): 47 against 42 changed, missed after three attempts; and its hold comparison, where 2 endpoints away from the change gained more than 5 ps (largest loss 3.5 ps).
+- Revision C's rerouted nets (DR-12): 46 against 42 changed in run r52 (47 in release 1.6), missed after three attempts; and its hold comparison, where 2 endpoints away from the change gained more than 5 ps (largest loss 3.5 ps).
 
-Closed: specification, interface, review tables (DR-1 to DR-13 and R2 to R8
+Closed: specification, interface, review tables (DR-1 to DR-13 and R2 to R9
 with their coverage), reference model, RTL, bench with coverage and mutants
 in CI, constraints, floorplan, scan, the clock trees, spare cells, routing,
-closure and fill, GDS, revisions B and C, the hand-off views of all three,
-integration notes, releases 1.0 to 1.6 as recorded. Run histories and
+closure and fill, antenna diodes at the SRAMs and input ports with the
+strict antenna count (R9-1), the APB wait-state test (R9-2), GDS, revisions
+B and C, the hand-off views of all three, integration notes, releases 1.0
+to 1.6 as recorded. Run histories and
 release-against-release comparisons are in `runs/`.
 
 ## Targets
 
-Figures of the release 1.6 run (commit 954a9c4); `runs/release_1_6.rst`
-has the run record, the spare table and the comparison with release 1.5.
-Rows that name run r50 take figures that the release run did not record
-from run r50, a rebuild of revision A from the same flow inputs at commit
-a078c9f (`make final`, then sign-off's parasitics, slack, electrical, power
-and IR checks), which reproduced the release's setup, hold and power
-figures exactly (`runs/r50.rst`).
+Figures of run r52 unless the row says otherwise; rows that name run r50
+or release 1.6 were not measured again (`runs/release_1_6.rst`,
+`runs/r50.rst`).
 
 | Target | Limit | Revision A | Revision B | Revision C | Run |
 |---|---|---|---|---|---|
-| Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= +0.111 ns (release 1.3) | +0.511 ns | +0.513 ns | +0.511 ns; +0.528 ns through the new logic | sign-off; `make revc-paths` |
-| Hold, every corner and mode | >= 0 | +0.029 ns (fast) | +0.029 ns | +0.029 ns | sign-off |
-| Fill's bound, worst 100 paths of each group | within the closure's margins (0.24, 0.02 ns) | 0.1907 ns setup, 0.0064 ns hold | pass | pass | `make check-*fill-timing` |
-| Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A and C: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met | met | sign-off |
-| Feed-through budgets (`ft_in` in, `ft_out` out) | 3.65 ns in, 3.29 ns out | met; worst slack +1.285 ns in, +1.645 ns out | met | met | sign-off; slacks of run r50 |
-| APB budgets (`apb_*`) | 10 ns | met; worst slack +5.243 ns in, +8.458 ns out | met | met | sign-off; slacks of run r50 |
-| Setup, scan-shift mode (20 ns), slow corner | >= 0 | +0.511 ns (the APB read crossing, as in functional mode) | met | met | sign-off; figure of run r50 |
+| Setup, `clk_core` 7.30 ns, slow corner, 5% OCV | >= +0.111 ns (release 1.3) | +0.644 ns | +0.645 ns | slack check passes (figure not reported yet) | sign-off |
+| Hold, every corner and mode | >= 0 | +0.029 ns (fast) | +0.030 ns | slack check passes | sign-off |
+| Fill's bound, worst 100 paths of each group | within the closure's margins (0.24, 0.02 ns) | 0.2250 ns setup, 0.0072 ns hold | 0.1631 ns setup, 0.0061 ns hold | not run on r52 | `make check-*fill-timing` |
+| Port budgets (retirement in, trace and `fault` out, `trc_ready` in) | A and C: 2.92 ns; B: 3.65, 3.29, 3.29 ns | met | met | met (slack check) | sign-off |
+| Feed-through budgets (`ft_in` in, `ft_out` out) | 3.65 ns in, 3.29 ns out | met; worst slack +1.285 ns in, +1.645 ns out in run r50 | met | met (slack check) | sign-off; slacks of run r50 |
+| APB budgets (`apb_*`) | 10 ns | met; worst slack +5.243 ns in, +8.458 ns out in run r50 | met | met (slack check) | sign-off; slacks of run r50 |
+| Setup, scan-shift mode (20 ns), slow corner | >= 0 | +0.644 ns | met | met (slack check) | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits (0.75 ns data, 0.30 ns clock) | 0 misses | 0 misses | 0 misses | sign-off |
-| Clock cells; clock nets over the fanout limit of 8 | 1,200; 0 | 1,075; 0 | pass | pass | `make check-*clock-tree` |
-| Mean register delay past the shared part, slow corner | 1.8 ns | 1.417 ns | pass | pass | same |
-| Register skew, slow / fast corner | 0.35 ns | 0.290 / 0.202 ns | pass | pass | same |
-| Transition in both clock trees, slow corner | 0.30 ns | 0.194 ns | pass | pass | same |
-| SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 1.065 to 1.138 ns; 0.425 to 0.469 ns | pass | pass | same |
-| Clock network power on the workload | 12.0 mW | 10.52 mW | 10.64 mW | pass | same |
-| Repair buffers | 9,400 | 8,055 | | | `make census` |
-| Worst-100 paths of each group over 6 repeaters beyond length and tree levels | 0 | 116 (open, four attempts) | | | `make census` |
-| DRC on the filled GDS, main, extra and density rules | 0 | 1 marker, TM2.c ('tool:' row) | same | same | sign-off |
+| Clock cells; clock nets over the fanout limit of 8 | 1,200; 0 | 1,075; 0 | not run on r52 (sign-off's clock checks pass) | not run on r52 | `make check-*clock-tree` |
+| Mean register delay past the shared part, slow corner | 1.8 ns | 1.415 ns | not run on r52 (sign-off's clock checks pass) | not run on r52 | same |
+| Register skew, slow / fast corner | 0.35 ns | 0.305 / 0.202 ns | not run on r52 (sign-off's clock checks pass) | not run on r52 | same |
+| Transition in both clock trees, slow corner | 0.30 ns | 0.184 ns | not run on r52 (sign-off's clock checks pass) | not run on r52 | same |
+| SRAM clock advance | 0.7 to 1.3 ns slow, 0.4 to 1.6 ns fast | 1.097 to 1.188 ns; 0.443 to 0.498 ns | not run on r52 (sign-off's clock checks pass) | not run on r52 | same |
+| Clock network power on the workload | 12.0 mW | 10.54 mW | 10.65 mW (sign-off) | not run on r52 | same |
+| Repair buffers | 9,400 | 8,088 (cell classes of `make final-report`; `make census` not run on r52) | | | `make final-report` |
+| Worst-100 paths of each group over 6 repeaters beyond length and tree levels | 0 | 116 in release 1.6 (open, four attempts; not run on r52) | | | `make census` |
+| DRC on the filled GDS, main, extra and density rules | 0 | 1 marker, TM2.c ('tool:' row) | same | not reported | sign-off |
 | LVS on the filled GDS; antennas; routing rules | clean; 0; 0 | clean; 0; 0 | clean; 0; 0 | clean; 0; 0 | sign-off |
-| Static IR drop | 3% per rail | 0.12% VDD; 0.12% VSS (1.50 mV, run r50) | 0.12% VDD | pass | sign-off |
+| Antenna ratio of every gate in the GDS, the SRAMs' metal and gates included, a layer counted until a diode or driver joins | 200 (technology LEF) | no marker (release 1.6 rebuilt: 11 gates up to 243.8) | no marker | no marker | `make check-*antenna-strict` |
+| Antenna diodes | one beside each SRAM input that logic drives, each gate that an SRAM output drives and each gate that an input port drives | 2,033 antenna cells outside the spare groups, 11,066 um2, of which 1,181 at global route and 64 in the closure at the SRAMs and 616 at the ports | the same | the same | flow log; `make final-report` |
+| Static IR drop | 3% per rail | 0.13% (1.51 mV) on the worse rail | 0.13% (1.51 mV) | not reported | sign-off |
 | Equivalence | proved | to the RTL | to the RTL | to the resynthesized patched RTL | sign-off |
 | Frozen against revision A | B: ports, logic, clock tree; C: base layers, ports, pins, pin order, outline, clock tree | | pass | pass, the three renamed spare flops the only exceptions | sign-off |
-| ECO share: cells added or moved | at most 3% | | 0.45% (11 added, 131 moved, 1 resized) | none added, moved or resized; 3 spare flops renamed | `make check-eco-share`; sign-off |
-| Nets rerouted by the metal-only ECO | the changed nets | | | 47 against 42 changed (open, DR-12) | `make revc` |
-| Hold away from the change, fast corner | within 5 ps of A | | | 2 of 14,582 endpoints gained over 5 ps (+7.6 ps at most), largest loss 3.5 ps (open) | `make check-revc-hold` |
-| Layers below Metal1 of the filled GDS, fill included | as revision A's | | | the same (136 cells, 55,571 shapes, 219,294 instances) | `make check-base-layers` |
+| ECO share: cells added or moved | at most 3% | | 0.42% (11 added, 130 moved, 1 resized) | none added, moved or resized; 3 spare flops renamed (sign-off frozen check, run r52) | `make check-eco-share`; sign-off |
+| Nets rerouted by the metal-only ECO | the changed nets | | | 46 against 42 changed (open, DR-12) | `make revc` |
+| Hold away from the change, fast corner | within 5 ps of A | | | release 1.6: 2 of 14,582 endpoints gained over 5 ps (+7.6 ps at most), largest loss 3.5 ps (open); not run on r52 | `make check-revc-hold` |
+| Layers below Metal1 of the filled GDS, fill included | as revision A's | | | release 1.6: the same (136 cells, 55,571 shapes, 219,294 instances); not run on r52 | `make check-base-layers` |
 | Fault latency, injected faults included in C | <= 9 cycles | 8 cycles | 8 cycles | 8 cycles | bench |
 | Throughput | >= 1000 pairs per 1000 cycles | 1000 | 1000 | 1000 | bench `workload` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 (open) | same | same | sign-off |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | same | same | sign-off |
-| Utilization at floorplan | 53% (within 2 points) | 53.1% | the same floorplan | the same floorplan | `check_floorplan` in `make dplace` and `make ci` (run r50) |
+| Utilization at floorplan | 53% (within 2 points) | 53.1% | the same floorplan | the same floorplan | `check_floorplan` in `make dplace` and `make ci` |
 | Outline | about 1.4:1, long east-west | 2,209.92 x 1,587.60 um (1.39:1) | the same (frozen) | the same (frozen) | sign-off (die area) |
 | Layers | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as required | as required | as required | sign-off routing check (top signal layer Metal5, top supply layer TopMetal1); `check_floorplan`; `make check-topmetal2` |
-| Cells as placed; synthesized | plan 31,000, ceiling 62,000 | 31,484; 22,270 | 31,501 | 31,484 | sign-off |
-| Spare cells | about 1% | 540 cells in 23 groups (1.71% of cells, 7,537 um2, 1.26% of the area); every register within 331 um of a group | the same | 20 used | `make census` |
-| Cell area | 635,000 um2 | 599,106 um2 | 599,356 um2 | 599,106 um2 | sign-off |
-| Power on the workload, typical corner | 74.5 mW | 70.84 mW | 70.99 mW | 70.84 mW | sign-off |
-| Scan shift through every chain; four-state reset; TopMetal2; current density | pass | pass | pass | pass | own checks |
-| View check (pins, LEF obstructions, port timing within 10 ps) | pass | pass (largest gap 4.7 ps) | pass (4.7 ps) | pass (4.7 ps) | `make check-views` |
+| Cells as placed; synthesized | plan 31,000, ceiling 62,000 | 33,335; 22,270 | 33,348 | not reported | sign-off |
+| Spare cells | about 1% | 540 cells in 23 groups (1.62% of cells, 7,537 um2, 1.24% of the area) | the same | 20 used in release 1.6 | `make final-report`; release 1.6's `make census` for the groups |
+| Cell area | 635,000 um2 | 609,608 um2 | 609,836 um2 | not reported | sign-off |
+| Power on the workload, typical corner | 74.5 mW | 70.93 mW | 71.07 mW | not reported | sign-off |
+| Scan shift through every chain; four-state reset; TopMetal2; current density | pass | pass | scan and four-state pass; TopMetal2 and current density not run | not run on r52 | own checks |
+| View check (pins, LEF obstructions, port timing within 10 ps) | pass | release 1.6: pass (largest gap 4.7 ps); not run on r52 | release 1.6: pass | release 1.6: pass | `make check-views` |
 
-Against release 1.5 (no spare cells): setup +0.511 / +0.513 ns against
-+0.292 / +0.226 ns, hold +0.029 ns against +0.051 ns, cell area 599,106
-against 592,792 um2 (6,314 um2 more, of which the spares are 7,537 um2),
-power 70.84 against 70.54 mW.
+Against release 1.6 (no antenna diodes at the SRAMs or ports): setup
++0.644 ns against +0.511 ns, hold +0.029 ns against +0.029 ns, cell area
+609,608 against 599,106 um2 (the antenna cells of run r52 take 11,066 um2),
+power 70.93 against 70.84 mW.
 
 ## Repository
 
