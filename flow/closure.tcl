@@ -214,13 +214,15 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Put diodes beside the SRAM buffers and any other new gate at an SRAM,
-# and split a net that they take over the fanout limit
+# and split a net that they take over the fanout limit, and no other net
 source $::env(LSC_DIODES_TCL)
 set added [add_macro_diodes]
 for {set round 0} {$added > 0 && $round < 4} {incr round} {
   estimate_parasitics -placement
   read_signoff_parasitics
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {[repair_macro_diode_fanout -slew_margin 10 -cap_margin 10 -verbose] == 0} {
+    break
+  }
   set added [add_macro_diodes]
 }
 

@@ -9,10 +9,10 @@
 # tie cell stands outside the pin halo and its diffusion joins the pin on
 # Metal2 as a diode would. Each call adds only the diodes that are missing,
 # so that it can follow every repair that adds or moves a gate; the caller
-# legalizes the new cells. A diode counts against the fanout limit, and a
-# leaf of the built trees drives 7 SRAM pins, so a signal net may go over
-# the limit here and the caller splits it with repair_design. A clock net
-# at the limit keeps its pins bare, since repair leaves clock nets alone.
+# legalizes the new cells. A diode counts against the fanout limit, so a
+# signal net may go over the limit here and the caller splits it with
+# repair_macro_diode_fanout below. A clock net at the limit keeps its pins
+# bare, since repair leaves clock nets alone.
 proc add_macro_diodes {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -103,6 +103,58 @@ proc add_macro_diodes {} {
   }
   return $added
 }
+
+# Split the signal nets that carry a diode and have more loads than the
+# fanout limit, and no other net: every other net is held with dont_touch
+# while repair_design runs with the caller's options, so that the repair
+# does not act on the estimate of wires that the diodes leave as they were.
+# Return the number of nets split.
+proc repair_macro_diode_fanout {args} {
+  set block [ord::get_db_block]
+  set master_name sg13g2_antennanp
+  set fanout_limit 8
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    set diode 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+      }
+      if {[[[$pin getInst] getMaster] getName] eq $master_name} {
+        set diode 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$diode && $loads > $fanout_limit} {
+      dict set over [$net getName] $loads
+    }
+  }
+  utl::info FLW 1074 "Nets with a diode over the fanout limit: [dict size $over] [dict keys $over]"
+  if {[dict size $over] == 0} {
+    return 0
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $over [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design {*}$args
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [dict size $over]
+}
+
 if {![info exists ::macro_diode_count]} {
   set ::macro_diode_count 0
 }

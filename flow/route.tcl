@@ -53,12 +53,17 @@ reroute
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Put diodes at the SRAMs once their nets are final, split the nets that
-# they take over the fanout limit, and give the split parts their own
+# they take over the fanout limit, and give the split parts their own. Only
+# those nets are repaired: the new diodes' nets have no global route yet, so
+# the repair reads the placement estimate, and on it a repair of every net
+# puts a buffer in series on long wires that the diodes leave as they were.
 source $::env(LSC_DIODES_TCL)
 set added [add_macro_diodes]
 for {set round 0} {$added > 0 && $round < 4} {incr round} {
   estimate_parasitics -placement
-  repair_design -max_wire_length $::env(LSC_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose
+  if {[repair_macro_diode_fanout -max_wire_length $::env(LSC_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20 -verbose] == 0} {
+    break
+  }
   set added [add_macro_diodes]
 }
 reroute

@@ -19,7 +19,8 @@ ECO_PINS = $(CURDIR)/eco/lsc_eco.pins
 ECO_BASE_SPEF ?= $(SIGNOFF_OUT)/parasitics
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
-.PHONY: eco eco-signoff eco-slack check-eco-clock-tree check-eco-share check-eco-scan check-eco-fourstate check-eco-bad-inputs
+.PHONY: eco eco-signoff eco-slack check-eco-clock-tree check-eco-current-density check-eco-topmetal2 check-eco-share \
+  check-eco-scan check-eco-fourstate check-eco-bad-inputs
 
 eco: $(ECO_GDS)
 
@@ -41,7 +42,8 @@ $(ECO_GDS): $(ECO_ODB) $(FILL_SCRIPTS) mk/fill.mk
 # can narrow the run while you work, such as --only frozen,equiv,timing.
 ECO_BASE_VARIANT = $(notdir $(patsubst %/,%,$(dir $(BASE_ODB))))
 ECO_SIGNOFF_ARGS ?=
-ECO_CHECKS = check-eco-share check-eco-scan check-eco-fourstate check-eco-fill-timing check-eco-antenna-strict
+ECO_CHECKS = check-eco-share check-eco-clock-tree check-eco-current-density check-eco-topmetal2 check-eco-scan \
+  check-eco-fourstate check-eco-fill-timing check-eco-antenna-strict
 eco-signoff: eco
 	@status=0; \
 	signoff run signoff/lsc_eco.toml -D variant=$(VARIANT) -D base=$(ECO_BASE_VARIANT) --out $(ECO_SIGNOFF_OUT) \
@@ -66,6 +68,15 @@ check-eco-clock-tree:
 	CLOCK_ODB=$(ECO_ODB) CLOCK_SDC=$(ECO_SDC) CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CLOCK_CORNER_LIMIT=8 \
 	  CLOCK_POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
 	  openroad -no_init -exit -threads 4 scripts/check_clock_tree.tcl
+
+# Current density of revision B's grid, from its sign-off run's IR currents
+check-eco-current-density:
+	python3 scripts/check_current_density.py --odb $(ECO_ODB) --work build/checks/current_density/eco \
+	  $(ECO_SIGNOFF_OUT)/ir/VDD.current.csv $(ECO_SIGNOFF_OUT)/ir/VSS.current.csv
+
+# TopMetal2 of revision B's GDS, as make check-topmetal2 counts it
+check-eco-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO_GDS)
 
 check-eco-scan:
 	python3 tests/scan/run.py $(ECO_NETLIST) --work build/checks/eco_scan --threads 4
