@@ -263,6 +263,25 @@ final-report: final
 	REPORT_ODB=../$(FINAL_VARIANT)/6_final.odb REPORT_SDC=../$(FINAL_VARIANT)/6_final.sdc REPORT_STAGE=final $(call OPENROAD,scripts/report_placed.tcl)
 	klayout -zz -rd boxes=$(REPORTS)/final/boxes.txt -rd image=$(REPORTS)/final/final.png -r scripts/layout_image.py
 
+# Worst setup and hold slack of each port budget group at the slow and fast
+# corners, for every revision with its own constraints, on its sign-off
+# run's parasitics
+.PHONY: port-slack
+port-slack:
+	@for corner in slow fast; do \
+	  for side in base eco revc; do \
+	    case $$side in \
+	      base) odb=$(FINAL_RESULTS)/6_final.odb; spef=$(SIGNOFF_OUT)/parasitics; sdc=flow/lsc.sdc;; \
+	      eco) odb=$(ECO_ODB); spef=$(ECO_SIGNOFF_OUT)/parasitics; sdc=$(ECO_SDC);; \
+	      revc) odb=$(REVC_ODB); spef=$(REVC_SIGNOFF_OUT)/parasitics; sdc=flow/lsc.sdc;; \
+	    esac; \
+	    SLACK_ODB=$$odb SLACK_SPEF=$$(ls $$spef/$${corner}_*.spef) SLACK_SDC=$$sdc SLACK_CORNER=$$corner \
+	      openroad -no_init -exit -threads 4 eco/port_slack.tcl > build/port_slack_$${side}_$$corner.log 2>&1; \
+	    grep '^port_slack:' build/port_slack_$${side}_$$corner.log | sed "s/^port_slack:/$$side/"; \
+	    test $$(grep -c '^port_slack: .* setup .* hold ' build/port_slack_$${side}_$$corner.log) = 8 || exit 1; \
+	  done; \
+	done
+
 clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/logs/ihp-sg13g2/lsc/$(VARIANT) \
 	  $(FLOW_WORK)/reports/ihp-sg13g2/lsc/$(VARIANT) $(FLOW_WORK)/objects/ihp-sg13g2/lsc/$(VARIANT) \

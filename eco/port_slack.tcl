@@ -43,6 +43,10 @@ set groups {
   trace_out {-to {trc_data* trc_valid}}
   trc_ready {-from trc_ready}
   fault {-to fault}
+  ft_in {-from ft_in*}
+  ft_out {-to ft_out*}
+  apb_in {-from {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}}
+  apb_out {-to {apb_prdata* apb_pready apb_pslverr}}
 }
 set label [file tail [file dirname $::env(SLACK_ODB)]]
 foreach {group selection} $groups {
