@@ -380,7 +380,10 @@ it. Bench runs are named by their ``+test`` argument.
        Release 1.5 run: +0.187 ns at global route against +0.290 ns on the
        same worst path (0.103 ns pessimistic); over 694 endpoints 0.042 ns
        pessimistic at the median, from 0.72 ns pessimistic to 0.18 ns
-       optimistic, so the item stays open
+       optimistic, so the item stays open. Run r56: +0.289 ns at global
+       route against +0.542 ns, 0.246 ns pessimistic on sign-off's worst
+       path and 0.241 ns at the median of 1,722 endpoints
+       (``runs/r56.rst``)
    * - R6-4
      - Rebuffer chains. Setup repair at global route strung 36
        ``sg13g2_buf_2`` and one ``sg13g2_buf_1`` in a chain within a 20 by
@@ -470,7 +473,9 @@ it. Bench runs are named by their ``+test`` argument.
        the repairs (runs r38, r39) none at global route or on the closed
        block, but 82 SRAM address pins over their transition limit
        (R7-17), so not kept. Release 1.5 run: 163 paths, the enable 8
-       repeaters in series at +0.79 ns; the target stays missed
+       repeaters in series at +0.79 ns; the target stays missed. Run
+       r52: 124 (buffers of a repair after the SRAM diodes); run r56
+       (commit 8eb3ec5, ``runs/r56.rst``): 116, as in release 1.6
    * - R7-5
      - ECO taps on the south-east leaves have no distance limit: a
        6-sink ``sg13g2_buf_4`` leaf tapped for a flop 0.43 mm away would
@@ -849,7 +854,8 @@ it. Bench runs are named by their ``+test`` argument.
      - Run r51: the rebuild of release 1.6 fails the strict count (11
        gates, 200.5 to 243.8); run r51 (SRAM diodes) leaves a hold delay
        cell on port ``c1_ret_rec0[82]`` at 203.9; run r52 (port diodes
-       too) passes with no marker; revisions B and C built on run r52 pass it too; ``make ci-antenna``
+       too) passes with no marker; revisions B and C built on run r52 pass it too;
+       run r56 (commit 8eb3ec5): no marker on A, B and C; ``make ci-antenna``
        (a gate on 300 um of Metal4 whose driver joins through Metal5 fails
        at 472, the same gate with a diode beside it passes)
    * - R9-2

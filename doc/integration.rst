@@ -157,15 +157,38 @@ rows have no cells there, and the Metal1 rails run on through them.
 
 The block's timing views (Liberty, SPEF) come from the database without the
 fill, so their port timing leaves the fill's effect out. The effect is
-bounded by a run of the project's own (``make check-fill-timing``) and kept
-as margin in the closure stage, which keeps 0.24 ns of setup slack at the
-slow corner and 0.02 ns of hold slack at the fast corner for it, on top of
-its own margins. Release 1.6 measured bounds of 0.1907 ns setup and
-0.0064 ns hold on revision A (README, release record), and revisions B and
-C pass the same check. The bound is taken over the worst 100 paths of each
-clock inside the block, which take in port paths only where they are among
-them, so allow up to these figures at the block's ports as well when you
-time the top against the views.
+bounded by a run of the project's own (``make check-fill-timing`` and its
+twins for revisions B and C): the largest loss of slack that the fill gives
+any endpoint among the worst 100 paths of each path group, at the slow and
+fast corners in both modes. The closure stage keeps 0.24 ns of setup slack
+at the slow corner and 0.02 ns of hold slack at the fast corner for it, on
+top of its own margins. The delivered layout (run r56, named in the README)
+measures these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup bound
+     - Hold bound
+   * - A
+     - 0.2255 ns
+     - 0.0067 ns
+   * - B
+     - 0.2669 ns
+     - 0.0062 ns
+   * - C
+     - 0.2744 ns
+     - 0.0067 ns
+
+The setup bounds of revisions B and C exceed the closure's margin; both lie
+at an endpoint inside the block with about 14 ns of slack in scan-shift
+mode, whose nets the fill does not keep its distance from
+(``signoff/pending``). Every endpoint that the check lists keeps positive
+slack with the fill.
+The bound takes in port paths only where they are among the worst 100 of
+their group, so allow up to your revision's figures at the block's ports as
+well when you time the top against the views.
 
 Hand-off views
 --------------

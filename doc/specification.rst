@@ -546,15 +546,17 @@ higher metal. An ``sg13g2_antennanp`` therefore stands beside each SRAM
 input that logic drives, outside the pin halo, and beside each gate that an
 SRAM output drives (``flow/diodes.tcl``). The diodes are put in after the
 repairs on the final global routes, and again in the closure stage after
-its repairs, so that they follow the gates that each repair adds (run r51:
-1,181 at global route, 64 beside the closure's SRAM output buffers). A
-diode counts against the fanout limit of 8 and a tree leaf drives 7 SRAM
-pins, so each round is followed by ``repair_design``, which splits the nets
-that went over the limit (42 buffers in run r51), and the split parts get
-their own diodes. A tied input needs none, because its tie cell stands
+its repairs, so that they follow the gates that each repair adds (run r56:
+1,176 at global route, 69 beside the closure's SRAM output buffers). A
+diode counts against the fanout limit of 8, so each round is followed by a
+``repair_design`` of the nets that went over the limit, with every other
+net held, and the split parts get their own diodes (no net in run r56). A
+repair of every net there would act on the placement estimate, since the
+diodes' nets have no global route yet, and put buffers in series on long
+wires that the diodes leave as they were. A tied input needs none, because its tie cell stands
 outside the pin halo and its diffusion joins the pin on Metal2. The closure
-stage also puts a diode beside each gate that an input port drives (616 in
-run r52), since the port's driver lies in the top and joins only through
+stage also puts a diode beside each gate that an input port drives (622 in
+run r56), since the port's driver lies in the top and joins only through
 the top's metal: in run r51 a hold delay cell on ``c1_ret_rec0[82]`` reached
 203.9 on Metal4 without one. ``make
 check-antenna-strict`` counts the ratio of every gate in the GDS, the
@@ -822,12 +824,12 @@ the bound. The closure stage repairs setup to 0.24 ns and hold to 0.02 ns
 more than its own margins (``CLOSURE_FILL_SETUP_MARGIN`` and
 ``CLOSURE_FILL_HOLD_MARGIN`` in ``flow/config.mk``), and the check fails if
 a bound exceeds these margins or any endpoint's slack with the fill is
-negative. The setup margin covers the largest bound measured with the
-repeater spacing of 1,000 um (section Timing budget), whose longer wires
-between repeaters raised it to 0.2226 ns in run r43, the first run with the
-spare cells. Release 1.6 measured 0.1907 ns setup and 0.0064 ns hold on
-revision A.
-The figures of each release are in its run record.
+negative. The bounds of each revision of the delivered layout are in the
+integration notes (section Metal fill). The largest setup bound measured is
+0.2744 ns (revision C, run r56), which the 0.24 ns margin does not cover:
+it and revision B's 0.2669 ns lie at an endpoint in scan-shift mode with
+about 14 ns of slack, which the timing-aware spacing does not protect, and
+both stay in ``signoff/pending``. Revision A's 0.2255 ns is within it.
 
 Density. With this fill every density rule of the kit passes on both
 revisions except TopMetal2's global minimum (TM2.c), which is the top's and

@@ -44,8 +44,12 @@ tree stage of the rebuild above (same inputs up to it):
    [INFO FLW-0991] Buffered 64 SRAM outputs beside their pins
    [INFO FLW-1070] Added 64 antenna diodes at the SRAMs (1204 pins need one)
 
-The 42 buffers split the nets that the diodes took over the fanout limit
-(tree leaves with 7 SRAM pins). The strict count of r51's GDS leaves one
+The 42 buffers were not fanout splits: the log of that ``repair_design``
+reports 42 slew misses, 5 capacitance misses and 5 long wires and no
+fanout miss. It ran on the placement estimate, on which long wires that the
+diodes do not touch read slower than on the global routes that the earlier
+repairs used, and each buffer went in series on such a wire (run r54,
+``runs/r56.rst``, found this and mends it). The strict count of r51's GDS leaves one
 gate pair, a hold delay cell on an input port, just over the limit:
 
 .. code-block:: text

@@ -90,3 +90,7 @@ r49,base revision C,sign-off for the record,0.511,,0.029,0,,599106,56.8,31484,ma
 r50,base_closed,rebuild and partial sign-off,0.511,,0.029,0,,,56.8,,rebuild of release 1.6 flow inputs at a078c9f: setup hold and power equal to release 1.6; shift setup +0.511 ns; IR 0.12% VDD (1.43 mV) and VSS (1.50 mV); utilization at floorplan 53.1%; port slacks ft_in +1.285 ft_out +1.645 apb +5.243/+8.458 ns; DRC LVS and revisions B and C not run
 r51,base_closed,sign-off of revisions A and B,0.644,,0.028,0,1,606255,57.0,32719,SRAM antenna diodes (flow/diodes.tcl) from the tree stage of a rebuild of release 1.6; strict antenna count 8 markers on 2 gates (a hold cell on port c1_ret_rec0[82] at 203.9); release 1.6 rebuilt: 55 markers on 11 gates up to 243.8; superseded by r52
 r52,base_closed,sign-off for the record,0.644,,0.029,0,1,609608,57.1,33335,r51's routed block closed again with 616 port diodes; strict antenna count no marker on A B and C; A and B SIGNOFF OPEN (mutants TM2.c); B setup +0.645 ECO share 0.42%; C 46 rerouted against 42 changed and its sign-off not ended when recorded
+r53,base,global route (stopped),,,,,,,,,repair of every diode net on a fresh global route before each round: 90 23 10 and 9 buffers in four rounds; stopped before detailed routing
+r54,base_closed,sign-off (lost),,,,,,,,,84af29b from the tree stage of r52 on a machine replaced before its work landed; build lost; superseded by r56
+r55,base_closed,sign-off (lost),0.542,,0.020,0,1,609484,57.1,33355,make final of 8eb3ec5 from synthesis on a machine replaced before its work landed; build lost; same figures as r56 wherever both read one
+r56,base_closed,sign-off for the record,0.542,,0.020,0,1,609484,57.1,33355,make final THREADS=8 of 8eb3ec5: census 116; strict antenna no marker on A B and C; A B C SIGNOFF OPEN (mutants TM2.c); B setup +0.542 ECO share 0.42% fill bound 0.2669 over 0.24; C setup +0.515 fill bound 0.2744 over 0.24 47 rerouted against 42 changed hold comparison 1 gain of 6.6 ps; views pass; release bars FAIL on mutants and TM2.c
